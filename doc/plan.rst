@@ -1,0 +1,430 @@
+Naknek-CSF design plan
+======================
+
+Naknek-CSF is the egress consequent-action and replacement-signal block for
+eight ODU4 ports of the switch chip. Each port takes its HO ODU4 from four
+fabric lanes, tracks every LO ODUk tributary inside it, and replaces a failed,
+open or locked tributary with ODUk-AIS, ODUk-OCI or ODUk-LCK, or a
+client-mapped one with local-fault blocks or NOS ordered sets with CSF set.
+Each port hands its line framer one 128-bit word per core cycle, 956 data
+words in every 1,195-cycle frame. The block is built in ASAP7 at 1.0234 GHz.
+
+This document is the specification. The ports and registers are tabled in
+``interface.rst``, and the findings of the plan review in
+``design_review.rst``.
+
+Levels and parameters
+---------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - instances
+     - contents
+   * - naknek_csf
+     - top
+     - consequent-action engine, ten SRAMs, top ring node, clock muxes,
+       reset synchronizers, param and status pipelines
+   * - csf_port
+     - u_port0 to u_port7
+     - one port, hardened once and placed eight times
+
+.. list-table:: Parameters of naknek_csf and csf_port
+   :header-rows: 1
+
+   * - name
+     - default
+     - meaning
+   * - TRIBUTARIES
+     - 80
+     - tributaries tracked per port (40 to 80), and the tributary index range
+   * - ROW_WORDS
+     - 239
+     - 128-bit words in one row of the HO frame (3,824 bytes)
+   * - MULTIFRAME
+     - 80
+     - HO frames in one tributary multiframe (OMFI 0 to MULTIFRAME - 1)
+   * - AM_PERIOD
+     - 4096
+     - blocks between alignment markers on each fabric lane
+
+Only the switchover testbench overrides ROW_WORDS, MULTIFRAME and AM_PERIOD.
+ROW_WORDS must be 4 modulo 5, so that a row holds 16 (ROW_WORDS - 1) - 8
+payload bytes, 40 modulo 80, and a frame takes 5 x ROW_WORDS core cycles. A
+multiframe then holds Pm = MULTIFRAME x (16 (ROW_WORDS - 1) - 8) / 20 GMP
+words (15,200 at the defaults). The LO frame stays 15,296 bytes.
+The channel count is 8 x TRIBUTARIES and a channel is numbered
+8 x tributary + port. Each SRAM kind has ceil(channels / 128) instances.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - core_clk
+     - 977.1 ps
+     - everything after the elastic buffers, the engine, both SRAM ports
+   * - lane<L>_clk (p<P>_lane<L>_clk at the top)
+     - 2,346.4 ps
+     - lane receiver and elastic-buffer write side
+   * - ring_clk
+     - 10 ns
+     - ring nodes
+   * - scan_clk
+     - 10 ns, shift mode
+     - every register, through csf_clock_mux at the top
+
+Every register has a synchronous reset or none. core_rst_n and ring_rst_n are
+synchronized once at the top (csf_sync, two stages) and reach every partition
+through register pipelines of equal depth, so all partitions leave reset in
+the same cycle. Each lane reset is synchronized inside its partition. While
+scan_mode is 1, every synchronized reset is held inactive.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Core reset
+   Clears the deskew, frame and tributary trackers, the output register, the
+   engine and the core side of every ring node. The output holds tx_valid and
+   tx_frame low during reset. After reset the output cadence starts at cycle 0
+   of a frame and every tributary is replaced with ODUk-AIS until the HO frame
+   is found (see `HO frame lost`_). The engine clears all SRAM words
+   (128 cycles, all instances in parallel) before its first sweep. A ring
+   access to an SRAM word during the clear answers error. The ring side of each
+   node answers error for a request that finds its core side in reset.
+
+Ring reset
+   Clears the ring side of every node. A transaction in flight is lost and
+   the ring controller times it out. The core side of a node that was in a
+   handshake sees the request fall and completes the handshake. Core state
+   (slot map, SRAM contents, alarms) is kept.
+
+Lane reset
+   Clears the lane receiver and the write side of that lane's elastic buffer.
+   The read side sees the buffer empty, the deskew drops alignment, the HO
+   frame is lost and the port flywheels (see `HO frame lost`_). When the lane
+   leaves reset it locks, the deskew realigns on the next common marker, and
+   the frame tracker finds the frame again.
+
+No port accepts a transfer while the logic behind it is in reset: lane data
+is ignored while the lane is in reset, a param update is ignored while
+core_rst_n is low, and a ring request gets an error answer.
+
+A core reset must last at least four core cycles. The core side of a ring
+node keeps its in-reset indication set after reset until it has seen the
+synchronized request low, so a reset shorter than a ring_clk period is still
+seen by the ring side (`Ring`_).
+
+Fabric lanes
+------------
+
+Each lane carries 64B/66B blocks, one block per lane_clk cycle, already
+block-aligned by the SerDes. lane<L>_data[65:64] is the sync header and
+lane<L>_data[63:0] the payload, bit 0 first on the line and byte 0 in bits
+[7:0].
+
+.. list-table:: Block kinds
+   :header-rows: 1
+
+   * - sync header
+     - descrambled payload
+     - kind
+   * - 01
+     - any
+     - data block: 8 bytes of the ODU4 stream
+   * - 10
+     - byte 0 = 0x1E
+     - idle, deleted
+   * - 10
+     - byte 0 = 0x4B, byte 1 = lane number, bytes 2 to 7 = 0
+     - alignment marker
+   * - 10
+     - other
+     - errored control block, deleted and counted
+   * - 00, 11
+     - any
+     - invalid header
+
+The payload is scrambled with the self-synchronizing scrambler
+x^58 + x^39 + 1 on every block, markers and idles included. Block lock is
+declared after 64 consecutive valid headers and lost after 16 invalid headers
+in a window of 64. Blocks are written to the elastic buffer only while the
+lane is locked.
+
+The ODU4 stream is striped over the lanes in 8-byte blocks: stream block i goes
+to lane i mod 4. The sender places a marker on all four lanes after the same
+stripe, every AM_PERIOD blocks per lane, and inserts idles on all four lanes
+in the same block period. It sends the ODU4 stream at the system reference
+rate, so data enters each lane at exactly the rate at which the output
+schedule takes it, and in any 64 consecutive blocks of one lane at most 4 are
+idles or markers. Lanes of one port may be skewed by up to four blocks
+(9.4 ns) and run at +/-100 ppm from nominal.
+
+Elastic buffer and deskew
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each elastic buffer holds 16 entries of 64 data bits and a marker flag in
+flip-flops, written on lane_clk and read on core_clk. Both pointers are 5-bit
+Gray counts passed through two-stage csf_sync synchronizers. Overflow and
+underflow set the lane's alarm bit and make the deskew realign.
+
+The deskew starts once all four lanes are locked. It discards entries of each
+buffer up to a marker at its head, then waits until all four heads are
+markers and every buffer holds at least 8 entries, pops the four markers
+together and from then reads the four buffers together. A marker that is not
+at all four heads in the same read is a deskew error, and the deskew starts
+over. Every later common marker is popped without giving data. The depth
+covers four blocks of skew, a marker and a run of idles on each side, and the
+read cadence (256 bits every 2.5 cycles on average).
+
+A 256-to-128-bit gearbox follows, and the read pace comes from the output
+schedule: a 256-bit read is made whenever the gearbox holds fewer than 128
+bits for the next valid output cycle.
+
+HO frame
+--------
+
+The HO ODU4 frame has 4 rows of ROW_WORDS words. Word 0 of each row holds
+columns 1 to 16 (overhead). Columns 17 to 3816 are the 80 interleaved
+tributary slots and columns 3817 to 3824 (bytes 8 to 15 of the last word of
+each row) are fixed stuff. Byte lane k of word n (n >= 1) of row r (0 to 3)
+carries slot index
+
+    s = (16 (n - 1) + k + 40 x (r mod 2)) mod 80
+
+so rows 1 and 3 (counted from 0) start with slot index 40 (TS41). Slot index
+s is tributary slot TS(s+1).
+
+.. list-table:: HO overhead used
+   :header-rows: 1
+
+   * - place
+     - content
+   * - row 0, columns 1 to 6
+     - FAS: F6 F6 F6 28 28 28
+   * - row 0, column 7
+     - MFAS
+   * - row 3, column 16
+     - OMFI, 0 to MULTIFRAME - 1
+   * - row 3, column 15
+     - PSI: PSI[0] = 0x21 (payload type), PSI[1] reserved, PSI[2 + s] the MSI of slot s, indexed by MFAS
+   * - rows 0 to 2, columns 15 and 16
+     - tributary slot overhead of the slot whose index equals OMFI
+
+The tributary slot overhead of slot s in the frame with OMFI = s (with a
+shortened multiframe, only slots below MULTIFRAME have one) is JC4, JC1
+(row 0, columns 15 and 16), JC5, JC2 (row 1) and JC6, JC3 (row 2). A
+tributary's justification control is carried in the overhead of its
+highest-numbered slot. The MSI byte of a slot is {used, tributary[6:0]}.
+
+The frame tracker searches FAS at all 16 byte offsets of the 128-bit stream.
+Two FAS at the same offset one frame apart declare in-frame; five missing FAS
+in a row declare out-of-frame. In frame, the stream is rotated so that the
+FAS starts in byte lane 0 of word 0, and a flywheel keeps the row, word,
+MFAS and OMFI counts. The multiframe boundary is word 0 of the frame with
+OMFI = 0, and the port's multiframe count (4 bits) steps there.
+
+HO frame lost
+~~~~~~~~~~~~~
+
+While a lane is in reset or unlocked, the deskew is not aligned, or the frame
+tracker is out of frame, the port keeps the output cadence and its flywheel,
+and csf_insert writes the whole HO overhead itself: FAS, MFAS and OMFI from
+the flywheel, PSI[0] = 0x21, PSI[2 + s] from the slot map, and in the slot
+overhead of each used slot the JC bytes of its tributary's inserted Cm with
+their CRC. Every other overhead byte is zero. Every tributary that has no
+action of its own is replaced with ODUk-AIS, its position counting on with the
+Cm in force held. Slots not in use and the fixed stuff are zero.
+
+Tributaries and GMP
+-------------------
+
+A tributary t occupies the M slots whose MSI names it (M from 1 to 80). Its
+GMP word is M bytes, one from each of its slots, in slot-index order within
+one pass of the 80 slot indices. A multiframe holds Pm GMP words (15,200).
+Word j (1 to Pm) of a multiframe carries data when (j x Cm) mod Pm < Cm, and
+stuff otherwise. Cm, from 0 to Pm, is the number of data words in the
+multiframe. The multiframe starts at the first payload byte of the frame
+with OMFI = 0. Stuff bytes are zero.
+
+The JC bytes of a tributary in multiframe i announce Cm for multiframe i + 1.
+JC1 holds C1 to C8 (C1 most significant), JC2 holds C9 to C14, II and DI, JC3
+the CRC-8 (x^8 + x^3 + x^2 + 1, initial value 0) of JC1 and JC2. JC4 to JC6
+carry zero while inserting and are passed through otherwise. II = DI = 0
+carries the new Cm in full. II = 1 announces Cm + 1 and sends the old Cm with
+C1, C3, ..., C13 inverted. DI = 1 announces Cm - 1 and sends the old Cm with
+C2, C4, ..., C14 inverted. II = DI = 1, or a CRC error, keeps the Cm in force
+and sets the JC alarm. The inserted JC uses the increment or decrement coding
+for a change of one, and the full coding otherwise.
+
+The tributary tracker keeps, for each tributary, the LO frame position (the
+byte of the 15,296-byte LO frame that the next data byte fills), the LO MFAS,
+the incoming Cm in force and announced, the output Cm in force and announced,
+the GMP word count, and the FAS check of the LO frame (loss of frame after
+five missing FAS, in frame after two). A tributary's position advances by the
+number of its data bytes in each word. Its count for word n is formed in the
+cycle before, so the loop on the position register holds only the add and the
+wrap. The STAT field (row 1, column 3, bits 2 to 0 of the PM byte) is kept for
+status.
+
+Replacement signals
+-------------------
+
+While a tributary has an action, csf_insert replaces every byte of its slots.
+Data bytes take the replacement byte of the LO position p (row p / 3,824,
+column p mod 3,824 + 1) and the replacement MFAS, stuff bytes take zero, and
+the JC bytes take the inserted JC.
+
+.. list-table:: Replacement byte at LO row 0 to 3, column 1 to 3,824
+   :header-rows: 1
+
+   * - place
+     - ODUk-AIS, -OCI, -LCK
+     - local fault, NOS
+   * - row 0, columns 1 to 6
+     - FAS
+     - FAS
+   * - row 0, column 7
+     - replacement MFAS
+     - replacement MFAS
+   * - row 0, columns 8 to 14
+     - 0x00
+     - 0x00
+   * - rows 1 to 3, columns 1 to 14
+     - pattern
+     - 0x00
+   * - columns 15 and 16, rows 0 to 2
+     - pattern
+     - 0x00
+   * - row 3, column 15 (PSI)
+     - pattern
+     - PSI[0] = client payload type, PSI[2] = 0x02 (CSF), else 0
+   * - row 3, column 16
+     - pattern
+     - 0x00
+   * - columns 17 to 3,824
+     - pattern
+     - client pattern byte (b mod period), b = 3,808 r + column - 17
+
+The ODUk patterns are 0xFF (AIS), 0x66 (OCI) and 0x55 (LCK). The local-fault
+pattern repeats 0x4B 0x00 0x00 0x01 0x00 0x00 0x00 0x00 (period 8); NOS
+repeats 0xBC 0x55 0xBF 0x45 (period 4). The client pattern is aligned to the
+OPU payload of each row, so its phase follows from the LO position, and the
+phase word needs only the position and MFAS. The replacement MFAS steps when
+the position wraps from 15,295 to 0. The client payload type is 0x07 for a
+local-fault tributary and 0x05 for a NOS tributary.
+
+Consequent-action engine
+------------------------
+
+The engine sweeps all channels in order, one per core cycle, so a channel is
+visited every 640 cycles at TRIBUTARIES = 80, plus one cycle for each ring
+access, since the sweep yields one cycle to it. For the channel of cycle r it
+sends the status index L cycles ahead, reads the state and phase words at r,
+has both words and the status in cycle r + 1, decides, and writes both words
+at r + 3 with masks that cover only the sweep's own fields. No channel is
+visited twice within a sweep, so the sweep needs no bypass.
+
+Actions are, in priority: LCK (lock set), OCI (open set), the failure action
+(fail integrated), none. The failure action is ODUk-AIS for an ODUk tributary,
+local fault for an Ethernet client and NOS for a Fibre Channel client. Fail
+is the status fail bit (HO frame lost, or loss of the LO frame). It is
+integrated when seen on 3 visits in a row and cleared after 8 clean visits in
+a row. A channel whose enable bit is clear has no action.
+
+Updates and landing
+~~~~~~~~~~~~~~~~~~~
+
+An update carries the tributary, the action, the landing multiframe count, the
+Cm to announce in the landing multiframe, the phase at the landing boundary
+(LO position and MFAS) and the JC pass-through flag. The partition keeps one
+pending update per tributary. An update is accepted when its landing count is
+the port's multiframe count + 1, and replaces any pending one; otherwise it is
+dropped and the tributary's dropped flag is set in status until an update of
+that tributary is accepted. At the boundary a pending update takes effect:
+the action, the position and MFAS (a mismatch with the running position sets
+the phase alarm), and the Cm to announce.
+
+The engine names the next boundary only when status shows more than
+NEAR_CYCLES (64) cycles to it. Otherwise it sends no update and decides again
+on the first visit after the boundary, from the newly latched values. The
+phase at the landing boundary B is
+
+    position(B) = (p + M x Cm) mod 15,296, MFAS(B) = m + floor((p + M x Cm) / 15,296)
+
+with p, m the LO position and MFAS latched at the start of the multiframe in
+flight and Cm the output Cm in force in it. A tributary without a landed
+update keeps its action and announces the Cm in force again.
+
+Entering an action. The engine waits until status shows the incoming Cm
+announced for the landing multiframe, honours it, and asks the partition to
+announce a Cm one step from it toward the nominal Cm.
+
+Inserting. Once per multiframe the engine sends the next Cm: one step toward
+the nominal integer while further than one step away, and then, from an 8-bit
+accumulator of the nominal fraction, the integer above on a carry and the
+integer below otherwise.
+
+Switch back. When the action ends, the engine keeps inserting. It sends the
+update that passes the incoming JC through only in a multiframe B whose
+output Cm equals the incoming Cm announced for B. The partition then inserts
+through B with the incoming JC passed and returns the tributary to traffic at
+B + 1 by itself. Until then the engine announces the incoming Cm in force of
+the multiframe in flight (one step at most from the Cm in force), which
+matches a constant and an alternating incoming Cm.
+
+SRAMs
+~~~~~
+
+csf_sram_128x64 wraps fakeregfile_128x64: one read port and one write port,
+both on core_clk, read data in the cycle after ren, a write masked bit by bit,
+a read of a word written in the same cycle giving the old word. ren and wen
+are blocked while scan_mode is 1.
+
+Ring
+----
+
+The ring carries 16 data bits and a frame bit per ring_clk cycle, west edge,
+u_port0 to u_port3, top node, u_port4 to u_port7, east edge. Each node
+registers every word once. A transaction is six words (frame bit set on the
+first): header, address, and data bits 63:48, 47:32, 31:16, 15:0.
+
+.. list-table:: Ring header
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15:12
+     - hop count: the node that receives 0 serves the request; every other
+       node decrements it
+   * - 11:10
+     - 00 read, 01 write, 10 answer done, 11 answer error
+   * - 9:0
+     - tag, returned unchanged
+
+The node serving a request holds it, crosses to its core side by request and
+acknowledge with held address and data, and sends the answer in place of the
+request with the same hop count, address and tag, and the read data or the
+write data. Answers pass every node unchanged. The ring carries one
+transaction at a time, and a node discards words that arrive while it serves.
+
+Crossing rules. The core side acts only on a request edge that it sees after
+its reset ends, and keeps its in-reset indication set after its reset until
+it has seen the synchronized request low. The ring side answers error when it
+sees the indication while it waits, once its request is withdrawn and the
+acknowledge is low. A write is therefore either done and answered done, or not
+done and answered error.
+
+Output
+------
+
+tx_valid follows a fixed schedule from the end of core reset: in each
+1,195-cycle frame, cycle c carries a word when c mod 5 is not 4, which gives
+956 words. tx_frame marks the valid word that holds the FAS. The path from
+the deskewed elastic-buffer read to the output register is at most 10 core
+cycles.
