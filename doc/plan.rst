@@ -428,3 +428,21 @@ tx_valid follows a fixed schedule from the end of core reset: in each
 956 words. tx_frame marks the valid word that holds the FAS. The path from
 the deskewed elastic-buffer read to the output register is at most 10 core
 cycles.
+
+Budgets
+-------
+
+At 977.1 ps, 30 ps of setup uncertainty and 5% OCV leave about 880 ps a stage
+for clock-to-output, logic, wire and setup. The SRAMs have a typical view
+only, so they are derated by 10% at every corner, and every figure that rests
+on them is an estimate. Their read takes about 240 ps after derating, so the
+read data is registered before any decision logic.
+
+Port budgets count from the mean clock arrival at the registers that the
+port reaches, as the chip balances the framer's and the SerDes's clocks to the
+same arrival. A framer output therefore has 977.1 - 490 - 30 = 457 ps from
+the output register's clock edge to the pin, which holds clock-to-output, the
+output buffer and the wire, so the output register sits within 20 um of its
+pin. The insertion delay from the block pin is bounded on its own, at 595 ps
+for core_clk and each lane clock. Lane inputs have 1,050 ps of input delay
+against 2,346 ps.

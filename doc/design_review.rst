@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+reviewers who had no part in it, and again later by reading the plan alone.
+Each row gives the failing case that was shown, its severity, the fix taken
+into the specification and the test or run that covers it. The status column
+says whether that cover has been run and what it gave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - status
+   * - DR-1
+     - The 80 slots are interleaved over pairs of rows (3,800 mod 80 = 40),
+       so row 1 (from 0) starts with slot index 40. A tag table that assumes
+       lane k only ever carries slots k, k+16, ... misses the bytes of an
+       ODU0 on slot 41 in rows 1 and 3, and its LO frame drifts.
+     - serious
+     - The slot of byte lane k in word n is (16(n - 1) + k + 40 x odd row)
+       mod 80, presented a cycle ahead. A word may hold two GMP words of one
+       tributary.
+     - bench run ``slots``; model comparison ``model``; unit bench of the port
+       path
+     - open
+   * - DR-2
+     - A decision taken a few cycles before boundary B reaches the partition
+       after B and lands one multiframe late with the phase computed for B.
+     - serious
+     - Updates name their landing multiframe count and are dropped, flagged
+       and resent when late. The engine sends nothing while status_near is
+       set.
+     - bench run ``boundary``; Murphi model of the switchover messages
+     - open
+   * - DR-3
+     - LCK commanded on a healthy tributary uses a stale phase word, so the
+       replacement frame starts at the wrong LO position.
+     - serious
+     - status returns the LO position and MFAS latched at each multiframe
+       start and the output Cm in force. Type, M and nominal Cm are channel
+       configuration in the state word.
+     - switchover bench, every action from a non-zero LO position
+     - open
+   * - DR-4
+     - ODU2 in ODTU4.8 has a nominal Cm near 14,650.6, and no constant
+       integer lies within 20 ppm of it.
+     - serious
+     - The nominal Cm has an 8-bit fraction and the engine alternates between
+       the two integers by an accumulator, one step at a time.
+     - model unit test and switchover bench, average over 16 multiframes for
+       ODU0, ODU2, ODU3
+     - open
+   * - DR-5
+     - With a lane in reset, the HO overhead would come from the dead data
+       path, so OMFI and MSI are lost and no AIS tributary can be demapped.
+     - serious
+     - While the HO frame is lost, csf_insert writes the HO overhead from the
+       flywheel and the slot map, with each used slot's JC from its inserted
+       Cm.
+     - bench run ``lane_reset``
+     - open
+   * - DR-6
+     - At the end of an action the far end decodes the incoming Cm against the
+       engine's last announcement, which can differ, and the LO frame slips.
+     - serious
+     - The incoming JC is passed through only in a multiframe whose output Cm
+       equals the incoming Cm announced for it (see DR-14).
+     - switchover bench, release of every action at -20, 0 and +20 ppm
+     - open
+   * - DR-7
+     - The SRAMs start unknown, so the sweep reads and writes X and shift mode
+       writes random words.
+     - serious
+     - The wrapper blocks ren and wen in shift mode, and the engine clears
+       every word after each core reset before its first sweep. Ring accesses
+       to SRAM words answer error until the clear is done.
+     - bench run ``core_reset``; four-state simulation; SRAM unit bench
+     - open
+   * - DR-8
+     - A ring write meets a core reset and is reported failed although the
+       core side performs it after reset.
+     - serious
+     - The core side acts only on a request edge seen after its reset. The
+       node answers error only with its request withdrawn and the acknowledge
+       low. A core reset lasts at least four core cycles.
+     - ring unit bench and bench run ``ring_core_race``
+     - open
+   * - DR-9
+     - Status of the swept channel arrives 3 to 7 cycles after the read, too
+       late for the write-back.
+     - serious
+     - The status index leads the SRAM read by the fixed round trip
+       STATUS_LATENCY, with equal pipeline depth to every partition.
+     - engine unit bench assertion; Murphi model of the read-modify-write
+       pipeline
+     - open
+   * - DR-10
+     - csf_port's own 80 ps of core_clk skew leaves the trunk and the top's
+       sinks 20 ps at both corners, so the block misses 100 ps.
+     - serious
+     - csf_port's core_clk tree is built to 50 ps and the trunk and the top's
+       sinks share the other 50 ps.
+     - skew script on csf_port and the flat block at both corners
+     - not built yet
+   * - DR-11
+     - Sizing the partition from the scan netlist at 58% leaves it at 62 to
+       72% once placed and routed.
+     - serious
+     - The partition is sized from the expected placed area (synthesized area
+       x 1.16).
+     - floorplan check on the placed and the routed partition
+     - open
+   * - DR-12
+     - Three stacks of SRAMs do not fit the top column with halos.
+     - minor
+     - Two rows of five, state above phase, with a pin-access gap beside each
+       macro.
+     - top floorplan run with legal macros and global route
+     - open
+   * - DR-13
+     - The platform's fakeregfile model has one address and ORs writes, so a
+       count written from 3 to 2 reads 3 and an AIS never releases.
+     - minor
+     - csf_sram_128x64 has its own 1R1W model with the Liberty pin names and a
+       masked overwrite.
+     - SRAM model unit bench; release of every action
+     - open
+   * - DR-14
+     - Switch back when the output Cm is 14,650 and the incoming 14,651: the
+       passed JC announces a decrement against 14,651 and the far end, holding
+       14,650, misreads the first traffic multiframe.
+     - serious
+     - JC is passed through only in a multiframe whose output Cm equals the
+       incoming Cm announced for it. Until then the engine announces the
+       incoming Cm in force of the multiframe in flight, which a constant or
+       alternating incoming Cm takes again.
+     - switchover bench, release with Cm one apart; Murphi model
+     - open
+   * - DR-15
+     - While the HO frame is lost, zero JC bytes announce Cm = 0 and a zero
+       payload type raises a mismatch, so the far end cannot extract the AIS.
+     - serious
+     - In this state PSI[0] is 0x21 and each used slot's JC carries its
+       tributary's inserted Cm with correct coding and CRC. Only the other
+       overhead bytes are zero.
+     - bench run ``lane_reset``
+     - open
+   * - DR-16
+     - A switchover deferred past the next boundary needs the phase at B + 2,
+       which depends on a Cm that status does not return yet, and lands 8
+       bytes off.
+     - serious
+     - The engine sends no update while status_near is set, and decides on the
+       first visit after the boundary from the newly latched values.
+     - bench run ``boundary``; Murphi model
+     - open
+   * - DR-17
+     - A core reset of eight cycles between two ring_clk edges is never seen
+       by the ring side, and both sides wait for ever.
+     - serious
+     - The core side keeps its in-reset indication after reset until it has
+       seen the synchronized request low.
+     - ring unit bench; bench run ``ring_core_race``
+     - open
