@@ -446,3 +446,43 @@ output buffer and the wire, so the output register sits within 20 um of its
 pin. The insertion delay from the block pin is bounded on its own, at 595 ps
 for core_clk and each lane clock. Lane inputs have 1,050 ps of input delay
 against 2,346 ps.
+
+Floorplan
+---------
+
+::
+
+   north edge: lanes of p0 ... p7 in port order; 5 um strip with lane clock muxes
+   +----+--+----+--+----+--+----+------------+----+--+----+--+----+--+----+
+   | p0 |ch| p1 |ch| p2 |ch| p3 | top column | p4 |ch| p5 |ch| p6 |ch| p7 |
+   +----+--+----+--+----+--+----+------------+----+--+----+--+----+--+----+
+   south strip, 15 um: param and status pipeline, core_clk and ring_clk trunks
+   south edge: framer outputs of p0 ... p7, core_clk, core_rst_n, scan
+
+All eight partitions are placed R0 in one row and span from the north strip
+to the south strip. The channels between neighbours are 10 um wide (12 um at
+most) and hold the ring hops and the top's supply straps. The top column
+between u_port3 and u_port4 holds the engine and the ten SRAMs in two rows of
+five, state above phase, with a pin-access gap of about 7 um beside each
+macro's pin edge. Inside a partition the lane receivers lie along the north
+edge, the trackers in the middle, and the insertion stage and the output
+register along the south edge next to the framer and bus pins. Ring pins are
+on the west and east edges at the same height, so each hop crosses its channel
+straight.
+
+csf_port routes M1 to M6 with its supply pins on M6. The top routes M1 to M7,
+and one M7 track in three is blocked over the whole die for the chip buses
+above. The static IR-drop limit of 3% is shared as 1.5% to csf_port and 1.5%
+to the top, with each SRAM counted at 2 mW.
+
+Clock structure
+---------------
+
+core_clk enters at the south centre and runs along the south strip as a
+balanced trunk to each partition's core_clk pin, at the middle of its south
+edge, and to the top column. The insertion delay from the block pin is at most
+595 ps. csf_port's core_clk tree is built to 50 ps of skew, and the trunk and
+the top's own sinks (flops and SRAM clock pins, on the register tree) share
+the other 50 ps of the block's 100 ps at both corners. Each lane clock enters
+above its partition and goes straight down into it, with 80 ps of skew within
+the partition. ring_clk runs along the south strip to each partition.
