@@ -375,8 +375,28 @@ update that passes the incoming JC through only in a multiframe B whose
 output Cm equals the incoming Cm announced for B. The partition then inserts
 through B with the incoming JC passed and returns the tributary to traffic at
 B + 1 by itself. Until then the engine announces the incoming Cm in force of
-the multiframe in flight (one step at most from the Cm in force), which
-matches a constant and an alternating incoming Cm.
+the multiframe in flight, which a constant and an alternating incoming Cm
+take again; a change of more than one uses the full coding. While the JC is
+passed, the engine sends nothing for the tributary, even if the action
+returns; it decides again after the tributary is back in traffic.
+
+The engine sends at most one update per tributary per multiframe, and only
+after status_next_seen, since the landing multiframe's incoming Cm must be
+known. While the HO frame is lost no JC arrives, so the engine does not enter
+an action, and the partition's own ODUk-AIS covers the tributary. After a
+dropped update the engine takes the base Cm from status_cm_out and sends
+again for a later boundary. The phase word keeps the last update (Cm,
+position, MFAS, landing count, action, pass-through flag); a record whose
+landing count is neither the current nor the next multiframe is stale and is
+cleared, so the 4-bit count cannot match an old record.
+
+The status index leads the SRAM read by STATUS_LATENCY + 3 cycles, and ring
+slots are planned at the same time, so the decision in cycle r + 2 sees the
+words and status of one channel. A ring read in the cycle of the sweep's
+write to the same word returns the old word. A ring write that lands between
+a visit's read and its write leaves that visit deciding on the old
+configuration, and the write masks keep both writes. Type 3 is treated as
+ODUk.
 
 SRAMs
 ~~~~~
@@ -446,6 +466,52 @@ output buffer and the wire, so the output register sits within 20 um of its
 pin. The insertion delay from the block pin is bounded on its own, at 595 ps
 for core_clk and each lane clock. Lane inputs have 1,050 ps of input delay
 against 2,346 ps.
+
+csf_port is timed alone with port budgets derived from the top's. Each bus
+between the top and a partition is registered on both sides, so the
+partition's SDC gives each side half the period. The lane inputs and the
+framer outputs have no register at the top, and 100 ps of their top budget
+is left to the port buffer and the wire in the top's strip. Minimum delays are
+0 ps at every port.
+
+.. list-table:: csf_port port budgets
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - csf_port budget
+     - derived from
+   * - param_*, core_rst_n
+     - core_clk
+     - input 488.6 ps
+     - half of 977.1 ps
+   * - status_*
+     - core_clk
+     - output 488.6 ps
+     - half of 977.1 ps
+   * - tx_data, tx_valid, tx_frame
+     - core_clk
+     - output 590 ps
+     - 490 ps at the top's pin, plus 100 ps
+   * - lane<L>_data
+     - lane<L>_clk
+     - input 1,150 ps
+     - 1,050 ps at the top's pin, plus 100 ps
+   * - ring_in_data, ring_in_frame, ring_rst_n
+     - ring_clk
+     - input 5,000 ps
+     - half of 10 ns (4,000 ps at the west pin leaves 1,000 ps to u_port0)
+   * - ring_out_data, ring_out_frame
+     - ring_clk
+     - output 5,000 ps
+     - half of 10 ns (4,000 ps at the east pin leaves 1,000 ps from u_port7)
+   * - lane<L>_rst_n
+     - none
+     - 900 ps to its synchronizer
+     - the crossing bound
+
+In shift mode every input and output of csf_port has half the scan period
+(5,000 ps) against scan_clk, and every port of the top 4,000 ps.
 
 Floorplan
 ---------

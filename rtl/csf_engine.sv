@@ -1,0 +1,552 @@
+module csf_engine #(
+  parameter int TRIBUTARIES = 80,
+  parameter int STATUS_LATENCY = 7
+) (
+  input  logic         core_clk,
+  input  logic         core_rst_n,
+  input  logic         scan_mode,
+  input  logic         reg_request,
+  input  logic         reg_write,
+  input  logic [15:0]  reg_address,
+  input  logic [63:0]  reg_wdata,
+  output logic         reg_done,
+  output logic         reg_error,
+  output logic [63:0]  reg_rdata,
+  output logic [7:0]   param_valid,
+  output logic [6:0]   param_tributary,
+  output logic [2:0]   param_action,
+  output logic         param_jc_through,
+  output logic [3:0]   param_landing,
+  output logic [13:0]  param_cm,
+  output logic [13:0]  param_position,
+  output logic [7:0]   param_mfas,
+  output logic [6:0]   param_status_index,
+  input  logic [7:0]   status_fail,
+  input  logic [23:0]  status_stat,
+  input  logic [111:0] status_cm_in,
+  input  logic [111:0] status_cm_in_next,
+  input  logic [7:0]   status_next_seen,
+  input  logic [111:0] status_cm_out,
+  input  logic [111:0] status_position,
+  input  logic [63:0]  status_mfas,
+  input  logic [23:0]  status_action,
+  input  logic [7:0]   status_dropped,
+  input  logic [31:0]  status_mf_count,
+  input  logic [7:0]   status_near
+);
+
+  localparam int CHANNELS = 8 * TRIBUTARIES;
+  localparam int RAMS = 5;
+
+  // Stages are counted from the cycle after a slot is planned. The status
+  // is taken two cycles ahead of the read, because the phase residues need
+  // four cycles before the slot count comes out of the SRAM.
+  localparam int ARRIVE = STATUS_LATENCY + 1;
+  localparam int READ = ARRIVE + 2;
+  localparam int DATA = READ + 1;
+  localparam int DECIDE = DATA + 1;
+
+  localparam logic [63:0] STATE_SWEEP_MASK = {30'h3fff_ffff, 34'd0};
+  localparam logic [63:0] STATE_RING_MASK = {30'd0, 34'h3_ffff_ffff};
+
+  // SRAM clear after reset
+  logic [7:0] clear_count;
+  logic       clear_done;
+
+  assign clear_done = clear_count[7];
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      clear_count <= 8'd0;
+    end else if (!clear_done) begin
+      clear_count <= clear_count + 8'd1;
+    end
+  end
+
+  // ring requests
+  logic       address_state;
+  logic       address_phase;
+  logic       address_clear;
+  logic       ring_pending;
+  logic       ring_scheduled;
+  logic       ring_write;
+  logic       ring_phase;
+  logic [9:0] ring_channel;
+  logic       take_ring;
+
+  assign address_state = reg_address[15:10] == 6'd0 && reg_address[9:0] < 10'(CHANNELS);
+  assign address_phase = reg_address[15:10] == 6'd1 && reg_address[9:0] < 10'(CHANNELS);
+  assign address_clear = reg_address == 16'h0800;
+  assign take_ring = ring_pending && !ring_scheduled;
+
+  // schedule: one channel per cycle, or a cycle yielded to the ring
+  logic [9:0]      sweep_channel;
+  logic [DECIDE:1] slot_sweep;
+  logic [DECIDE:1] slot_ring;
+  logic [9:0]      slot_channel [1:DECIDE];
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      sweep_channel <= 10'd0;
+      param_status_index <= 7'd0;
+      slot_sweep <= '0;
+      slot_ring <= '0;
+      for (int k = 1; k <= DECIDE; k++) begin
+        slot_channel[k] <= 10'd0;
+      end
+    end else begin
+      slot_sweep <= {slot_sweep[DECIDE-1:1], clear_done && !take_ring};
+      slot_ring <= {slot_ring[DECIDE-1:1], clear_done && take_ring};
+      slot_channel[1] <= take_ring ? ring_channel : sweep_channel;
+      for (int k = 2; k <= DECIDE; k++) begin
+        slot_channel[k] <= slot_channel[k - 1];
+      end
+      if (clear_done && !take_ring) begin
+        sweep_channel <= sweep_channel == 10'(CHANNELS - 1) ? 10'd0 : sweep_channel + 10'd1;
+        param_status_index <= sweep_channel[9:3];
+      end
+    end
+  end
+
+  logic [9:0] arrive_channel;
+  logic       decide_valid;
+  logic [9:0] decide_channel;
+
+  assign arrive_channel = slot_channel[ARRIVE];
+  assign decide_valid = slot_sweep[DECIDE];
+  assign decide_channel = slot_channel[DECIDE];
+
+  // status of the arriving channel's port
+  logic [2:0]  arrive_port;
+  logic [13:0] arrive_cm_out;
+  logic [13:0] arrive_position;
+  logic [7:0]  arrive_mfas;
+  logic [52:0] arrive_status;
+
+  assign arrive_port = arrive_channel[2:0];
+  assign arrive_cm_out = status_cm_out[arrive_port * 14 +: 14];
+  assign arrive_position = status_position[arrive_port * 14 +: 14];
+  assign arrive_mfas = status_mfas[arrive_port * 8 +: 8];
+  assign arrive_status = {
+    status_fail[arrive_port],
+    status_cm_in[arrive_port * 14 +: 14],
+    status_cm_in_next[arrive_port * 14 +: 14],
+    status_next_seen[arrive_port],
+    arrive_cm_out,
+    status_action[arrive_port * 3 +: 3],
+    status_dropped[arrive_port],
+    status_mf_count[arrive_port * 4 +: 4],
+    status_near[arrive_port]
+  };
+
+  logic [52:0] status_delay [DECIDE - ARRIVE];
+
+  always_ff @(posedge core_clk) begin
+    status_delay[0] <= arrive_status;
+    for (int k = 1; k < DECIDE - ARRIVE; k++) begin
+      status_delay[k] <= status_delay[k - 1];
+    end
+  end
+
+  logic        decide_fail;
+  logic [13:0] decide_cm_in;
+  logic [13:0] decide_cm_in_next;
+  logic        decide_next_seen;
+  logic [13:0] decide_cm_out;
+  logic [2:0]  decide_action;
+  logic        decide_dropped;
+  logic [3:0]  decide_mf_count;
+  logic        decide_near;
+
+  assign {
+    decide_fail,
+    decide_cm_in,
+    decide_cm_in_next,
+    decide_next_seen,
+    decide_cm_out,
+    decide_action,
+    decide_dropped,
+    decide_mf_count,
+    decide_near
+  } = status_delay[DECIDE - ARRIVE - 1];
+
+  // SRAM read
+  logic [2:0]      read_instance;
+  logic            read_state;
+  logic            read_phase;
+  logic [RAMS-1:0] state_read_enable;
+  logic [RAMS-1:0] phase_read_enable;
+  logic [6:0]      read_address;
+  logic [63:0]     state_read_data [RAMS];
+  logic [63:0]     phase_read_data [RAMS];
+
+  assign read_instance = slot_channel[READ][9:7];
+  assign read_address = slot_channel[READ][6:0];
+  assign read_state = slot_sweep[READ] || (slot_ring[READ] && !ring_write && !ring_phase);
+  assign read_phase = slot_sweep[READ] || (slot_ring[READ] && !ring_write && ring_phase);
+
+  always_comb begin
+    for (int i = 0; i < RAMS; i++) begin
+      state_read_enable[i] = read_state && read_instance == 3'(i);
+      phase_read_enable[i] = read_phase && read_instance == 3'(i);
+    end
+  end
+
+  // read data registered before any decision
+  logic [2:0]  data_instance;
+  logic [63:0] state_word;
+  logic [63:0] phase_word;
+
+  assign data_instance = slot_channel[DATA][9:7];
+
+  always_ff @(posedge core_clk) begin
+    case (data_instance)
+      3'd1: state_word <= state_read_data[1];
+      3'd2: state_word <= state_read_data[2];
+      3'd3: state_word <= state_read_data[3];
+      3'd4: state_word <= state_read_data[4];
+      default: state_word <= state_read_data[0];
+    endcase
+    case (data_instance)
+      3'd1: phase_word <= phase_read_data[1];
+      3'd2: phase_word <= phase_read_data[2];
+      3'd3: phase_word <= phase_read_data[3];
+      3'd4: phase_word <= phase_read_data[4];
+      default: phase_word <= phase_read_data[0];
+    endcase
+  end
+
+  // decision and landing phase
+  logic [29:0] state_engine;
+  logic [27:0] phase_engine;
+  logic        send;
+  logic [2:0]  update_action;
+  logic        update_jc_through;
+  logic [3:0]  update_landing;
+  logic [13:0] update_cm;
+  logic [13:0] landing_position;
+  logic [7:0]  landing_mfas;
+
+  csf_engine_decide u_decide (
+    .state_word        (state_word),
+    .phase_word        (phase_word),
+    .fail              (decide_fail),
+    .cm_in             (decide_cm_in),
+    .cm_in_next        (decide_cm_in_next),
+    .next_seen         (decide_next_seen),
+    .cm_out            (decide_cm_out),
+    .action_now        (decide_action),
+    .dropped           (decide_dropped),
+    .mf_count          (decide_mf_count),
+    .near              (decide_near),
+    .state_engine      (state_engine),
+    .phase_engine      (phase_engine),
+    .send              (send),
+    .update_action     (update_action),
+    .update_jc_through (update_jc_through),
+    .update_landing    (update_landing),
+    .update_cm         (update_cm)
+  );
+
+  csf_engine_phase u_phase (
+    .clk              (core_clk),
+    .cm               (arrive_cm_out),
+    .position         (arrive_position),
+    .mfas             (arrive_mfas),
+    .slots            (state_word[11:5]),
+    .landing_position (landing_position),
+    .landing_mfas     (landing_mfas)
+  );
+
+  // write stage: the clear, the sweep's own fields, or a ring write of the
+  // configuration in the write cycle that its yielded slot left free
+  logic [RAMS-1:0] write_state_enable;
+  logic [RAMS-1:0] write_phase_enable;
+  logic [6:0]      write_address;
+  logic [63:0]     write_state_data;
+  logic [63:0]     write_state_mask;
+  logic [27:0]     write_phase_engine;
+  logic [13:0]     write_phase_cm;
+  logic            write_phase_low;
+  logic            write_clear;
+  logic [RAMS-1:0] decide_instance;
+
+  always_comb begin
+    for (int i = 0; i < RAMS; i++) begin
+      decide_instance[i] = decide_channel[9:7] == 3'(i);
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      write_state_enable <= '0;
+      write_phase_enable <= '0;
+      write_clear <= 1'b0;
+    end else begin
+      write_clear <= !clear_done;
+      if (!clear_done) begin
+        write_state_enable <= '1;
+        write_phase_enable <= '1;
+      end else if (decide_valid) begin
+        write_state_enable <= decide_instance;
+        write_phase_enable <= decide_instance;
+      end else if (slot_ring[DECIDE] && ring_write) begin
+        write_state_enable <= decide_instance;
+        write_phase_enable <= '0;
+      end else begin
+        write_state_enable <= '0;
+        write_phase_enable <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!clear_done) begin
+      write_address <= clear_count[6:0];
+      write_state_data <= 64'd0;
+      write_state_mask <= '1;
+      write_phase_engine <= 28'd0;
+      write_phase_cm <= 14'd0;
+      write_phase_low <= 1'b1;
+    end else begin
+      write_address <= decide_channel[6:0];
+      write_phase_engine <= phase_engine;
+      write_phase_cm <= update_cm;
+      write_phase_low <= send;
+      if (slot_ring[DECIDE]) begin
+        write_state_data <= {30'd0, reg_wdata[33:0]};
+        write_state_mask <= STATE_RING_MASK;
+      end else begin
+        write_state_data <= {state_engine, 34'd0};
+        write_state_mask <= STATE_SWEEP_MASK;
+      end
+    end
+  end
+
+  // The landing phase joins the phase word in the write cycle itself, which
+  // leaves its reduction the whole cycle before the macro's setup.
+  logic [63:0] write_phase_data;
+  logic [63:0] write_phase_mask;
+
+  assign write_phase_data = {
+    write_phase_engine,
+    landing_mfas & {8{!write_clear}},
+    landing_position & {14{!write_clear}},
+    write_phase_cm
+  };
+  assign write_phase_mask = {28'hfff_ffff, {36{write_phase_low}}};
+
+  // SRAMs, channel c in instance c / 128 at word c mod 128
+  csf_sram_128x64 u_state_ram0 (
+    .clk           (core_clk),
+    .scan_mode     (scan_mode),
+    .read_enable   (state_read_enable[0]),
+    .read_address  (read_address),
+    .read_data     (state_read_data[0]),
+    .write_enable  (write_state_enable[0]),
+    .write_address (write_address),
+    .write_data    (write_state_data),
+    .write_mask    (write_state_mask)
+  );
+
+  csf_sram_128x64 u_state_ram1 (
+    .clk           (core_clk),
+    .scan_mode     (scan_mode),
+    .read_enable   (state_read_enable[1]),
+    .read_address  (read_address),
+    .read_data     (state_read_data[1]),
+    .write_enable  (write_state_enable[1]),
+    .write_address (write_address),
+    .write_data    (write_state_data),
+    .write_mask    (write_state_mask)
+  );
+
+  csf_sram_128x64 u_state_ram2 (
+    .clk           (core_clk),
+    .scan_mode     (scan_mode),
+    .read_enable   (state_read_enable[2]),
+    .read_address  (read_address),
+    .read_data     (state_read_data[2]),
+    .write_enable  (write_state_enable[2]),
+    .write_address (write_address),
+    .write_data    (write_state_data),
+    .write_mask    (write_state_mask)
+  );
+
+  csf_sram_128x64 u_state_ram3 (
+    .clk           (core_clk),
+    .scan_mode     (scan_mode),
+    .read_enable   (state_read_enable[3]),
+    .read_address  (read_address),
+    .read_data     (state_read_data[3]),
+    .write_enable  (write_state_enable[3]),
+    .write_address (write_address),
+    .write_data    (write_state_data),
+    .write_mask    (write_state_mask)
+  );
+
+  csf_sram_128x64 u_state_ram4 (
+    .clk           (core_clk),
+    .scan_mode     (scan_mode),
+    .read_enable   (state_read_enable[4]),
+    .read_address  (read_address),
+    .read_data     (state_read_data[4]),
+    .write_enable  (write_state_enable[4]),
+    .write_address (write_address),
+    .write_data    (write_state_data),
+    .write_mask    (write_state_mask)
+  );
+
+  csf_sram_128x64 u_phase_ram0 (
+    .clk           (core_clk),
+    .scan_mode     (scan_mode),
+    .read_enable   (phase_read_enable[0]),
+    .read_address  (read_address),
+    .read_data     (phase_read_data[0]),
+    .write_enable  (write_phase_enable[0]),
+    .write_address (write_address),
+    .write_data    (write_phase_data),
+    .write_mask    (write_phase_mask)
+  );
+
+  csf_sram_128x64 u_phase_ram1 (
+    .clk           (core_clk),
+    .scan_mode     (scan_mode),
+    .read_enable   (phase_read_enable[1]),
+    .read_address  (read_address),
+    .read_data     (phase_read_data[1]),
+    .write_enable  (write_phase_enable[1]),
+    .write_address (write_address),
+    .write_data    (write_phase_data),
+    .write_mask    (write_phase_mask)
+  );
+
+  csf_sram_128x64 u_phase_ram2 (
+    .clk           (core_clk),
+    .scan_mode     (scan_mode),
+    .read_enable   (phase_read_enable[2]),
+    .read_address  (read_address),
+    .read_data     (phase_read_data[2]),
+    .write_enable  (write_phase_enable[2]),
+    .write_address (write_address),
+    .write_data    (write_phase_data),
+    .write_mask    (write_phase_mask)
+  );
+
+  csf_sram_128x64 u_phase_ram3 (
+    .clk           (core_clk),
+    .scan_mode     (scan_mode),
+    .read_enable   (phase_read_enable[3]),
+    .read_address  (read_address),
+    .read_data     (phase_read_data[3]),
+    .write_enable  (write_phase_enable[3]),
+    .write_address (write_address),
+    .write_data    (write_phase_data),
+    .write_mask    (write_phase_mask)
+  );
+
+  csf_sram_128x64 u_phase_ram4 (
+    .clk           (core_clk),
+    .scan_mode     (scan_mode),
+    .read_enable   (phase_read_enable[4]),
+    .read_address  (read_address),
+    .read_data     (phase_read_data[4]),
+    .write_enable  (write_phase_enable[4]),
+    .write_address (write_address),
+    .write_data    (write_phase_data),
+    .write_mask    (write_phase_mask)
+  );
+
+  // updates leave the cycle after the write
+  logic        update_valid;
+  logic [2:0]  update_port;
+  logic [6:0]  update_tributary;
+  logic [2:0]  update_action_q;
+  logic        update_jc_through_q;
+  logic [3:0]  update_landing_q;
+  logic [13:0] update_cm_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= decide_valid && send;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    update_port <= decide_channel[2:0];
+    update_tributary <= decide_channel[9:3];
+    update_action_q <= update_action;
+    update_jc_through_q <= update_jc_through;
+    update_landing_q <= update_landing;
+    update_cm_q <= update_cm;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      param_valid <= 8'd0;
+      param_tributary <= 7'd0;
+      param_action <= 3'd0;
+      param_jc_through <= 1'b0;
+      param_landing <= 4'd0;
+      param_cm <= 14'd0;
+      param_position <= 14'd0;
+      param_mfas <= 8'd0;
+    end else begin
+      param_valid <= update_valid ? 8'd1 << update_port : 8'd0;
+      if (update_valid) begin
+        param_tributary <= update_tributary;
+        param_action <= update_action_q;
+        param_jc_through <= update_jc_through_q;
+        param_landing <= update_landing_q;
+        param_cm <= update_cm_q;
+        param_position <= landing_position;
+        param_mfas <= landing_mfas;
+      end
+    end
+  end
+
+  // ring requests and answers
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      ring_pending <= 1'b0;
+      ring_scheduled <= 1'b0;
+      ring_write <= 1'b0;
+      ring_phase <= 1'b0;
+      ring_channel <= 10'd0;
+      reg_done <= 1'b0;
+      reg_error <= 1'b0;
+      reg_rdata <= 64'd0;
+    end else begin
+      reg_done <= 1'b0;
+      if (reg_request) begin
+        if (address_clear && !reg_write) begin
+          reg_done <= 1'b1;
+          reg_error <= 1'b0;
+          reg_rdata <= {63'd0, clear_done};
+        end else if (clear_done && (address_state || (address_phase && !reg_write))) begin
+          ring_pending <= 1'b1;
+          ring_write <= reg_write;
+          ring_phase <= address_phase;
+          ring_channel <= reg_address[9:0];
+        end else begin
+          reg_done <= 1'b1;
+          reg_error <= 1'b1;
+          reg_rdata <= 64'd0;
+        end
+      end
+      if (take_ring && clear_done) begin
+        ring_scheduled <= 1'b1;
+      end
+      if (slot_ring[DECIDE]) begin
+        ring_pending <= 1'b0;
+        ring_scheduled <= 1'b0;
+        reg_done <= 1'b1;
+        reg_error <= 1'b0;
+        reg_rdata <= ring_write ? 64'd0 : ring_phase ? phase_word : state_word;
+      end
+    end
+  end
+
+endmodule
