@@ -226,8 +226,10 @@ The frame tracker searches FAS at all 16 byte offsets of the 128-bit stream.
 Two FAS at the same offset one frame apart declare in-frame; five missing FAS
 in a row declare out-of-frame. In frame, the stream is rotated so that the
 FAS starts in byte lane 0 of word 0, and a flywheel keeps the row, word,
-MFAS and OMFI counts. The multiframe boundary is word 0 of the frame with
-OMFI = 0, and the port's multiframe count (4 bits) steps there.
+MFAS and OMFI counts. OMFI is taken from row 3, column 16 of every in-frame
+frame and counted on from there. The first frame after the frame is found has
+no boundary and no JC decode. The multiframe boundary is word 0 of the frame
+with OMFI = 0, and the port's multiframe count (4 bits) steps there.
 
 HO frame lost
 ~~~~~~~~~~~~~
@@ -236,8 +238,8 @@ While a lane is in reset or unlocked, the deskew is not aligned, or the frame
 tracker is out of frame, the port keeps the output cadence and its flywheel,
 and csf_insert writes the whole HO overhead itself: FAS, MFAS and OMFI from
 the flywheel, PSI[0] = 0x21, PSI[2 + s] from the slot map, and in the slot
-overhead of each used slot the JC bytes of its tributary's inserted Cm with
-their CRC. Every other overhead byte is zero. Every tributary that has no
+overhead of each tributary's highest slot the JC bytes of its inserted Cm
+with their CRC. Every other overhead byte is zero. Every tributary that has no
 action of its own is replaced with ODUk-AIS, its position counting on with the
 Cm in force held. Slots not in use and the fixed stuff are zero.
 
@@ -258,8 +260,11 @@ the CRC-8 (x^8 + x^3 + x^2 + 1, initial value 0) of JC1 and JC2. JC4 to JC6
 carry zero while inserting and are passed through otherwise. II = DI = 0
 carries the new Cm in full. II = 1 announces Cm + 1 and sends the old Cm with
 C1, C3, ..., C13 inverted. DI = 1 announces Cm - 1 and sends the old Cm with
-C2, C4, ..., C14 inverted. II = DI = 1, or a CRC error, keeps the Cm in force
-and sets the JC alarm. The inserted JC uses the increment or decrement coding
+C2, C4, ..., C14 inverted. The announced value is decoded from the old Cm
+carried in the C bits (the bits restored, plus or minus one), so a tracker
+that has not yet seen a Cm can decode it. II = DI = 1, or a CRC error, keeps
+the Cm in force and sets the JC alarm. The CRC runs over JC1 then JC2, most
+significant bit first. The inserted JC uses the increment or decrement coding
 for a change of one, and the full coding otherwise.
 
 The tributary tracker keeps, for each tributary, the LO frame position (the
@@ -269,7 +274,11 @@ the GMP word count, and the FAS check of the LO frame (loss of frame after
 five missing FAS, in frame after two). A tributary's position advances by the
 number of its data bytes in each word. Its count for word n is formed in the
 cycle before, so the loop on the position register holds only the add and the
-wrap. The STAT field (row 1, column 3, bits 2 to 0 of the PM byte) is kept for
+wrap. After a core reset every tributary's position, MFAS and Cm values are
+0. They are latched only at boundaries, so a tributary in traffic has output
+Cm 0 until the first boundary after the frame is found. A found LO FAS sets
+the position to 6 and counts as the first of the two that declare the LO
+frame. The LO MFAS is taken at position 6 and steps at the wrap. The STAT field (row 1, column 3, bits 2 to 0 of the PM byte) is kept for
 status.
 
 Replacement signals
@@ -365,10 +374,12 @@ Entering an action. The engine waits until status shows the incoming Cm
 announced for the landing multiframe, honours it, and asks the partition to
 announce a Cm one step from it toward the nominal Cm.
 
-Inserting. Once per multiframe the engine sends the next Cm: one step toward
-the nominal integer while further than one step away, and then, from an 8-bit
-accumulator of the nominal fraction, the integer above on a carry and the
-integer below otherwise.
+Inserting. Once per multiframe the engine sends the next Cm. It steps by one
+while the Cm is outside [integer, integer + 1] of the nominal Cm (or away
+from the integer when the fraction is 0). Inside that range the carry of an
+8-bit accumulator of the nominal fraction chooses the integer above, and no
+carry the integer below. The same rule applies when entering. A landing with
+JC pass-through passes all six JC bytes.
 
 Switch back. When the action ends, the engine keeps inserting. It sends the
 update that passes the incoming JC through only in a multiframe B whose

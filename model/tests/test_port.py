@@ -1,0 +1,165 @@
+import unittest
+
+from model import gen_cases
+from model.otn import (FAS, HO_PAYLOAD_TYPE, JC_PLACE, LO_FRAME_BYTES, NONE, ODU_LCK, SLOTS,
+                       Geometry, jc_decode, replacement_byte)
+from model.port import Port, Update, output_valid
+from model.source import HoSender, LoSource, TributaryPlan
+from model.system import Demapper
+
+GEOMETRY = Geometry()
+
+
+def place(row, column):
+    return row * GEOMETRY.row_bytes + column - 1
+
+
+class Cases(unittest.TestCase):
+    @classmethod
+    def setUpClass(cls):
+        cls.slots = gen_cases.build(gen_cases.case_slots())
+        cls.lock = gen_cases.build(gen_cases.case_lock_entry())
+
+    def test_pass_through_keeps_every_byte(self):
+        for number, frame in self.slots["outputs"]:
+            if number >= 2:
+                self.assertEqual(frame, self.slots["frames"][number], number)
+        self.assertEqual(self.slots["updates"], [])
+
+    def test_file_sizes_and_formats(self):
+        for case in (self.slots, self.lock):
+            self.assertLess(67 * len(case["lanes"]), 200_000)
+            self.assertTrue(all(len(line) == 66 for line in case["lanes"]))
+            self.assertTrue(all(len(line) == 21 for line in case["ring"]))
+            self.assertTrue(all(len(line) == 32 for line in case["expected"]))
+            self.assertEqual(int(case["meta"][1], 16), len(case["expected"]))
+            first = bytes.fromhex(case["expected"][0])[::-1]
+            self.assertEqual(first[:6], FAS)
+            self.assertEqual(first[6], int(case["meta"][0], 16))
+
+    def test_slots_above_40_and_row_end(self):
+        port = self.slots["port"]
+        used = {slot for slot in range(40, SLOTS) if port.owner[slot] is not None}
+        self.assertEqual(used, set(range(40, SLOTS)))
+        straddle = port.tributaries[17].slots
+        self.assertIn(39, straddle)
+        self.assertTrue(any(slot >= 40 for slot in straddle))
+
+    def test_lock_lands_on_the_boundary(self):
+        updates = [update for update, accepted in self.lock["updates"] if accepted]
+        entry = updates[0]
+        self.assertEqual((entry.tributary, entry.action), (17, ODU_LCK))
+        self.assertEqual((entry.position, entry.mfas), (0, 0))
+        frames = self.lock["frames"]
+        outputs = dict(self.lock["outputs"])
+        for number in (2, 3, 4, 5):
+            self.assertEqual(outputs[number], frames[number])
+        self.assertEqual(frames[6][place(3, 16)], 0)
+
+    def test_lock_bytes_follow_the_straddling_slots(self):
+        frames = self.lock["frames"]
+        out = dict(self.lock["outputs"])[6]
+        slots = gen_cases.STRADDLE_SLOTS
+        demapper = Demapper(slots, GEOMETRY, cm=14650)
+        demapper.frame(out)
+        expected = bytes(replacement_byte(ODU_LCK, p, 0) for p in range(len(demapper.data)))
+        self.assertEqual(bytes(demapper.data), expected)
+        self.assertGreater(len(demapper.data), 8 * 3800 // 80 * 4 * 0.9)
+        owner = set(slots)
+        for offset, (old, new) in enumerate(zip(frames[6], out)):
+            row, column = divmod(offset, GEOMETRY.row_bytes)
+            payload = column - 16
+            slot = (payload + 40 * (row % 2)) % SLOTS if 0 <= payload < 3800 else None
+            if slot not in owner:
+                self.assertEqual(old, new, offset)
+
+
+class LostFrame(unittest.TestCase):
+    def setUp(self):
+        plans = [TributaryPlan(9, [3, 41, 70], [14000, 14000, 14000], LoSource(position=500)),
+                 TributaryPlan(2, [77], [14528, 14528, 14528], LoSource())]
+        self.sender = HoSender(plans, GEOMETRY, mfas=230, omfi=68, seed=3)
+        self.port = Port(self.sender.msi, GEOMETRY)
+        for _ in range(14):
+            self.port.frame(self.sender.frame())
+
+    def test_flywheel_overhead(self):
+        port = self.port
+        omfi, mfas = port.omfi, port.mfas
+        self.assertEqual(omfi, 2)
+        frames = [port.frame(None) for _ in range(70)]
+        for count, frame in enumerate(frames):
+            self.assertEqual(frame[:6], FAS)
+            self.assertEqual(frame[6], (mfas + count) & 0xFF)
+            self.assertEqual(frame[place(3, 16)], (omfi + count) % 80)
+        by_mfas = {frame[6]: frame for frame in frames}
+        self.assertEqual(by_mfas[0][place(3, 15)], HO_PAYLOAD_TYPE)
+        self.assertEqual(by_mfas[2 + 41][place(3, 15)], 0x80 | 9)
+        self.assertEqual(by_mfas[2 + 5][place(3, 15)], 0)
+
+        by_omfi = {frame[place(3, 16)]: frame for frame in frames}
+        jc_frame = by_omfi[70]
+        jc = {number: jc_frame[place(*where)] for number, where in JC_PLACE.items()}
+        self.assertEqual(jc_decode(jc[1], jc[2], jc[3], 0), (14000, False))
+        self.assertEqual((jc[4], jc[5], jc[6]), (0, 0, 0))
+        other = by_omfi[41]
+        self.assertEqual([other[place(row, column)] for row in range(3) for column in (15, 16)],
+                         [0] * 6)
+        for row in range(4):
+            for column in range(8, 15):
+                self.assertEqual(by_omfi[12][place(row, column)], 0)
+
+    def test_ais_counts_on_and_the_rest_is_zero(self):
+        tributary = self.port.tributaries[9]
+        self.assertEqual((tributary.action, tributary.cm_out), (NONE, 14000))
+        position, mfas = tributary.in_position, tributary.in_mfas
+        frames = [self.port.frame(None) for _ in range(3)]
+        demapper = Demapper([3, 41, 70], GEOMETRY, cm=14000)
+        for frame in frames:
+            demapper.frame(frame)
+        expected = bytearray()
+        for _ in range(len(demapper.data)):
+            expected.append(replacement_byte(1, position, mfas))
+            position += 1
+            if position == LO_FRAME_BYTES:
+                position, mfas = 0, (mfas + 1) & 0xFF
+        self.assertEqual(bytes(demapper.data), bytes(expected))
+        self.assertGreater(len(expected), 3 * 3 * 190 * 0.9)
+        for offset, value in enumerate(frames[0]):
+            row, column = divmod(offset, GEOMETRY.row_bytes)
+            payload = column - 16
+            if payload < 0:
+                continue
+            slot = (payload + 40 * (row % 2)) % SLOTS if payload < 3800 else None
+            if slot not in (3, 41, 70, 77):
+                self.assertEqual(value, 0, offset)
+
+
+class Landing(unittest.TestCase):
+    def test_update_lands_only_on_its_boundary(self):
+        port = Port([0x80 | 1] + [0] * 79, GEOMETRY)
+        port.frame(None)
+        count = port.mf_count
+        late = Update(1, ODU_LCK, count, 100, 0, 0)
+        self.assertFalse(port.accept(late))
+        self.assertTrue(port.status(1).dropped)
+        good = Update(1, ODU_LCK, (count + 1) % 16, 100, 0, 0)
+        self.assertTrue(port.accept(good))
+        self.assertFalse(port.status(1).dropped)
+        while port.omfi != 0:
+            port.frame(None)
+            self.assertEqual(port.tributaries[1].action, NONE)
+        port.frame(None)
+        self.assertEqual(port.tributaries[1].action, ODU_LCK)
+        self.assertEqual(port.tributaries[1].cm_out_next, 100)
+
+
+class Cadence(unittest.TestCase):
+    def test_956_words_in_1195_cycles(self):
+        self.assertEqual(sum(output_valid(cycle) for cycle in range(1195)), 956)
+        self.assertFalse(output_valid(4))
+        self.assertTrue(output_valid(1195))
+
+
+if __name__ == "__main__":
+    unittest.main()
