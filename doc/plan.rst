@@ -153,8 +153,10 @@ lane<L>_data[63:0] the payload, bit 0 first on the line and byte 0 in bits
 The payload is scrambled with the self-synchronizing scrambler
 x^58 + x^39 + 1 on every block, markers and idles included. Block lock is
 declared after 64 consecutive valid headers and lost after 16 invalid headers
-in a window of 64. Blocks are written to the elastic buffer only while the
-lane is locked.
+in a window of 64, windows running back to back from lock. Blocks are written
+to the elastic buffer only while the lane is locked. A block with an invalid
+header is dropped silently; an errored control block or a marker with the
+wrong lane number is dropped and counted while locked.
 
 The ODU4 stream is striped over the lanes in 8-byte blocks: stream block i goes
 to lane i mod 4. The sender places a marker on all four lanes after the same
@@ -175,10 +177,23 @@ underflow set the lane's alarm bit and make the deskew realign.
 
 The deskew starts once all four lanes are locked. It discards entries of each
 buffer up to a marker at its head, then waits until all four heads are
-markers and every buffer holds at least 8 entries, pops the four markers
+markers and every buffer holds at least 6 entries, pops the four markers
 together and from then reads the four buffers together. A marker that is not
 at all four heads in the same read is a deskew error, and the deskew starts
-over. Every later common marker is popped without giving data. The depth
+over. Every later common marker is popped without giving data. The write side
+sees reads about three entries late, so a start level of 8 overflowed the
+lane that leads by four blocks, and 6 is used. The deskew gives up waiting at
+its markers to avoid overflow: at 10 entries while not all lanes show a
+marker, and at 14 while all do but some hold fewer than 6. After any full
+buffer it empties every buffer once before looking for markers again, because
+the lost block may sit behind a marker still held. Loss of lock, underflow
+and overflow drop alignment without a deskew error; deskew_error marks only a
+marker at some heads and data at others while aligned.
+
+A lane reset holds the write pointer, so the core side drains what is held
+and then sees the buffer empty. During a core reset the read pointer follows
+the synchronized write pointer, so nothing overflows. The write pointer is
+cleared only while the core side is also in reset. The depth
 covers four blocks of skew, a marker and a run of idles on each side, and the
 read cadence (256 bits every 2.5 cycles on average).
 
