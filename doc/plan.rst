@@ -464,7 +464,19 @@ its reset ends, and keeps its in-reset indication set after its reset until
 it has seen the synchronized request low. The ring side answers error when it
 sees the indication while it waits, once its request is withdrawn and the
 acknowledge is low. A write is therefore either done and answered done, or not
-done and answered error.
+done and answered error. The ring side ignores the in-reset indication for its
+first two wait cycles, since those samples predate the core side's view of the
+request. A new request is raised only once the synchronized acknowledge is
+low, which also covers a handshake cut by a ring reset. If the request falls
+during an access, the core side finishes the access without acknowledging it
+and then serves the next request edge. When the acknowledge and the in-reset
+indication are both seen, the acknowledge wins; a write answered done and then
+followed by a core reset is cleared by that reset.
+
+An answer carries hop count 0 and the request's tag and address. A read
+answers with the read data, also on error; a write, and an error from a core
+side in reset, echo the received data. A ring reset during an answer cuts it
+short, so the ring controller ignores answers around its own ring reset.
 
 Output
 ------
