@@ -243,7 +243,9 @@ in a row declare out-of-frame. In frame, the stream is rotated so that the
 FAS starts in byte lane 0 of word 0, and a flywheel keeps the row, word,
 MFAS and OMFI counts. OMFI is taken from row 3, column 16 of every in-frame
 frame and counted on from there. The first frame after the frame is found has
-no boundary and no JC decode. The multiframe boundary is word 0 of the frame
+no boundary and no JC decode, while GMP tracking and insertion run on the
+flywheel's OMFI. The flywheel starts at MFAS 0 and OMFI 0 after a core reset,
+so the first frame after reset is a multiframe boundary. The multiframe boundary is word 0 of the frame
 with OMFI = 0, and the port's multiframe count (4 bits) steps there.
 
 HO frame lost
@@ -349,9 +351,9 @@ Consequent-action engine
 The engine sweeps all channels in order, one per core cycle, so a channel is
 visited every 640 cycles at TRIBUTARIES = 80, plus one cycle for each ring
 access, since the sweep yields one cycle to it. For the channel of cycle r it
-sends the status index L cycles ahead, reads the state and phase words at r,
-has both words and the status in cycle r + 1, decides, and writes both words
-at r + 3 with masks that cover only the sweep's own fields. No channel is
+sends the status index ahead, reads the state and phase words at r,
+registers both words in cycle r + 1, decides in cycle r + 2, and writes both
+words at r + 3 with masks that cover only the sweep's own fields. No channel is
 visited twice within a sweep, so the sweep needs no bypass.
 
 Actions are, in priority: LCK (lock set), OCI (open set), the failure action
@@ -405,6 +407,14 @@ the multiframe in flight, which a constant and an alternating incoming Cm
 take again; a change of more than one uses the full coding. While the JC is
 passed, the engine sends nothing for the tributary, even if the action
 returns; it decides again after the tributary is back in traffic.
+
+A JC with a CRC error, or with II and DI both set, still sets
+status_next_seen, with status_cm_in_next equal to the Cm in force. A
+tributary whose JC sits in the last frame of the multiframe gets an update
+only when the sweep reaches it between JC3 and the NEAR_CYCLES window, about
+a third of the visits, so it steps and switches back only in some
+multiframes. The fraction accumulator steps on every update sent and is not
+wound back when the update is dropped.
 
 The engine sends at most one update per tributary per multiframe, and only
 after status_next_seen, since the landing multiframe's incoming Cm must be

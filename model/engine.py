@@ -84,25 +84,26 @@ def visit(tributary, config, state, status):
     """One sweep visit of a channel: the update to send, or None."""
     integrate(state, status.fail)
     wanted = desired_action(config, state)
-    if status.near:
-        return None
 
     landing = (status.mf_count + 1) % MF_COUNT_MODULUS
     sent = state.sent
-    if sent is not None and sent.landing == landing and not status.dropped:
+    # clear a stale record so that the 4-bit count cannot match it again
+    if sent is not None and sent.landing not in (status.mf_count, landing):
+        state.sent = sent = None
+    if status.near or not status.next_seen:
         return None
-    landed = (sent is not None and sent.landing == status.mf_count
-              and not status.dropped)
+    if sent is not None and sent.landing == landing:
+        return None
+    landed = sent is not None and not status.dropped
 
     if status.action == NONE:
-        state.sent = None
-        if wanted == NONE or not status.next_seen:
+        if wanted == NONE:
             return None
-        announced = status.cm_in_next
+        base = status.cm_in_next
     else:
         if landed and sent.jc_through:
             return None
-        announced = sent.cm if landed else status.cm_out
+        base = sent.cm if landed else status.cm_out
 
     position, mfas = landing_phase(config, status)
 
@@ -111,13 +112,11 @@ def visit(tributary, config, state, status):
         return state.sent
 
     if wanted != NONE:
-        cm, state.accumulator = next_cm(announced, config.nominal_integer,
+        cm, state.accumulator = next_cm(base, config.nominal_integer,
                                         config.nominal_fraction, state.accumulator)
         return send(wanted, cm)
 
-    if not status.next_seen:
-        return None
-    if announced == status.cm_in_next:
-        return send(status.action, status.cm_in_next, jc_through=True)
-    cm = min(max(status.cm_in, announced - 1), announced + 1)
-    return send(status.action, cm)
+    # switch back
+    if base == status.cm_in_next:
+        return send(status.action, base, jc_through=True)
+    return send(status.action, status.cm_in)

@@ -2,6 +2,7 @@ import argparse
 from dataclasses import dataclass, field
 from pathlib import Path
 
+from model.deskew import LanePath, LaneSetting
 from model.engine import ChannelConfig
 from model.lanes import LANES, LaneSender, receive_lanes
 from model.otn import (TYPE_ODU, Geometry, nominal_cm, nominal_fields)
@@ -119,6 +120,8 @@ def build(spec, geometry=Geometry(), am_period=4096):
     first_mfas = frames[first][6]
     return {
         "lanes": lane_lines,
+        "lines": lines,
+        "stream": stream,
         "ring": ring,
         "expected": [f"{int.from_bytes(word, 'little'):032x}" for word in expected],
         "meta": [f"{first_mfas:02x}", f"{len(expected):08x}"],
@@ -167,6 +170,31 @@ def case_lock_entry():
 CASES = {"slots": case_slots, "lock_entry": case_lock_entry}
 
 
+def skew_settings(blocks=4, ppm=100):
+    """One lane late or early by `blocks`, the leading lanes fast and the others slow."""
+    for late in (True, False):
+        for lane in range(LANES):
+            for sign in (1, -1):
+                settings = []
+                for other in range(LANES):
+                    leads = (other == lane) != late
+                    settings.append(LaneSetting(skew=0 if leads else blocks,
+                                                ppm=sign * ppm if leads else -sign * ppm,
+                                                phase_ps=(587.3 * other) % 2346.4))
+                yield settings
+
+
+def check_deskew(case):
+    """The case's lanes deskew once and give the stream back at every skew setting."""
+    needed = len(case["stream"]) - 16 * TAIL_MARGIN_WORDS
+    for settings in skew_settings():
+        path = LanePath(settings).run(case["lines"])
+        faults = (path.alignments != 1 or path.give_ups or path.deskew_errors
+                  or any(buffer.overflows or buffer.underflows for buffer in path.buffers))
+        if faults or len(path.stream) < needed or path.stream != case["stream"][:len(path.stream)]:
+            raise ValueError(f"lanes do not deskew at {settings}")
+
+
 def write_case(directory, case):
     directory.mkdir(parents=True, exist_ok=True)
     for name in ("lanes", "ring", "expected", "meta"):
@@ -181,6 +209,7 @@ def main():
     arguments = parser.parse_args()
     for name in arguments.names:
         case = build(CASES[name]())
+        check_deskew(case)
         write_case(arguments.out / name, case)
         accepted = [update for update, taken in case["updates"] if taken]
         print(f"{name}: {len(case['lanes'])} block periods, {len(case['expected'])} words,"

@@ -110,7 +110,8 @@ class LaneReceiver:
         self.lane = lane
         self.state = 0
         self.valid_run = 0
-        self.window = []
+        self.window_blocks = 0
+        self.window_invalid = 0
         self.locked = False
         self.errored = 0
 
@@ -124,15 +125,20 @@ class LaneReceiver:
             self.valid_run = self.valid_run + 1 if valid else 0
             if self.valid_run >= LOCK_HEADERS:
                 self.locked = True
-                self.window = []
+                self.window_blocks = 0
+                self.window_invalid = 0
             return None
-        self.window.append(valid)
-        if len(self.window) > UNLOCK_WINDOW:
-            self.window.pop(0)
-        if self.window.count(False) >= UNLOCK_INVALID:
+
+        # windows of 64 blocks back to back from lock
+        self.window_blocks += 1
+        self.window_invalid += not valid
+        if self.window_invalid >= UNLOCK_INVALID:
             self.locked = False
             self.valid_run = 0
             return None
+        if self.window_blocks == UNLOCK_WINDOW:
+            self.window_blocks = 0
+            self.window_invalid = 0
         if not valid:
             return None
         if sync == SYNC_DATA:

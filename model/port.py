@@ -226,13 +226,14 @@ class Port:
                 self.in_frame = True
                 self.omfi_known = False
             self.mfas = incoming[6]
+        # the first frame after the frame is found runs on the flywheel's OMFI
         counted = lost or self.omfi_known
         if counted and self.omfi == 0:
             self.boundary()
 
         out = bytearray(geometry.frame_bytes)
         jc_owner = None
-        if counted and self.omfi < SLOTS and self.owner[self.omfi] is not None:
+        if self.omfi < SLOTS and self.owner[self.omfi] is not None:
             if self.owner[self.omfi].jc_slot == self.omfi:
                 jc_owner = self.owner[self.omfi]
         received_omfi = None
@@ -250,7 +251,7 @@ class Port:
                     received_omfi = value
                 number = JC_AT.get((row, column))
                 if number is not None and jc_owner is not None:
-                    out[offset] = self.jc_byte(jc_owner, number, value)
+                    out[offset] = self.jc_byte(jc_owner, number, value, decode=counted)
             for column in range(17, geometry.row_bytes + 1):
                 offset = base + column - 1
                 payload = column - 17
@@ -263,17 +264,12 @@ class Port:
                 if tributary is None:
                     out[offset] = value
                     continue
-                word = None
-                if counted:
-                    index = row * geometry.row_payload + payload
-                    word = self.omfi * geometry.passes_per_frame + index // SLOTS + 1
-                if word is not None and not lost:
-                    if gmp_is_data(word, tributary.cm_in, geometry.pm):
-                        tributary.receive_data(value)
+                index = row * geometry.row_payload + payload
+                word = self.omfi * geometry.passes_per_frame + index // SLOTS + 1
+                if not lost and gmp_is_data(word, tributary.cm_in, geometry.pm):
+                    tributary.receive_data(value)
                 if tributary.action == NONE and not lost:
                     out[offset] = value
-                elif word is None:
-                    out[offset] = 0
                 elif gmp_is_data(word, tributary.cm_out, geometry.pm):
                     out[offset] = tributary.insert_data()
                 else:
@@ -290,9 +286,9 @@ class Port:
         self.omfi = (self.omfi + 1) % geometry.multiframe
         return bytes(out)
 
-    def jc_byte(self, tributary, number, value):
+    def jc_byte(self, tributary, number, value, decode=True):
         tributary.jc_received[number] = value
-        if number == 3:
+        if decode and number == 3:
             received = tributary.jc_received
             announced, alarm = jc_decode(received.get(1, 0), received.get(2, 0), value,
                                          tributary.cm_in)

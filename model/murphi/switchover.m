@@ -14,6 +14,7 @@ const
   NOMINAL_FRACTION: 2;
   ACCUMULATOR_SIZE: 4;
   CHECK_EQUAL_CM: true;
+  HOLD_WHILE_PASSED: true;
 
 type
   tick_t: 0..MF_TICKS-1;
@@ -30,6 +31,7 @@ type
     landing: count_t;
     cm: cm_t;
     through: boolean;
+    step: boolean;
   end;
 
 var
@@ -135,13 +137,8 @@ end;
 
 -- partition and downstream: multiframe boundary
 procedure boundary();
-var
-  was_inserting: boolean;
-  old_cm: cm_t;
 begin
   count := (count + 1) % COUNTS;
-  was_inserting := action != NONE;
-  old_cm := cm_out;
 
   cm_in := cm_in_next;
   next_seen := false;
@@ -166,6 +163,13 @@ begin
     elsif action != pending.action then
       cover "action changed while inserting" true;
     endif;
+    if pending.step then
+      assert pending.cm <= cm_out + 1 & cm_out <= pending.cm + 1
+        "stepping update announces a change of more than one";
+    elsif !pending.through then
+      cover "switch back announces a change of more than one"
+        pending.cm > cm_out + 1 | cm_out > pending.cm + 1;
+    endif;
     action := pending.action;
     cm_out_next := pending.cm;
     through := pending.through;
@@ -179,9 +183,6 @@ begin
 
   downstream_cm := downstream_next;
   assert downstream_cm = cm_out "downstream Cm differs from the Cm of the data";
-  if was_inserting & action != NONE then
-    assert cm_out <= old_cm + 1 & old_cm <= cm_out + 1 "Cm changed by more than one step";
-  endif;
 end;
 
 -- engine: Cm one GMP step toward the nominal, alternating around a fraction
@@ -210,7 +211,8 @@ begin
   endif;
 end;
 
-procedure send(a: action_t; landing: count_t; cm: cm_t; jc: boolean; delay: delay_t);
+procedure send(a: action_t; landing: count_t; cm: cm_t; jc: boolean; step: boolean;
+               delay: delay_t);
 begin
   assert !flight.valid "update sent while another is in flight";
   sent.valid := true;
@@ -218,6 +220,7 @@ begin
   sent.landing := landing;
   sent.cm := cm;
   sent.through := jc;
+  sent.step := step;
   flight := sent;
   flight_delay := delay;
 end;
@@ -227,60 +230,51 @@ procedure visit(delay: delay_t);
 var
   landing: count_t;
   landed: boolean;
-  announced: cm_t;
+  base: cm_t;
   cm: cm_t;
 begin
-  if near() then
+  landing := (count + 1) % COUNTS;
+  if sent.valid & sent.landing != count & sent.landing != landing then
+    clear_update(sent);
+  endif;
+  if near() | !next_seen then
     return;
   endif;
-  landing := (count + 1) % COUNTS;
-  if sent.valid then
-    if sent.landing = landing & !dropped then
-      return;
-    endif;
-    cover "decision after a dropped update" dropped;
-    landed := sent.landing = count & !dropped;
-  else
-    landed := false;
+  if sent.valid & sent.landing = landing then
+    return;
   endif;
+  cover "decision after a dropped update" dropped;
+  landed := sent.valid & !dropped;
   if landed then
-    assert action = sent.action | (sent.through & action = NONE)
-      "status disagrees with the update that landed";
+    assert action = sent.action "status disagrees with the update that landed";
   endif;
 
   if action = NONE then
-    clear_update(sent);
-    if wanted = NONE | !next_seen then
+    if wanted = NONE then
       return;
     endif;
-    announced := cm_in_next;
+    base := cm_in_next;
   else
-    if landed then
-      if sent.through then
-        return;
-      endif;
-      announced := sent.cm;
-    else
-      announced := cm_out;
+    if landed & sent.through & HOLD_WHILE_PASSED then
+      cover "action back while the JC is passed" wanted != NONE;
+      return;
     endif;
+    if landed then
+      base := sent.cm;
+    else
+      base := cm_out;
+    endif;
+    assert base = cm_out_next "engine and partition differ on the Cm announced";
   endif;
 
   if wanted != NONE then
-    step_cm(announced, cm);
-    send(wanted, landing, cm, false, delay);
-  elsif !next_seen then
-    return;
-  elsif announced = cm_in_next | !CHECK_EQUAL_CM then
-    send(action, landing, cm_in_next, true, delay);
+    step_cm(base, cm);
+    send(wanted, landing, cm, false, true, delay);
+  elsif base = cm_in_next | !CHECK_EQUAL_CM then
+    send(action, landing, cm_in_next, true, false, delay);
   else
-    if cm_in + 1 < announced then
-      cm := announced - 1;
-    elsif cm_in > announced + 1 then
-      cm := announced + 1;
-    else
-      cm := cm_in;
-    endif;
-    send(action, landing, cm, false, delay);
+    -- switch back: the incoming Cm in force, which a constant or alternating Cm takes again
+    send(action, landing, cm_in, false, false, delay);
   endif;
 end;
 

@@ -63,35 +63,73 @@ class Updates(unittest.TestCase):
         self.assertIsNone(visit(1, replace(ODU2, lock=True), state, replace(HEALTHY, near=True)))
         self.assertIsNotNone(visit(1, replace(ODU2, lock=True), state, HEALTHY))
 
-    def test_one_update_per_landing_and_resend_after_drop(self):
+    def test_one_update_per_multiframe_and_resend_after_drop(self):
         state = ChannelState()
         config = replace(ODU2, lock=True)
         self.assertIsNotNone(visit(1, config, state, HEALTHY))
         self.assertIsNone(visit(1, config, state, HEALTHY))
-        resent = visit(1, config, state, replace(HEALTHY, dropped=True))
-        self.assertEqual(resent.landing, 6)
+        self.assertIsNone(visit(1, config, state, replace(HEALTHY, dropped=True)))
+        late = replace(HEALTHY, mf_count=6, dropped=True)
+        resent = visit(1, config, state, late)
+        self.assertEqual((resent.action, resent.landing), (ODU_LCK, 7))
+        self.assertLessEqual(abs(resent.cm - late.cm_in_next), 1)
 
-    def test_switch_back_waits_for_equal_cm(self):
+    def test_stepping_waits_for_the_incoming_announcement(self):
         state = ChannelState()
-        inserting = replace(HEALTHY, action=ODU_LCK, cm_out=14650, cm_in=14652,
-                            cm_in_next=14652)
+        inserting = replace(HEALTHY, action=ODU_LCK, cm_out=14652, next_seen=False)
+        config = replace(ODU2, lock=True)
+        self.assertIsNone(visit(1, config, state, inserting))
+        update = visit(1, config, state, replace(inserting, next_seen=True))
+        self.assertEqual((update.cm, update.jc_through), (14651, False))
+
+    def test_stale_record_is_cleared(self):
+        state = ChannelState()
+        config = replace(ODU2, lock=True)
+        visit(1, config, state, HEALTHY)
+        visit(1, config, state, replace(HEALTHY, mf_count=7, action=ODU_LCK, next_seen=False))
+        self.assertIsNone(state.sent)
+        # sixteen multiframes on, the count matches the old landing again
+        wrapped = replace(HEALTHY, mf_count=6, action=ODU_LCK, cm_out=14653)
+        self.assertEqual(visit(1, config, state, wrapped).cm, 14652)
+
+    def test_switch_back_announces_the_incoming_cm(self):
+        state = ChannelState()
+        inserting = replace(HEALTHY, action=ODU_LCK, cm_out=14650, cm_in=14653,
+                            cm_in_next=14653)
         update = visit(1, ODU2, state, inserting)
-        self.assertFalse(update.jc_through)
-        self.assertEqual(update.cm, 14651)
-        self.assertEqual(update.action, ODU_LCK)
+        self.assertEqual((update.action, update.cm, update.jc_through), (ODU_LCK, 14653, False))
 
         later = replace(inserting, mf_count=6, cm_out=14650)
         update = visit(1, ODU2, state, later)
-        self.assertFalse(update.jc_through)
-        self.assertEqual(update.cm, 14652)
-
-        equal = replace(inserting, mf_count=7, cm_out=14651, cm_in_next=14652)
-        update = visit(1, ODU2, state, equal)
         self.assertTrue(update.jc_through)
-        self.assertIsNone(visit(1, ODU2, state, replace(equal, mf_count=8)))
+        self.assertEqual(update.cm, 14653)
+
+    def test_switch_back_on_an_alternating_cm(self):
+        state = ChannelState()
+        inserting = replace(HEALTHY, action=ODU_AIS, cm_out=14650, cm_in=14651,
+                            cm_in_next=14652)
+        update = visit(1, ODU2, state, inserting)
+        self.assertEqual((update.cm, update.jc_through), (14651, False))
+        following = replace(inserting, mf_count=6, cm_in=14652, cm_in_next=14651)
+        update = visit(1, ODU2, state, following)
+        self.assertTrue(update.jc_through)
+
+    def test_nothing_sent_while_the_jc_is_passed(self):
+        state = ChannelState()
+        equal = replace(HEALTHY, action=ODU_LCK, cm_out=14650, cm_in=14651, cm_in_next=14650)
+        self.assertTrue(visit(1, ODU2, state, equal).jc_through)
+        passing = replace(equal, mf_count=6)
+        self.assertIsNone(visit(1, ODU2, state, passing))
+        self.assertIsNone(visit(1, replace(ODU2, lock=True), state, passing))
+        back = replace(HEALTHY, mf_count=7)
+        self.assertEqual(visit(1, replace(ODU2, lock=True), state, back).landing, 8)
+
+    def test_reserved_type_fails_as_odu(self):
+        failed = ChannelState(failed=True)
+        self.assertEqual(desired_action(replace(ODU2, kind=3), failed), ODU_AIS)
 
 
-class ClosedLoop(unittest.TestCase):
+class ClosedLoop:
     """LCK entered on a healthy tributary, held, and released (ROW_WORDS 24, MULTIFRAME 8)."""
 
     GEOMETRY = Geometry(row_words=24, multiframe=8)
@@ -100,11 +138,12 @@ class ClosedLoop(unittest.TestCase):
     LOCK_TO = 36
     MULTIFRAMES = 44
     NOMINAL = 140 + 153 / 256
+    INCOMING = (141, 142)
 
     @classmethod
     def setUpClass(cls):
         geometry = cls.GEOMETRY
-        incoming = [141, 142] * (cls.MULTIFRAMES // 2 + 2)
+        incoming = list(cls.INCOMING) * (cls.MULTIFRAMES // 2 + 2)
         # the first LO FAS arrives early in multiframe 1, once the port knows Cm
         plan = TributaryPlan(4, cls.SLOTS, incoming,
                              LoSource(position=LO_FRAME_BYTES - 800, mfas=40))
@@ -126,7 +165,7 @@ class ClosedLoop(unittest.TestCase):
                 cls.record.append(dict(action=tributary.action, cm_out=tributary.cm_out,
                                        seen=downstream.cm, cm_in=tributary.cm_in,
                                        alarm=tributary.phase_alarm, same=out == frame,
-                                       demapped=len(downstream.data)))
+                                       demapped=len(downstream.data), lock=config.lock))
             cls.last_same = out == frame
         cls.downstream = downstream
         cls.updates = system.updates
@@ -147,11 +186,9 @@ class ClosedLoop(unittest.TestCase):
             self.assertEqual(entry["seen"], entry["cm_out"])
             self.assertFalse(entry["alarm"])
 
-    def test_entry_is_hitless(self):
+    def test_entry_and_release_are_hitless(self):
         first = self.actions.index(ODU_LCK)
-        back = self.actions.index(NONE, first)
-        limit = self.record[back]["demapped"]
-        fas = [place for place in self.downstream.fas_places() if place < limit]
+        fas = self.downstream.fas_places()
         entry = self.record[first]["demapped"]
         self.assertTrue(any(place < entry for place in fas))
         self.assertTrue(any(place > entry for place in fas))
@@ -159,10 +196,13 @@ class ClosedLoop(unittest.TestCase):
                          {LO_FRAME_BYTES})
 
     def test_inserted_cm_steps_and_averages_to_nominal(self):
+        stepped = [(earlier["cm_out"], later["cm_out"])
+                   for earlier, later in zip(self.record, self.record[1:])
+                   if earlier["lock"] and later["action"] == ODU_LCK]
+        self.assertGreater(len(stepped), 16)
+        self.assertTrue(all(abs(b - a) <= 1 for a, b in stepped))
         inserted = [entry["cm_out"] for entry in self.record if entry["action"] == ODU_LCK]
-        self.assertTrue(all(abs(b - a) <= 1 for a, b in zip(inserted, inserted[1:])))
-        window = inserted[1:17]
-        self.assertEqual(len(window), 16)
+        window = inserted[-17:-1]
         self.assertLess(abs(sum(window) / 16 - self.NOMINAL), 0.1)
 
     def test_jc_passed_once_with_equal_cm(self):
@@ -171,6 +211,24 @@ class ClosedLoop(unittest.TestCase):
         back = self.actions.index(NONE, self.actions.index(ODU_LCK))
         last_inserted = self.record[back - 1]
         self.assertEqual(last_inserted["cm_out"], last_inserted["cm_in"])
+
+
+class ClosedLoopNear(ClosedLoop, unittest.TestCase):
+    INCOMING = (141, 142)
+
+
+class ClosedLoopFar(ClosedLoop, unittest.TestCase):
+    """The incoming Cm lies three above the inserted one, so switch back jumps."""
+
+    INCOMING = (143, 144)
+
+    def test_switch_back_uses_the_full_coding(self):
+        released = [update for update, accepted in self.updates
+                    if accepted and update.action == ODU_LCK]
+        through = next(index for index, update in enumerate(released) if update.jc_through)
+        jump = released[through - 1]
+        self.assertIn(jump.cm, self.INCOMING)
+        self.assertGreater(abs(jump.cm - released[through - 2].cm), 1)
 
 
 if __name__ == "__main__":

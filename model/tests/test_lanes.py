@@ -67,6 +67,19 @@ class LaneStream(unittest.TestCase):
         receiver.receive(3 << 64)
         self.assertFalse(receiver.locked)
 
+    def test_windows_run_back_to_back(self):
+        receiver = LaneReceiver(0)
+        receiver.locked = True
+        state = MASK58
+        for block in range(128):
+            scrambled, state = scramble(0x1E, state)
+            bad = 49 <= block < 79
+            receiver.receive((0 if bad else SYNC_CONTROL << 64) | scrambled)
+            self.assertTrue(receiver.locked, block)
+        for block in range(16):
+            receiver.receive(0)
+        self.assertFalse(receiver.locked)
+
     def test_marker_on_wrong_lane_is_errored(self):
         receiver = LaneReceiver(2)
         receiver.locked = True

@@ -154,6 +154,41 @@ class Landing(unittest.TestCase):
         self.assertEqual(port.tributaries[1].cm_out_next, 100)
 
 
+class Refound(unittest.TestCase):
+    def test_first_frame_runs_on_the_flywheel(self):
+        plans = [TributaryPlan(9, [3, 41, 70], [14000] * 4, LoSource(position=500))]
+        sender = HoSender(plans, GEOMETRY, mfas=0, omfi=60, seed=5)
+        port = Port(sender.msi, GEOMETRY)
+        while sender.omfi != 0:
+            port.frame(sender.frame())
+        tributary = port.tributaries[9]
+        position, mfas = tributary.in_position, tributary.in_mfas
+        self.assertTrue(port.accept(Update(9, ODU_LCK, (port.mf_count + 1) % 16, 14000,
+                                           position, mfas)))
+        outputs = [port.frame(sender.frame()) for _ in range(78)]
+        self.assertEqual(tributary.action, ODU_LCK)
+
+        demapper = Demapper([3, 41, 70], GEOMETRY, cm=14000)
+        for _ in range(2):
+            sender.frame()
+            outputs.append(port.frame(None))
+        count = port.mf_count
+        outputs.append(port.frame(sender.frame()))
+        self.assertEqual(port.mf_count, count)
+        self.assertFalse(tributary.phase_alarm)
+        for frame in outputs:
+            demapper.frame(frame)
+
+        expected = bytearray()
+        for _ in range(len(demapper.data)):
+            expected.append(replacement_byte(ODU_LCK, position, mfas))
+            position += 1
+            if position == LO_FRAME_BYTES:
+                position, mfas = 0, (mfas + 1) & 0xFF
+        self.assertEqual(bytes(demapper.data), bytes(expected))
+        self.assertEqual((tributary.out_position, tributary.out_mfas), (position, mfas))
+
+
 class Cadence(unittest.TestCase):
     def test_956_words_in_1195_cycles(self):
         self.assertEqual(sum(output_valid(cycle) for cycle in range(1195)), 956)
