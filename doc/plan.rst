@@ -258,12 +258,20 @@ the flywheel, PSI[0] = 0x21, PSI[2 + s] from the slot map, and in the slot
 overhead of each tributary's highest slot the JC bytes of its inserted Cm
 with their CRC. Every other overhead byte is zero. Every tributary that has no
 action of its own is replaced with ODUk-AIS, its position counting on with the
-Cm in force held. Slots not in use and the fixed stuff are zero.
+Cm in force held. Slots not in use and the fixed stuff are zero. A tributary
+whose JC was generated keeps its Cm in force at the next boundary. After a
+core reset the first output word is a generated FAS word.
+
+When the HO frame is found again at a new phase, the words in flight go out
+as lost, every LO position restarts at 0, and every tributary's LO frame is
+searched again.
 
 Tributaries and GMP
 -------------------
 
-A tributary t occupies the M slots whose MSI names it (M from 1 to 80). Its
+A tributary t occupies the M slots whose MSI names it (M from 1 to 80). A
+slot whose MSI names a tributary at or above TRIBUTARIES is treated as
+unused. Its
 GMP word is M bytes, one from each of its slots, in slot-index order within
 one pass of the 80 slot indices. A multiframe holds Pm GMP words (15,200).
 Word j (1 to Pm) of a multiframe carries data when (j x Cm) mod Pm < Cm, and
@@ -280,7 +288,8 @@ C1, C3, ..., C13 inverted. DI = 1 announces Cm - 1 and sends the old Cm with
 C2, C4, ..., C14 inverted. The announced value is decoded from the old Cm
 carried in the C bits (the bits restored, plus or minus one), so a tracker
 that has not yet seen a Cm can decode it. II = DI = 1, or a CRC error, keeps
-the Cm in force and sets the JC alarm. The CRC runs over JC1 then JC2, most
+the Cm in force and sets the JC alarm, as does a decoded Cm above Pm. A
+param_cm above Pm is clamped to Pm. The CRC runs over JC1 then JC2, most
 significant bit first. The inserted JC uses the increment or decrement coding
 for a change of one, and the full coding otherwise.
 
@@ -295,7 +304,9 @@ wrap. After a core reset every tributary's position, MFAS and Cm values are
 0. They are latched only at boundaries, so a tributary in traffic has output
 Cm 0 until the first boundary after the frame is found. A found LO FAS sets
 the position to 6 and counts as the first of the two that declare the LO
-frame. The LO MFAS is taken at position 6 and steps at the wrap. The STAT field (row 1, column 3, bits 2 to 0 of the PM byte) is kept for
+frame. The LO MFAS is taken at position 6 and steps at the wrap. The LO frame of a tributary is searched by a few hunters that
+the tributaries share, so after the HO frame is found every tributary's LO
+frame is found within about 2 ms with 80 tributaries hunting at once. The STAT field (row 1, column 3, bits 2 to 0 of the PM byte) is kept for
 status.
 
 Replacement signals
@@ -376,8 +387,9 @@ that tributary is accepted. At the boundary a pending update takes effect:
 the action, the position and MFAS (a mismatch with the running position sets
 the phase alarm), and the Cm to announce.
 
-The engine names the next boundary only when status shows more than
-NEAR_CYCLES (64) cycles to it. Otherwise it sends no update and decides again
+status_near is set from 64 cycles before the first cycle in which an update
+at the csf_port pins would be late. The engine names the next boundary only
+while status_near is clear. Otherwise it sends no update and decides again
 on the first visit after the boundary, from the newly latched values. The
 phase at the landing boundary B is
 
@@ -537,7 +549,7 @@ is left to the port buffer and the wire in the top's strip. Minimum delays are
      - core_clk
      - output 488.6 ps
      - half of 977.1 ps
-   * - tx_data, tx_valid, tx_frame
+   * - tx_data, tx_valid, tx_frame, scan_out
      - core_clk
      - output 590 ps
      - 490 ps at the top's pin, plus 100 ps
@@ -558,8 +570,11 @@ is left to the port buffer and the wire in the top's strip. Minimum delays are
      - 900 ps to its synchronizer
      - the crossing bound
 
-In shift mode every input and output of csf_port has half the scan period
-(5,000 ps) against scan_clk, and every port of the top 4,000 ps.
+Every scan chain ends on a core_clk register, so in functional mode scan_out
+is timed like the framer outputs, 490 ps at the top's pins, while the scan
+inputs are held low. In shift mode every input and output of csf_port has
+half the scan period (5,000 ps) against scan_clk, and every port of the top
+4,000 ps.
 
 Floorplan
 ---------
