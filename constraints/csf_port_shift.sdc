@@ -1,0 +1,34 @@
+set here [file dirname [info script]]
+
+# The partition has no scan clock port. At the top every clock root selects scan_clk in this mode, so the
+# one clock is created on all of the partition's clock ports.
+set scan_period 10000.0
+set clock_ports [get_ports {core_clk lane*_clk ring_clk}]
+create_clock -name scan_clk -period $scan_period $clock_ports
+
+set_clock_uncertainty -setup 30 [get_clocks scan_clk]
+set_clock_uncertainty -hold 8 [get_clocks scan_clk]
+
+source $here/derates.sdc
+
+# Shift mode holds every synchronized reset inactive and the register files still, and times scan_en as data.
+set_case_analysis 1 [get_ports scan_mode]
+
+# neighbours
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# port budgets, half the period each way
+source /opt/signoff/sdc.tcl
+
+set scan [at_mean_arrival scan_clk]
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ne "scan_mode"} {
+    lappend inputs $port
+  }
+}
+set_input_delay {*}$scan -max [expr {$scan_period / 2}] $inputs
+set_input_delay {*}$scan -min 0 $inputs
+set_output_delay {*}$scan -max [expr {$scan_period / 2}] [all_outputs]
+set_output_delay {*}$scan -min 0 [all_outputs]

@@ -1,0 +1,91 @@
+include = "signoff/csf_port.limits.toml"
+design = "designs/csf_port.json"
+
+[files]
+synth = "build/csf_port/synth/csf_port.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/csf_port_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/csf_port_shift.sdc"]
+
+# port budgets, derived from the top's in doc/plan.rst
+[[timing.port]]
+name = ["param_*", "core_rst_n", "ring_in_*", "ring_rst_n"]
+modes = ["func"]
+input_pct = [0, 50]
+
+[[timing.port]]
+name = ["status_*", "ring_out_*"]
+modes = ["func"]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["lane*_data*"]
+modes = ["func"]
+input_ns = [0.0, 1.15]
+
+[[timing.port]]
+name = ["tx_*", "scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.59]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*write_gray*", "*read_gray*"]
+reason = "Gray pointers of the elastic buffers, one bit changes a step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*read_clearing*", "*overflow_toggle*", "*u_rx*locked*"]
+reason = "elastic buffer clear flag and overflow toggle, and each lane's lock flag, single bits"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*g_entry*entry*"]
+reason = "elastic buffer entries, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*ring_request*", "*core_acknowledge*", "*core_in_reset*"]
+reason = "ring node handshake between ring_clk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*request_write*", "*request_address*", "*request_data*", "*core_error*", "*core_rdata*"]
+reason = "ring node words, held while the handshake that samples them is synchronized"
+
+[[crossing]]
+scheme = "reset"
+from = ["lane*_rst_n"]
+modes = ["func"]
+reason = "asynchronous lane resets, each into its own reset synchronizer"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after the first placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next"

@@ -1,0 +1,73 @@
+include = "signoff/naknek_csf.limits.toml"
+design = "designs/naknek_csf.json"
+
+[files]
+synth = "build/naknek_csf/synth/naknek_csf.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/naknek_csf_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/naknek_csf_shift.sdc"]
+
+# ports that the locked budgets leave out
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.49]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+# the partition's views, one timing view a corner; its GDS joins once it is routed
+[[macro]]
+name = "csf_port"
+lef = "build/csf_port/stitch/csf_port.lef"
+lib = { slow = "build/csf_port/stitch/csf_port_slow.lib", typical = "build/csf_port/stitch/csf_port_typical.lib", fast = "build/csf_port/stitch/csf_port_fast.lib" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*ring_request*", "*core_acknowledge*", "*core_in_reset*"]
+reason = "ring node handshake between ring_clk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*request_write*", "*request_address*", "*request_data*", "*core_error*", "*core_rdata*"]
+reason = "ring node words, held while the handshake that samples them is synchronized"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous core and ring resets, each into its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["p*_lane*_rst_n"]
+modes = ["func"]
+reason = "asynchronous lane resets, synchronized inside the partition that they enter"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the chains stitched after the first placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock domain to the next"
