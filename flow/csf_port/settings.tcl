@@ -1,0 +1,64 @@
+# libraries
+set site asap7sc7p5t
+set cell_lefs {asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef}
+set macro_lefs {}
+set macro_libs {}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL*}
+
+# floorplan
+set utilization 0.58
+set placed_area_growth 1.16
+set die_height 144.0
+set core_margin 1.08
+set width_step 0.432
+
+# layers
+set signal_layers {M2 M6}
+set clock_layers {M4 M6}
+set top_layer M6
+set supply_pin_layer M6
+
+# pins
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_min_spacing 0.096
+set ring_pin_bottom 40.0
+set ring_pin_pitch 1.0
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 1.08
+set row_min_width 0
+
+# scan flops
+set scan_enable_port scan_en
+set scan_inverter INVx2_ASAP7_75t_R
+set scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFHQx4 SDFHx4
+}
+
+# power grid
+set rail_pitch 0.54
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
+
+# placement
+set place_density 0.65
+
+# scan chains
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_clock scan_clk
+set scan_chains {
+  0 {lane0_clk core_clk}
+  1 {lane1_clk core_clk}
+  2 {lane2_clk core_clk}
+  3 {lane3_clk core_clk ring_clk}
+}
+set lockup_cell DLLx1_ASAP7_75t_R
+set scan_stripe_height 5.4
+set synchronizer_first_stage {(^|[./])meta(\\?\[|\$|$)}

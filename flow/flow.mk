@@ -1,0 +1,114 @@
+-include tools/tools.mk
+
+FLOW_THREADS := 4
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PLACE_ROUTE ?= openroad
+OPENROAD ?= openroad
+
+csf_port_NETLIST ?= $(BUILD)/csf_port/synth/csf_port.v
+csf_port_SDC ?= constraints/csf_port_func.sdc
+naknek_csf_NETLIST ?= $(BUILD)/naknek_csf/synth/naknek_csf.v
+naknek_csf_SDC ?= constraints/naknek_csf_func.sdc
+
+FLOW_LEVELS := csf_port naknek_csf
+STAGES := floorplan pdn place stitch
+BLOCK_DIR := $(BUILD)/csf_port/stitch
+BLOCK_VIEWS := $(BLOCK_DIR)/csf_port.lef $(BLOCK_DIR)/csf_port.lib
+
+# files read by each stage
+COMMON_FILES = flow/open.tcl flow/save.tcl flow/check_setup.tcl flow/$(1)/settings.tcl \
+  $(sort $($(1)_SDC) $(wildcard $(dir $($(1)_SDC))*.sdc)) $(if $(filter naknek_csf,$(1)),$(BLOCK_VIEWS))
+floorplan_FILES = $($(1)_NETLIST) flow/floorplan.tcl flow/tracks.tcl flow/edge_pins.tcl flow/taps.tcl flow/scan_cells.tcl \
+  flow/scan_swap.tcl $(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/$(1)/macros.tcl)
+pdn_FILES = flow/pdn.tcl flow/$(1)/pdn.tcl
+place_FILES = flow/place.tcl
+stitch_FILES = flow/stitch.tcl flow/scan_stitch.tcl
+
+.PHONY: FORCE $(FLOW_LEVELS) $(foreach level,$(FLOW_LEVELS),$(level)-check $(level)-check-faults $(level)-image $(addprefix $(level)-,$(STAGES)))
+
+# A stage reruns only when the hash of what it reads changes, so an unchanged
+# file with a new date, or a stage that writes the same DEF again, stops here.
+define stamp
+	@mkdir -p $(@D)
+	@for file in $(1); do test -f $$file || { echo "flow: missing $$file"; exit 1; }; done
+	@{ for file in $(1); do echo $$file; cat $$file; done; echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define run_stage
+	@rm -f $(@D)/$(1).def
+	@echo "flow: $(1) $(2)"
+	@LEVEL=$(1) IN=$(3) OUT=$(@D) NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) \
+	  THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_DIR=$(BLOCK_DIR) \
+	  $(PLACE_ROUTE) -exit -no_init -threads $(FLOW_THREADS) flow/$(2).tcl > $(@D)/$(2).log 2>&1 \
+	  || { tail -20 $(@D)/$(2).log; echo "flow: $(1) $(2) failed, see $(@D)/$(2).log"; exit 1; }
+endef
+
+# $(1) level, $(2) stage, $(3) stage before it
+define stage_rules
+$(BUILD)/$(1)/$(2)/inputs.sha: FORCE $(if $(3),$(BUILD)/$(1)/$(3)/$(1).def,$($(1)_NETLIST)) $(if $(filter naknek_csf,$(1)),$(BLOCK_VIEWS))
+	$$(call stamp,$(call COMMON_FILES,$(1)) $(call $(2)_FILES,$(1)) $(if $(3),$(BUILD)/$(1)/$(3)/$(1).def),$(PLACE_ROUTE) $(PLATFORM_DIR))
+
+$(BUILD)/$(1)/$(2)/$(1).def: $(BUILD)/$(1)/$(2)/inputs.sha
+	$$(call run_stage,$(1),$(2),$(if $(3),$(BUILD)/$(1)/$(3)/$(1).def))
+
+$(1)-$(2): $(BUILD)/$(1)/$(2)/$(1).def
+endef
+
+$(foreach level,$(FLOW_LEVELS),\
+  $(eval $(call stage_rules,$(level),floorplan,))\
+  $(eval $(call stage_rules,$(level),pdn,floorplan))\
+  $(eval $(call stage_rules,$(level),place,pdn))\
+  $(eval $(call stage_rules,$(level),stitch,place)))
+
+$(BLOCK_VIEWS): $(BLOCK_DIR)/csf_port.def ;
+
+# floorplan and scan targets held against the placed design
+define level_rules
+$(1): $(1)-check $(1)-image
+
+$(1)-check: $(BUILD)/$(1)/stitch/$(1).def flow/check.tcl
+	@LEVEL=$(1) DEF=$$< SDC=$($(1)_SDC) PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_DIR=$(BLOCK_DIR) \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/check.tcl > $(BUILD)/$(1)/stitch/check.log 2>&1 \
+	  || { cat $(BUILD)/$(1)/stitch/check.log; exit 1; }
+	@grep '^check' $(BUILD)/$(1)/stitch/check.log
+
+$(1)-image: $(BUILD)/$(1)/stitch/$(1).png
+
+$(BUILD)/$(1)/stitch/$(1).png: $(BUILD)/$(1)/stitch/$(1).def flow/image.tcl
+	@LEVEL=$(1) DEF=$$< IMAGE=$$@ PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_DIR=$(BLOCK_DIR) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init flow/image.tcl > $(BUILD)/$(1)/stitch/image.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/stitch/image.log; exit 1; }
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
+
+# the check must fail on each of these copies: fault, then the item that must fail
+CHECK_FAULTS_csf_port := pin_side:pin_sides lockup:scan_chains utilization:utilization top_layer:layers
+CHECK_FAULTS_naknek_csf := pin_side:pin_sides lockup:scan_chains orientation:macros held_track:m7_tracks
+
+define fault_rules
+$(1)-check-faults: $(BUILD)/$(1)/stitch/$(1).def flow/check.tcl flow/check_faults.tcl
+	@mkdir -p $(BUILD)/$(1)/faults
+	@for entry in $(CHECK_FAULTS_$(1)); do \
+	  fault=$$$${entry%%:*}; item=$$$${entry##*:}; out=$(BUILD)/$(1)/faults/$$$$fault; \
+	  settings=flow/$(1)/settings.tcl; def=$$<; \
+	  case $$$$fault in \
+	    utilization) sed -e 's/^set utilization .*/set utilization 0.68/' $$$$settings > $$$$out.tcl; settings=$$$$out.tcl ;; \
+	    top_layer) sed -e 's/^set top_layer .*/set top_layer M8/' $$$$settings > $$$$out.tcl; settings=$$$$out.tcl ;; \
+	    *) LEVEL=$(1) DEF=$$< OUT=$$$$out.def FAULT=$$$$fault PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_DIR=$(BLOCK_DIR) \
+	         $(OPENROAD) -exit -no_init flow/check_faults.tcl > $$$$out.log 2>&1 || { tail $$$$out.log; exit 1; }; \
+	       def=$$$$out.def ;; \
+	  esac; \
+	  LEVEL=$(1) DEF=$$$$def SETTINGS=$$$$settings SDC=$($(1)_SDC) PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_DIR=$(BLOCK_DIR) \
+	    $(OPENROAD) -exit -no_init -threads $(FLOW_THREADS) flow/check.tcl > $$$$out.check.log 2>&1; status=$$$$?; \
+	  if [ $$$$status -ne 0 ] && grep -q "^check $$$$item .*FAIL" $$$$out.check.log; then \
+	    echo "fault $$$$fault: $$$$(grep "^check $$$$item " $$$$out.check.log)"; \
+	  else \
+	    echo "fault $$$$fault: the check did not fail on $$$$item"; exit 1; \
+	  fi; \
+	done
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call fault_rules,$(level))))

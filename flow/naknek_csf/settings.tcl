@@ -1,0 +1,74 @@
+# libraries
+set site asap7sc7p5t
+set cell_lefs {asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef}
+set macro_lefs [list $platform/lef/fakeregfile_128x64.lef $::env(BLOCK_DIR)/csf_port.lef]
+set macro_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib $::env(BLOCK_DIR)/csf_port.lib]
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL*}
+
+# floorplan
+set partition_master csf_port
+set partition_count 8
+set column_after 3
+set north_strip 5.0
+set south_strip 15.0
+set channel 10.0
+set column 80.0
+set edge_margin 5.0
+set core_margin 0.54
+set macro_grid 0.192
+
+# layers
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set top_layer M7
+set supply_pin_layer M7
+set m7_held_every 3
+
+# pins
+set pin_layer_vertical M5
+set pin_layer_horizontal M4
+set pin_min_spacing 0.096
+
+# macros
+set sram_master fakeregfile_128x64
+set sram_state_pattern *state_ram*
+set sram_phase_pattern *phase_ram*
+set sram_pin_gap 7.0
+set sram_row_gap 2.112
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 1.08
+set row_min_width 14.0
+
+# scan flops
+set scan_enable_port scan_en
+set scan_inverter INVx2_ASAP7_75t_R
+set scan_twins {
+  DFFHQNx1 SDFHx1
+  DFFHQNx2 SDFHx2
+  DFFHQNx3 SDFHx3
+  DFFHQx4 SDFHx4
+}
+
+# power grid
+set rail_pitch 0.54
+set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
+set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4}
+set strap_m7 {-width 0.032 -spacing 0.032 -pitch 0.768}
+
+# placement
+set place_density 0.60
+
+# scan chains
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_clock scan_clk
+set scan_chains {
+  32 {core_clk}
+  33 {core_clk ring_clk}
+}
+set lockup_cell DLLx1_ASAP7_75t_R
+set scan_stripe_height 5.4
+set synchronizer_first_stage {(^|[./])meta(\\?\[|\$|$)}

@@ -1,0 +1,2 @@
+file mkdir $::env(OUT)
+write_def $::env(OUT)/$level.def
