@@ -22,7 +22,8 @@ verilator --binary --timing -j 4 -Wno-fatal --x-initial unique --x-assign unique
 "$out/obj/Vengine_tb" +verilator+rand+reset+2 +verilator+seed+1 "$@" | tee "$out/verilator.log"
 grep -q "engine_tb: PASS" "$out/verilator.log"
 
-if [ "${ENGINE_SKIP_POPPY:-0}" != 1 ]; then
-  (cd "$out" && poppy sim "${files[@]}" --top engine_tb --seed 1 "$@") | tee "$out/poppy.log"
-  grep -q "engine_tb: PASS" "$out/poppy.log"
+if [ "${ENGINE_SKIP_FOUR_STATE:-0}" != 1 ]; then
+  printf '%s\n' "${files[@]}" > "$out/files.f"
+  "$root/tools/simulate.sh" "$out" engine_tb files.f "$@" | tee "$out/four_state.log"
+  grep -q "engine_tb: PASS" "$out/four_state.log"
 fi
