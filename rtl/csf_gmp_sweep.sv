@@ -4,6 +4,7 @@ module csf_gmp_sweep #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_enable,
 
   input  logic                      pass_start,
   input  logic [1:0]                pass_new,
@@ -137,28 +138,52 @@ module csf_gmp_sweep #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int trib = 0; trib < TRIBUTARIES; trib++) begin
-        acc_in[trib] <= '0;
-        acc_out[trib] <= '0;
-      end
-      data_in_even <= '0;
-      data_in_odd <= '0;
-      data_out_even <= '0;
-      data_out_odd <= '0;
-    end else if (work) begin
-      for (int trib = 0; trib < TRIBUTARIES; trib++) begin
-        if (work_step == 3'(trib / UNITS)) begin
-          acc_in[trib] <= flag_in[trib%UNITS] ? rest_in[trib%UNITS][13:0] : sum_in[trib%UNITS][13:0];
-          acc_out[trib] <= flag_out[trib%UNITS] ? rest_out[trib%UNITS][13:0] : sum_out[trib%UNITS][13:0];
-          if (work_parity) begin
-            data_in_odd[trib] <= flag_in[trib%UNITS];
-            data_out_odd[trib] <= flag_out[trib%UNITS];
-          end else begin
-            data_in_even[trib] <= flag_in[trib%UNITS];
-            data_out_even[trib] <= flag_out[trib%UNITS];
-          end
+  // Accumulators and flags of one step share a clock gate and the write
+  // buses of the units. A reset opens every gate while the units give zero.
+  for (genvar part = 0; part < STEPS; part++) begin : g_part
+    logic acc_clk;
+    logic even_clk;
+    logic odd_clk;
+    logic part_open;
+
+    assign part_open = work && work_step == 3'(part);
+
+    csf_clock_gate u_acc_gate (
+      .clk         (clk),
+      .enable      (part_open || !rst_n),
+      .test_enable (test_enable),
+      .gclk        (acc_clk)
+    );
+
+    csf_clock_gate u_even_gate (
+      .clk         (clk),
+      .enable      ((part_open && !work_parity) || !rst_n),
+      .test_enable (test_enable),
+      .gclk        (even_clk)
+    );
+
+    csf_clock_gate u_odd_gate (
+      .clk         (clk),
+      .enable      ((part_open && work_parity) || !rst_n),
+      .test_enable (test_enable),
+      .gclk        (odd_clk)
+    );
+
+    for (genvar unit = 0; unit < UNITS; unit++) begin : g_unit
+      if (part * UNITS + unit < TRIBUTARIES) begin : g_used
+        always_ff @(posedge acc_clk) begin
+          acc_in[part*UNITS+unit] <= flag_in[unit] ? rest_in[unit][13:0] : sum_in[unit][13:0];
+          acc_out[part*UNITS+unit] <= flag_out[unit] ? rest_out[unit][13:0] : sum_out[unit][13:0];
+        end
+
+        always_ff @(posedge even_clk) begin
+          data_in_even[part*UNITS+unit] <= flag_in[unit];
+          data_out_even[part*UNITS+unit] <= flag_out[unit];
+        end
+
+        always_ff @(posedge odd_clk) begin
+          data_in_odd[part*UNITS+unit] <= flag_in[unit];
+          data_out_odd[part*UNITS+unit] <= flag_out[unit];
         end
       end
     end

@@ -25,10 +25,8 @@ module csf_lane_tag #(
   input  logic [13:0]            fix_data,
   input  logic [7:0]             fix_mfas_delta,
 
-  input  logic [TRIBUTARIES-1:0] data_in_even,
-  input  logic [TRIBUTARIES-1:0] data_in_odd,
-  input  logic [TRIBUTARIES-1:0] data_out_even,
-  input  logic [TRIBUTARIES-1:0] data_out_odd,
+  input  logic [TRIBUTARIES-1:0] data_in_pass,
+  input  logic [TRIBUTARIES-1:0] data_out_pass,
 
   output logic                   wb_write,
   output logic [9:0]             wb_select,
@@ -97,8 +95,8 @@ module csf_lane_tag #(
   logic [TRIBUTARIES-1:0] read_trib;
 
   assign read_trib = TRIBUTARIES'(1) << read_entry[6:0];
-  assign read_data_in = |(read_trib & (b_pass[0] ? data_in_odd : data_in_even));
-  assign read_data_out = |(read_trib & (b_pass[0] ? data_out_odd : data_out_even));
+  assign read_data_in = |(read_trib & data_in_pass);
+  assign read_data_out = |(read_trib & data_out_pass);
 
   assign read_used = b_live && read_entry[7] && read_entry[6:0] < 7'(TRIBUTARIES);
   assign read_fix = fix_active && read_used && read_entry[6:0] == fix_trib && b_pass == fix_pass;
@@ -120,34 +118,27 @@ module csf_lane_tag #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c_used <= 1'b0;
-      c_trib <= 7'd0;
-      data_in <= 1'b0;
-      data_out <= 1'b0;
-      c_select <= 10'd0;
-      c_in <= 14'd0;
-      c_out <= 14'd0;
-      c_mfas <= 8'd0;
-      c_action <= 3'd0;
-      c_rank <= 7'd0;
-      c_count <= 7'd0;
-      c_fix_position <= 1'b0;
-      c_fix_mfas <= 1'b0;
     end else begin
       c_used <= read_used;
-      c_trib <= read_entry[6:0];
-      data_in <= read_data_in;
-      data_out <= read_data_out;
-      c_select <= b_select;
-      c_in <= b_restart ? 14'd0 : read_in;
-      c_out <= b_restart ? 14'd0 : read_out;
-      c_mfas <= b_restart ? 8'd0 : read_mfas;
-      c_action <= read_action;
-      c_rank <= read_rank;
-      c_count <= read_count;
-      c_fix_position <= read_fix && fix_position;
-      c_fix_mfas <= read_fix && fix_mfas;
     end
   end
+
+  // data of the stage, meaningful only with c_used
+  always_ff @(posedge clk) begin
+    c_trib <= read_entry[6:0];
+    data_in <= read_data_in;
+    data_out <= read_data_out;
+    c_select <= b_select;
+    c_in <= b_restart ? 14'd0 : read_in;
+    c_out <= b_restart ? 14'd0 : read_out;
+    c_mfas <= b_restart ? 8'd0 : read_mfas;
+    c_action <= read_action;
+    c_rank <= read_rank;
+    c_count <= read_count;
+    c_fix_position <= read_fix && fix_position;
+    c_fix_mfas <= read_fix && fix_mfas;
+  end
+
 
   // stage C: next phase of the slot, byte positions
 
@@ -179,23 +170,19 @@ module csf_lane_tag #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       d_used <= 1'b0;
-      d_trib <= 7'd0;
-      d_action <= 3'd0;
-      d_data_in <= 1'b0;
-      d_data_out <= 1'b0;
-      d_position_in <= 14'd0;
-      d_position_out <= 14'd0;
-      d_mfas <= 8'd0;
     end else begin
       d_used <= c_used;
-      d_trib <= c_trib;
-      d_action <= c_action;
-      d_data_in <= data_in;
-      d_data_out <= data_out;
-      d_position_in <= byte_in[13:0];
-      d_position_out <= byte_out[13:0];
-      d_mfas <= mfas_base + 8'(byte_out[14]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    d_trib <= c_trib;
+    d_action <= c_action;
+    d_data_in <= data_in;
+    d_data_out <= data_out;
+    d_position_in <= byte_in[13:0];
+    d_position_out <= byte_out[13:0];
+    d_mfas <= mfas_base + 8'(byte_out[14]);
   end
 
 endmodule

@@ -111,17 +111,17 @@ module csf_lo_hunter #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       e_valid <= 1'b0;
-      e_mask <= '0;
-      e_classes <= '0;
-      e_first <= '0;
-      e_group <= '0;
     end else begin
       e_valid <= d_enable && active && settle == 2'd0;
-      e_mask <= mask;
-      e_classes <= classes;
-      e_first <= first;
-      e_group <= d_group;
     end
+  end
+
+  // data of the stage, meaningful only while it is valid
+  always_ff @(posedge clk) begin
+    e_mask <= mask;
+    e_classes <= classes;
+    e_first <= first;
+    e_group <= d_group;
   end
 
   // stage E: packed in order of arrival
@@ -154,23 +154,20 @@ module csf_lo_hunter #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       h_valid <= 1'b0;
-      h_classes <= '0;
-      h_count <= '0;
-      h_mask <= '0;
-      h_index <= '0;
-      h_first <= '0;
-      h_group <= '0;
     end else begin
       h_valid <= e_valid && active;
-      h_classes <= packed_classes;
-      h_count <= packed_count;
-      h_mask <= e_mask;
-      for (int lane = 0; lane < 16; lane++) begin
-        h_index[4*lane +: 4] <= index[lane];
-      end
-      h_first <= e_first;
-      h_group <= e_group;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    h_classes <= packed_classes;
+    h_count <= packed_count;
+    h_mask <= e_mask;
+    for (int lane = 0; lane < 16; lane++) begin
+      h_index[4*lane +: 4] <= index[lane];
+    end
+    h_first <= e_first;
+    h_group <= e_group;
   end
 
   // stage H: FAS search over the last five bytes and the new ones

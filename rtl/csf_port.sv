@@ -307,6 +307,7 @@ module csf_port #(
     .e_frame_start      (e_frame_start),
     .e_lost             (e_lost),
     .lost               (lost),
+    .test_enable        (scan_en),
     .lane_used          (lane_used),
     .lane_action        (lane_action),
     .lane_data          (lane_flag),

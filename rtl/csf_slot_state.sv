@@ -1,7 +1,9 @@
 module csf_slot_state (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_enable,
   input  logic        boundary,
+  input  logic        latch_clk,
   input  logic        restart,
 
   input  logic        low_write,
@@ -36,17 +38,32 @@ module csf_slot_state (
   output logic        mismatch
 );
 
+  // The static fields, the pending update and the latched phase each have
+  // one write bus and a clock gate, the latch gate shared by every slot. A
+  // reset opens the gates, and the buses are zero from the second reset
+  // cycle.
+  logic static_clk;
+  logic pend_clk;
+
+  csf_clock_gate u_static_gate (
+    .clk         (clk),
+    .enable      (scan_write || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (static_clk)
+  );
+
+  csf_clock_gate u_pend_gate (
+    .clk         (clk),
+    .enable      ((accept && !boundary) || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (pend_clk)
+  );
+
   // static fields from the map scan
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      rank <= 7'd0;
-      count <= 7'd0;
-      highest <= 1'b0;
-    end else if (scan_write) begin
-      rank <= scan_rank;
-      count <= scan_count;
-      highest <= scan_highest;
-    end
+  always_ff @(posedge static_clk) begin
+    rank <= scan_rank;
+    count <= scan_count;
+    highest <= scan_highest;
   end
 
   // write-back from the lane that visited the slot
@@ -75,7 +92,6 @@ module csf_slot_state (
   logic        pend_through;
   logic [13:0] pend_position;
   logic [7:0]  pend_mfas;
-  logic        check;
 
   // phase, restarted with the flywheel
   always_ff @(posedge clk) begin
@@ -102,63 +118,47 @@ module csf_slot_state (
     end
   end
 
-  // The phase is latched for the status a cycle after the boundary, when no
-  // lane writes the slot.
-  logic latch_now;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      latch_now <= 1'b0;
-      latch_position <= 14'd0;
-      latch_mfas <= 8'd0;
-    end else begin
-      latch_now <= boundary;
-      if (latch_now) begin
-        latch_position <= position_out;
-        latch_mfas <= mfas;
-      end
-    end
+  // phase latched for the status a cycle after the boundary, when no lane
+  // writes the slot
+  always_ff @(posedge latch_clk) begin
+    latch_position <= position_out;
+    latch_mfas <= mfas;
   end
 
-  // At the boundary a pending update takes effect. Its registers then keep
-  // the running phase for one cycle, for the phase check.
+  // pending update, taking effect at the boundary
+  always_ff @(posedge pend_clk) begin
+    pend_action <= accept_action;
+    pend_through <= accept_through;
+    pend_position <= accept_position;
+    pend_mfas <= accept_mfas;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       action <= 3'd0;
       through <= 1'b0;
       pend_valid <= 1'b0;
-      pend_action <= 3'd0;
-      pend_through <= 1'b0;
-      pend_position <= 14'd0;
-      pend_mfas <= 8'd0;
-      check <= 1'b0;
     end else if (boundary) begin
-      check <= 1'b0;
       if (pend_valid) begin
         pend_valid <= 1'b0;
         action <= pend_action;
         through <= pend_through;
-        if (pend_action != 3'd0) begin
-          pend_position <= run_out;
-          pend_mfas <= run_mfas;
-          check <= 1'b1;
-        end
       end else if (through) begin
         action <= 3'd0;
         through <= 1'b0;
       end
-    end else begin
-      check <= 1'b0;
-      if (accept) begin
-        pend_valid <= 1'b1;
-        pend_action <= accept_action;
-        pend_through <= accept_through;
-        pend_position <= accept_position;
-        pend_mfas <= accept_mfas;
-      end
+    end else if (accept) begin
+      pend_valid <= 1'b1;
     end
   end
 
-  assign mismatch = check && (pend_position != position_out || pend_mfas != mfas);
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mismatch <= 1'b0;
+    end else begin
+      mismatch <= boundary && pend_valid && pend_action != 3'd0
+                  && (pend_position != run_out || pend_mfas != run_mfas);
+    end
+  end
 
 endmodule

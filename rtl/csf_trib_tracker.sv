@@ -35,6 +35,7 @@ module csf_trib_tracker #(
   input  logic         e_frame_start,
   input  logic         e_lost,
   input  logic         lost,
+  input  logic         test_enable,
 
   output logic [15:0]  lane_used,
   output logic [47:0]  lane_action,
@@ -220,6 +221,25 @@ module csf_trib_tracker #(
     end
   end
 
+  // slots latch their phase a cycle after the boundary
+  logic latch_now;
+  logic latch_clk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      latch_now <= 1'b0;
+    end else begin
+      latch_now <= b_boundary;
+    end
+  end
+
+  csf_clock_gate u_latch_gate (
+    .clk         (clk),
+    .enable      (latch_now || !rst_n),
+    .test_enable (test_enable),
+    .gclk        (latch_clk)
+  );
+
   // lane write-back
   logic        wb_write [LANES];
   logic [9:0]  wb_select [LANES];
@@ -247,7 +267,9 @@ module csf_trib_tracker #(
     csf_slot_state u_state (
       .clk               (clk),
       .rst_n             (rst_n),
+      .test_enable       (test_enable),
       .boundary          (b_boundary),
+      .latch_clk         (latch_clk),
       .restart           (restart),
       .low_write         (wb_write[LOW] && wb_select[LOW][GROUP] && !hold),
       .low_position_in   (wb_in[LOW]),
@@ -351,6 +373,7 @@ module csf_trib_tracker #(
   ) u_sweep (
     .clk           (clk),
     .rst_n         (rst_n),
+    .test_enable   (test_enable),
     .pass_start    (b_pass_start),
     .pass_new      (b_pass_new),
     .last_start    (b_last_start),
@@ -363,6 +386,17 @@ module csf_trib_tracker #(
     .data_out_even (data_out_even),
     .data_out_odd  (data_out_odd)
   );
+
+  // flags of the pass of each half of the word
+  logic [T-1:0] data_in_low;
+  logic [T-1:0] data_in_high;
+  logic [T-1:0] data_out_low;
+  logic [T-1:0] data_out_high;
+
+  assign data_in_low = b_pass_low[0] ? data_in_odd : data_in_even;
+  assign data_in_high = b_pass_high[0] ? data_in_odd : data_in_even;
+  assign data_out_low = b_pass_low[0] ? data_out_odd : data_out_even;
+  assign data_out_high = b_pass_high[0] ? data_out_odd : data_out_even;
 
   // correction of one tributary's slots during one whole pass
   localparam logic [1:0] FIX_IDLE = 2'd0;
@@ -441,10 +475,8 @@ module csf_trib_tracker #(
       .fix_stuff       (fix_stuff),
       .fix_data        (fix_data),
       .fix_mfas_delta  (fix_mfas_delta),
-      .data_in_even    (data_in_even),
-      .data_in_odd     (data_in_odd),
-      .data_out_even   (data_out_even),
-      .data_out_odd    (data_out_odd),
+      .data_in_pass    ((lane < 8) ? data_in_low : data_in_high),
+      .data_out_pass   ((lane < 8) ? data_out_low : data_out_high),
       .wb_write        (wb_write[lane]),
       .wb_select       (wb_select[lane]),
       .wb_position_in  (wb_in[lane]),
@@ -916,7 +948,7 @@ module csf_trib_tracker #(
       jc_first <= tx_value[13:6];
       jc_second <= {tx_value[5:0], tx_increment, tx_decrement};
       jc_insert <= tx_used_d && tx_highest_d && tx_inserting_d;
-      jc_used <= tx_used_d;
+      jc_used <= tx_used_d && tx_highest_d;
       tx_highest_e <= tx_highest_d;
       tx_trib_e <= tx_trib_d;
     end
@@ -934,20 +966,75 @@ module csf_trib_tracker #(
 
   assign generate_mark = e_valid && e_frame_start && e_lost && jc_used && tx_highest_e;
 
-  // per-tributary registers
+  // Per-tributary registers. Each group shares one write bus and a clock
+  // gate, so a register holds its value without a feedback mux. A reset
+  // opens every gate, and every group holds zero from the third reset cycle.
+  logic boundary_open;
+  logic boundary_clk;
+
+  assign boundary_open = b_boundary || !rst_n;
+
+  csf_clock_gate u_boundary_gate (
+    .clk         (clk),
+    .enable      (boundary_open),
+    .test_enable (test_enable),
+    .gclk        (boundary_clk)
+  );
+
+  always_ff @(posedge boundary_clk) begin
+    for (int trib = 0; trib < T; trib++) begin
+      cm_in[trib] <= cm_in_next[trib];
+      cm_out[trib] <= cm_out_first[trib];
+      if (pend_valid[trib]) begin
+        cm_out_next[trib] <= pend_cm[trib];
+        action[trib] <= pend_action[trib];
+        through[trib] <= pend_through[trib];
+      end else begin
+        cm_out_next[trib] <= cm_out_first[trib];
+        action[trib] <= (through[trib] || !rst_n) ? 3'd0 : action[trib];
+        through[trib] <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar trib = 0; trib < T; trib++) begin : g_trib
+    logic pend_open;
+    logic pend_clk;
+    logic next_open;
+    logic next_clk;
+
+    assign pend_open = (accept && !b_boundary && p_trib == 7'(trib)) || !rst_n;
+    assign next_open = (jc_write && !b_boundary && jc_write_trib == 7'(trib)) || !rst_n;
+
+    csf_clock_gate u_pend_gate (
+      .clk         (clk),
+      .enable      (pend_open),
+      .test_enable (test_enable),
+      .gclk        (pend_clk)
+    );
+
+    csf_clock_gate u_next_gate (
+      .clk         (clk),
+      .enable      (next_open),
+      .test_enable (test_enable),
+      .gclk        (next_clk)
+    );
+
+    always_ff @(posedge pend_clk) begin
+      pend_action[trib] <= p_action;
+      pend_through[trib] <= p_through;
+      pend_cm[trib] <= accept_cm;
+    end
+
+    always_ff @(posedge next_clk) begin
+      cm_in_next[trib] <= jc_write_cm;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int trib = 0; trib < T; trib++) begin
-        cm_in[trib] <= '0;
-        cm_in_next[trib] <= '0;
-        cm_out[trib] <= '0;
-        cm_out_next[trib] <= '0;
-        pend_cm[trib] <= '0;
         pend_valid[trib] <= 1'b0;
-        pend_action[trib] <= '0;
-        pend_through[trib] <= 1'b0;
-        action[trib] <= '0;
-        through[trib] <= 1'b0;
         next_seen[trib] <= 1'b0;
         dropped[trib] <= 1'b0;
         generated[trib] <= 1'b0;
@@ -956,31 +1043,14 @@ module csf_trib_tracker #(
     end else begin
       for (int trib = 0; trib < T; trib++) begin
         if (b_boundary) begin
-          cm_in[trib] <= cm_in_next[trib];
-          cm_out[trib] <= cm_out_first[trib];
           next_seen[trib] <= 1'b0;
           generated[trib] <= 1'b0;
-          if (pend_valid[trib]) begin
-            pend_valid[trib] <= 1'b0;
-            action[trib] <= pend_action[trib];
-            through[trib] <= pend_through[trib];
-            cm_out_next[trib] <= pend_cm[trib];
-          end else begin
-            if (through[trib]) begin
-              action[trib] <= 3'd0;
-              through[trib] <= 1'b0;
-            end
-            cm_out_next[trib] <= cm_out_first[trib];
-          end
+          pend_valid[trib] <= 1'b0;
         end else begin
           if (accept && p_trib == 7'(trib)) begin
             pend_valid[trib] <= 1'b1;
-            pend_action[trib] <= p_action;
-            pend_through[trib] <= p_through;
-            pend_cm[trib] <= accept_cm;
           end
           if (jc_write && jc_write_trib == 7'(trib)) begin
-            cm_in_next[trib] <= jc_write_cm;
             next_seen[trib] <= !jc_write_error;
           end
           if (generate_mark && tx_trib_e == 7'(trib)) begin

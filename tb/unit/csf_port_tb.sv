@@ -134,6 +134,7 @@ module csf_port_tb;
   int replaced_bytes = 0;
   int inserted_jc = 0;
   int lost_checked = 0;
+  int lost_jc = 0;
 
   function automatic void fail(input string text);
     errors++;
@@ -395,6 +396,7 @@ module csf_port_tb;
       if (inserting && checking) inserted_jc++;
       if (lost_word && jc_here) begin
         jc_lost[t] = 1'b1;
+        if (checking) lost_jc++;
       end
       for (int lane = 0; lane < 16; lane++) begin
         value = filler(gen_frame * FRAME_WORDS + gen_word, lane);
@@ -416,7 +418,7 @@ module csf_port_tb;
         value = 8'h00;
         if (row == 0 && lane < 6) value = (lane < 3) ? 8'hF6 : 8'h28;
         if (row == 0 && lane == 6) value = 8'(gen_mfas);
-        if (row < 3 && lane == 15 && t >= 0) value = jc_made[8*row +: 8];
+        if (row < 3 && lane == 15 && jc_here) value = jc_made[8*row +: 8];
         if (row == 3 && lane == 14) begin
           if (gen_mfas == 0) value = 8'h21;
           else if (gen_mfas >= 2 && gen_mfas < 82) value = msi(gen_mfas - 2);
@@ -810,6 +812,17 @@ module csf_port_tb;
     read_status(2);
     void'(status_matches(2, 1'b1, 1'b1));
 
+    // lost again over slots 76 and 77, so that the highest slot of the ODU2
+    // carries the generated JC and its Cm is held at the next boundary
+    wait_frame(68);
+    bad_fas_from = gen_frame + 4;
+    lost_from = bad_fas_from + 4;
+    wait_frame(10);
+    for (int t = 0; t < TRIBS; t++) begin
+      read_status(t);
+      void'(status_matches(t, 1'b1, t < 2));
+    end
+
     // the stream moves by six bytes: five FAS missed, two frames to find it
     // again at the new phase, every slot position restarted at the first
     // pass of the new phase, and the tributaries hunted again
@@ -837,8 +850,9 @@ module csf_port_tb;
     if (phase_alarms != ((broken == 2) ? 1 : 0)) fail($sformatf("%0d phase alarms", phase_alarms));
     if (dropped_alarms != 1) fail($sformatf("%0d dropped-update alarms", dropped_alarms));
     if (jc_alarms != 0) fail($sformatf("%0d JC alarms", jc_alarms));
-    if (frame_alarms != 2) fail($sformatf("%0d out-of-frame alarms", frame_alarms));
-    if (replaced_bytes < 10000 || inserted_jc < 6 || lost_checked != 2 * FRAME_WORDS) fail("a case was not reached");
+    if (frame_alarms != 3) fail($sformatf("%0d out-of-frame alarms", frame_alarms));
+    if (replaced_bytes < 10000 || inserted_jc < 6 || lost_checked != 4 * FRAME_WORDS || lost_jc < 1)
+      fail("a case was not reached");
     $display("csf_port_tb: %0d words checked (%0d while lost), %0d bytes replaced, %0d JC words inserted",
              checked, lost_checked, replaced_bytes, inserted_jc);
     if (near_checked < 10) fail("status_near not checked");

@@ -11,6 +11,7 @@ verilator --binary --timing -j 4 -Wno-fatal \
   "$root/tb/models/ICGx1_ASAP7_75t_R.sv" \
   "$root/rtl/csf_sync.sv" \
   "$root/rtl/csf_reset_sync.sv" \
+  "$root/rtl/csf_clock_gate.sv" \
   "$root/tb/unit/port_stub/csf_lane_rx.sv" \
   "$root/tb/unit/port_stub/csf_elastic_buffer.sv" \
   "$root/tb/unit/port_stub/csf_deskew.sv" \
