@@ -1,6 +1,7 @@
 {
   "top": "csf_port",
   "files": [
+    "rtl/csf_config_pkg.sv",
     "rtl/csf_sync.sv",
     "rtl/csf_reset_sync.sv",
     "rtl/csf_clock_gate.sv",
@@ -21,20 +22,68 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.9771, "target_ns": 0.9771},
-    {"port": "lane0_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "lane1_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "lane2_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "lane3_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.9771,
+      "target_ns": 0.9771
+    },
+    {
+      "port": "lane0_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "lane1_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "lane2_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "lane3_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": true},
-    {"port": "lane0_rst_n", "active": "low", "sync": false},
-    {"port": "lane1_rst_n", "active": "low", "sync": false},
-    {"port": "lane2_rst_n", "active": "low", "sync": false},
-    {"port": "lane3_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "lane0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "lane3_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "naknek_csf_tb",
@@ -57,7 +106,18 @@
   "model": "model/",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/csf_port/settings.tcl", "sdc": ["constraints/csf_port_func.sdc"]},
-  "goal": {"figure": "bench_port_words_per_frame", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/csf_port/settings.tcl",
+    "sdc": [
+      "constraints/csf_port_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_port_words_per_frame",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

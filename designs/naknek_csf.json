@@ -1,6 +1,7 @@
 {
   "top": "naknek_csf",
   "files": [
+    "rtl/csf_config_pkg.sv",
     "rtl/csf_sync.sv",
     "rtl/csf_reset_sync.sv",
     "rtl/csf_clock_gate.sv",
@@ -28,89 +29,382 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.9771, "target_ns": 0.9771},
-    {"port": "p0_lane0_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p0_lane1_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p0_lane2_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p0_lane3_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p1_lane0_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p1_lane1_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p1_lane2_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p1_lane3_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p2_lane0_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p2_lane1_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p2_lane2_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p2_lane3_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p3_lane0_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p3_lane1_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p3_lane2_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p3_lane3_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p4_lane0_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p4_lane1_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p4_lane2_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p4_lane3_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p5_lane0_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p5_lane1_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p5_lane2_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p5_lane3_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p6_lane0_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p6_lane1_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p6_lane2_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p6_lane3_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p7_lane0_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p7_lane1_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p7_lane2_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "p7_lane3_clk", "period_ns": 2.3464, "target_ns": 2.3464},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.9771,
+      "target_ns": 0.9771
+    },
+    {
+      "port": "p0_lane0_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p0_lane1_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p0_lane2_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p0_lane3_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p1_lane0_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p1_lane1_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p1_lane2_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p1_lane3_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p2_lane0_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p2_lane1_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p2_lane2_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p2_lane3_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p3_lane0_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p3_lane1_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p3_lane2_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p3_lane3_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p4_lane0_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p4_lane1_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p4_lane2_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p4_lane3_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p5_lane0_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p5_lane1_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p5_lane2_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p5_lane3_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p6_lane0_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p6_lane1_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p6_lane2_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p6_lane3_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p7_lane0_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p7_lane1_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p7_lane2_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "p7_lane3_clk",
+      "period_ns": 2.3464,
+      "target_ns": 2.3464
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "ring_rst_n", "active": "low", "sync": false},
-    {"port": "p0_lane0_rst_n", "active": "low", "sync": false},
-    {"port": "p0_lane1_rst_n", "active": "low", "sync": false},
-    {"port": "p0_lane2_rst_n", "active": "low", "sync": false},
-    {"port": "p0_lane3_rst_n", "active": "low", "sync": false},
-    {"port": "p1_lane0_rst_n", "active": "low", "sync": false},
-    {"port": "p1_lane1_rst_n", "active": "low", "sync": false},
-    {"port": "p1_lane2_rst_n", "active": "low", "sync": false},
-    {"port": "p1_lane3_rst_n", "active": "low", "sync": false},
-    {"port": "p2_lane0_rst_n", "active": "low", "sync": false},
-    {"port": "p2_lane1_rst_n", "active": "low", "sync": false},
-    {"port": "p2_lane2_rst_n", "active": "low", "sync": false},
-    {"port": "p2_lane3_rst_n", "active": "low", "sync": false},
-    {"port": "p3_lane0_rst_n", "active": "low", "sync": false},
-    {"port": "p3_lane1_rst_n", "active": "low", "sync": false},
-    {"port": "p3_lane2_rst_n", "active": "low", "sync": false},
-    {"port": "p3_lane3_rst_n", "active": "low", "sync": false},
-    {"port": "p4_lane0_rst_n", "active": "low", "sync": false},
-    {"port": "p4_lane1_rst_n", "active": "low", "sync": false},
-    {"port": "p4_lane2_rst_n", "active": "low", "sync": false},
-    {"port": "p4_lane3_rst_n", "active": "low", "sync": false},
-    {"port": "p5_lane0_rst_n", "active": "low", "sync": false},
-    {"port": "p5_lane1_rst_n", "active": "low", "sync": false},
-    {"port": "p5_lane2_rst_n", "active": "low", "sync": false},
-    {"port": "p5_lane3_rst_n", "active": "low", "sync": false},
-    {"port": "p6_lane0_rst_n", "active": "low", "sync": false},
-    {"port": "p6_lane1_rst_n", "active": "low", "sync": false},
-    {"port": "p6_lane2_rst_n", "active": "low", "sync": false},
-    {"port": "p6_lane3_rst_n", "active": "low", "sync": false},
-    {"port": "p7_lane0_rst_n", "active": "low", "sync": false},
-    {"port": "p7_lane1_rst_n", "active": "low", "sync": false},
-    {"port": "p7_lane2_rst_n", "active": "low", "sync": false},
-    {"port": "p7_lane3_rst_n", "active": "low", "sync": false}
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p0_lane0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p0_lane1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p0_lane2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p0_lane3_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p1_lane0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p1_lane1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p1_lane2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p1_lane3_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p2_lane0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p2_lane1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p2_lane2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p2_lane3_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p3_lane0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p3_lane1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p3_lane2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p3_lane3_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p4_lane0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p4_lane1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p4_lane2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p4_lane3_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p5_lane0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p5_lane1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p5_lane2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p5_lane3_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p6_lane0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p6_lane1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p6_lane2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p6_lane3_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p7_lane0_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p7_lane1_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p7_lane2_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "p7_lane3_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "naknek_csf_tb",
-    "files": ["tb/csf_bench_pkg.sv", "tb/naknek_csf_tb.sv"],
+    "files": [
+      "tb/csf_bench_pkg.sv",
+      "tb/naknek_csf_tb.sv"
+    ],
     "inc": [],
     "plusargs": []
   },
   "spec": "doc/plan.rst",
   "model": "model/",
-  "macros": ["fakeregfile_128x64", "csf_port"],
+  "macros": [
+    "fakeregfile_128x64",
+    "csf_port"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/naknek_csf/settings.tcl", "sdc": ["constraints/naknek_csf_func.sdc"]},
-  "goal": {"figure": "bench_port_words_per_frame", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/naknek_csf/settings.tcl",
+    "sdc": [
+      "constraints/naknek_csf_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_port_words_per_frame",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,8 +1,8 @@
 module csf_port #(
-  parameter int TRIBUTARIES = 80,
-  parameter int ROW_WORDS   = 239,
-  parameter int MULTIFRAME  = 80,
-  parameter int AM_PERIOD   = 4096
+  parameter int TRIBUTARIES = csf_config_pkg::TRIBUTARIES,
+  parameter int ROW_WORDS   = csf_config_pkg::ROW_WORDS,
+  parameter int MULTIFRAME  = csf_config_pkg::MULTIFRAME,
+  parameter int AM_PERIOD   = csf_config_pkg::AM_PERIOD
 ) (
   input  logic         lane0_clk,
   input  logic         lane1_clk,

@@ -1,9 +1,4 @@
-module naknek_csf #(
-  parameter int TRIBUTARIES = 80,
-  parameter int ROW_WORDS = 239,
-  parameter int MULTIFRAME = 80,
-  parameter int AM_PERIOD = 4096
-) (
+module naknek_csf (
   input  logic         p0_lane0_clk,
   input  logic         p0_lane0_rst_n,
   input  logic [65:0]  p0_lane0_data,
@@ -149,6 +144,9 @@ module naknek_csf #(
   input  logic [33:0]  scan_in,
   output logic [33:0]  scan_out
 );
+
+  // the partitions take the same values as their defaults, with no override
+  localparam int TRIBUTARIES = csf_config_pkg::TRIBUTARIES;
 
   localparam int PIPE_DEPTH = 2;
   localparam int RESET_DEPTH = 2;
@@ -810,12 +808,7 @@ module naknek_csf #(
   // partitions, ring order west, ports 0 to 3, top node, ports 4 to 7, east
   assign scan_out[33:32] = 2'b00;
 
-  csf_port #(
-    .TRIBUTARIES (TRIBUTARIES),
-    .ROW_WORDS   (ROW_WORDS),
-    .MULTIFRAME  (MULTIFRAME),
-    .AM_PERIOD   (AM_PERIOD)
-  ) u_port0 (
+  csf_port u_port0 (
     .lane0_clk          (p0_lane0_clock),
     .lane1_clk          (p0_lane1_clock),
     .lane2_clk          (p0_lane2_clock),
@@ -866,12 +859,7 @@ module naknek_csf #(
     .scan_out           (scan_out[3:0])
   );
 
-  csf_port #(
-    .TRIBUTARIES (TRIBUTARIES),
-    .ROW_WORDS   (ROW_WORDS),
-    .MULTIFRAME  (MULTIFRAME),
-    .AM_PERIOD   (AM_PERIOD)
-  ) u_port1 (
+  csf_port u_port1 (
     .lane0_clk          (p1_lane0_clock),
     .lane1_clk          (p1_lane1_clock),
     .lane2_clk          (p1_lane2_clock),
@@ -922,12 +910,7 @@ module naknek_csf #(
     .scan_out           (scan_out[7:4])
   );
 
-  csf_port #(
-    .TRIBUTARIES (TRIBUTARIES),
-    .ROW_WORDS   (ROW_WORDS),
-    .MULTIFRAME  (MULTIFRAME),
-    .AM_PERIOD   (AM_PERIOD)
-  ) u_port2 (
+  csf_port u_port2 (
     .lane0_clk          (p2_lane0_clock),
     .lane1_clk          (p2_lane1_clock),
     .lane2_clk          (p2_lane2_clock),
@@ -978,12 +961,7 @@ module naknek_csf #(
     .scan_out           (scan_out[11:8])
   );
 
-  csf_port #(
-    .TRIBUTARIES (TRIBUTARIES),
-    .ROW_WORDS   (ROW_WORDS),
-    .MULTIFRAME  (MULTIFRAME),
-    .AM_PERIOD   (AM_PERIOD)
-  ) u_port3 (
+  csf_port u_port3 (
     .lane0_clk          (p3_lane0_clock),
     .lane1_clk          (p3_lane1_clock),
     .lane2_clk          (p3_lane2_clock),
@@ -1034,12 +1012,7 @@ module naknek_csf #(
     .scan_out           (scan_out[15:12])
   );
 
-  csf_port #(
-    .TRIBUTARIES (TRIBUTARIES),
-    .ROW_WORDS   (ROW_WORDS),
-    .MULTIFRAME  (MULTIFRAME),
-    .AM_PERIOD   (AM_PERIOD)
-  ) u_port4 (
+  csf_port u_port4 (
     .lane0_clk          (p4_lane0_clock),
     .lane1_clk          (p4_lane1_clock),
     .lane2_clk          (p4_lane2_clock),
@@ -1090,12 +1063,7 @@ module naknek_csf #(
     .scan_out           (scan_out[19:16])
   );
 
-  csf_port #(
-    .TRIBUTARIES (TRIBUTARIES),
-    .ROW_WORDS   (ROW_WORDS),
-    .MULTIFRAME  (MULTIFRAME),
-    .AM_PERIOD   (AM_PERIOD)
-  ) u_port5 (
+  csf_port u_port5 (
     .lane0_clk          (p5_lane0_clock),
     .lane1_clk          (p5_lane1_clock),
     .lane2_clk          (p5_lane2_clock),
@@ -1146,12 +1114,7 @@ module naknek_csf #(
     .scan_out           (scan_out[23:20])
   );
 
-  csf_port #(
-    .TRIBUTARIES (TRIBUTARIES),
-    .ROW_WORDS   (ROW_WORDS),
-    .MULTIFRAME  (MULTIFRAME),
-    .AM_PERIOD   (AM_PERIOD)
-  ) u_port6 (
+  csf_port u_port6 (
     .lane0_clk          (p6_lane0_clock),
     .lane1_clk          (p6_lane1_clock),
     .lane2_clk          (p6_lane2_clock),
@@ -1202,12 +1165,7 @@ module naknek_csf #(
     .scan_out           (scan_out[27:24])
   );
 
-  csf_port #(
-    .TRIBUTARIES (TRIBUTARIES),
-    .ROW_WORDS   (ROW_WORDS),
-    .MULTIFRAME  (MULTIFRAME),
-    .AM_PERIOD   (AM_PERIOD)
-  ) u_port7 (
+  csf_port u_port7 (
     .lane0_clk          (p7_lane0_clock),
     .lane1_clk          (p7_lane1_clock),
     .lane2_clk          (p7_lane2_clock),

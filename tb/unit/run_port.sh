@@ -9,6 +9,7 @@ build=${BUILD_DIR:-$root/build/port/verilator}
 verilator --binary --timing -j 4 -Wno-fatal \
   --top-module csf_port_tb -Mdir "$build" \
   "$root/tb/models/ICGx1_ASAP7_75t_R.sv" \
+  "$root/rtl/csf_config_pkg.sv" \
   "$root/rtl/csf_sync.sv" \
   "$root/rtl/csf_reset_sync.sv" \
   "$root/rtl/csf_clock_gate.sv" \
