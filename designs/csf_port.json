@@ -100,7 +100,16 @@
     ],
     "inc": [],
     "instance": "dut.u_port0",
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=ring_core",
+      "+test=actions",
+      "+test=model +case=slots"
+    ],
+    "data": [
+      "tests/cases"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/",

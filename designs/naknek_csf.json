@@ -384,7 +384,16 @@
       "tb/naknek_csf_tb.sv"
     ],
     "inc": [],
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=ring_core",
+      "+test=actions",
+      "+test=model +case=slots"
+    ],
+    "data": [
+      "tests/cases"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/",

@@ -1,0 +1,498 @@
+`timescale 1ns/1fs
+
+module naknek_csf_tb;
+
+  import csf_bench_pkg::*;
+
+  localparam int PORTS = 8;
+  localparam int LANE_COUNT = 4;
+  localparam int ROW_WORDS = 239;
+  localparam int MULTIFRAME = 80;
+  localparam int AM_PERIOD = 4096;
+  localparam real WATCHDOG_US = 60.0;
+
+  string test_name;
+  string case_name;
+  int action_multiframes;
+  int sweep_steps;
+  real sweep_step_ns;
+
+`include "tb/csf_bench_harness.svh"
+
+  naknek_csf dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame),
+    .scan_clk       (scan_clk),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .p0_lane0_clk   (lane_clk[0][0]),
+    .p0_lane0_rst_n (lane_rst_n[0][0]),
+    .p0_lane0_data  (lane_data[0][0]),
+    .p0_lane1_clk   (lane_clk[0][1]),
+    .p0_lane1_rst_n (lane_rst_n[0][1]),
+    .p0_lane1_data  (lane_data[0][1]),
+    .p0_lane2_clk   (lane_clk[0][2]),
+    .p0_lane2_rst_n (lane_rst_n[0][2]),
+    .p0_lane2_data  (lane_data[0][2]),
+    .p0_lane3_clk   (lane_clk[0][3]),
+    .p0_lane3_rst_n (lane_rst_n[0][3]),
+    .p0_lane3_data  (lane_data[0][3]),
+    .p1_lane0_clk   (lane_clk[1][0]),
+    .p1_lane0_rst_n (lane_rst_n[1][0]),
+    .p1_lane0_data  (lane_data[1][0]),
+    .p1_lane1_clk   (lane_clk[1][1]),
+    .p1_lane1_rst_n (lane_rst_n[1][1]),
+    .p1_lane1_data  (lane_data[1][1]),
+    .p1_lane2_clk   (lane_clk[1][2]),
+    .p1_lane2_rst_n (lane_rst_n[1][2]),
+    .p1_lane2_data  (lane_data[1][2]),
+    .p1_lane3_clk   (lane_clk[1][3]),
+    .p1_lane3_rst_n (lane_rst_n[1][3]),
+    .p1_lane3_data  (lane_data[1][3]),
+    .p2_lane0_clk   (lane_clk[2][0]),
+    .p2_lane0_rst_n (lane_rst_n[2][0]),
+    .p2_lane0_data  (lane_data[2][0]),
+    .p2_lane1_clk   (lane_clk[2][1]),
+    .p2_lane1_rst_n (lane_rst_n[2][1]),
+    .p2_lane1_data  (lane_data[2][1]),
+    .p2_lane2_clk   (lane_clk[2][2]),
+    .p2_lane2_rst_n (lane_rst_n[2][2]),
+    .p2_lane2_data  (lane_data[2][2]),
+    .p2_lane3_clk   (lane_clk[2][3]),
+    .p2_lane3_rst_n (lane_rst_n[2][3]),
+    .p2_lane3_data  (lane_data[2][3]),
+    .p3_lane0_clk   (lane_clk[3][0]),
+    .p3_lane0_rst_n (lane_rst_n[3][0]),
+    .p3_lane0_data  (lane_data[3][0]),
+    .p3_lane1_clk   (lane_clk[3][1]),
+    .p3_lane1_rst_n (lane_rst_n[3][1]),
+    .p3_lane1_data  (lane_data[3][1]),
+    .p3_lane2_clk   (lane_clk[3][2]),
+    .p3_lane2_rst_n (lane_rst_n[3][2]),
+    .p3_lane2_data  (lane_data[3][2]),
+    .p3_lane3_clk   (lane_clk[3][3]),
+    .p3_lane3_rst_n (lane_rst_n[3][3]),
+    .p3_lane3_data  (lane_data[3][3]),
+    .p4_lane0_clk   (lane_clk[4][0]),
+    .p4_lane0_rst_n (lane_rst_n[4][0]),
+    .p4_lane0_data  (lane_data[4][0]),
+    .p4_lane1_clk   (lane_clk[4][1]),
+    .p4_lane1_rst_n (lane_rst_n[4][1]),
+    .p4_lane1_data  (lane_data[4][1]),
+    .p4_lane2_clk   (lane_clk[4][2]),
+    .p4_lane2_rst_n (lane_rst_n[4][2]),
+    .p4_lane2_data  (lane_data[4][2]),
+    .p4_lane3_clk   (lane_clk[4][3]),
+    .p4_lane3_rst_n (lane_rst_n[4][3]),
+    .p4_lane3_data  (lane_data[4][3]),
+    .p5_lane0_clk   (lane_clk[5][0]),
+    .p5_lane0_rst_n (lane_rst_n[5][0]),
+    .p5_lane0_data  (lane_data[5][0]),
+    .p5_lane1_clk   (lane_clk[5][1]),
+    .p5_lane1_rst_n (lane_rst_n[5][1]),
+    .p5_lane1_data  (lane_data[5][1]),
+    .p5_lane2_clk   (lane_clk[5][2]),
+    .p5_lane2_rst_n (lane_rst_n[5][2]),
+    .p5_lane2_data  (lane_data[5][2]),
+    .p5_lane3_clk   (lane_clk[5][3]),
+    .p5_lane3_rst_n (lane_rst_n[5][3]),
+    .p5_lane3_data  (lane_data[5][3]),
+    .p6_lane0_clk   (lane_clk[6][0]),
+    .p6_lane0_rst_n (lane_rst_n[6][0]),
+    .p6_lane0_data  (lane_data[6][0]),
+    .p6_lane1_clk   (lane_clk[6][1]),
+    .p6_lane1_rst_n (lane_rst_n[6][1]),
+    .p6_lane1_data  (lane_data[6][1]),
+    .p6_lane2_clk   (lane_clk[6][2]),
+    .p6_lane2_rst_n (lane_rst_n[6][2]),
+    .p6_lane2_data  (lane_data[6][2]),
+    .p6_lane3_clk   (lane_clk[6][3]),
+    .p6_lane3_rst_n (lane_rst_n[6][3]),
+    .p6_lane3_data  (lane_data[6][3]),
+    .p7_lane0_clk   (lane_clk[7][0]),
+    .p7_lane0_rst_n (lane_rst_n[7][0]),
+    .p7_lane0_data  (lane_data[7][0]),
+    .p7_lane1_clk   (lane_clk[7][1]),
+    .p7_lane1_rst_n (lane_rst_n[7][1]),
+    .p7_lane1_data  (lane_data[7][1]),
+    .p7_lane2_clk   (lane_clk[7][2]),
+    .p7_lane2_rst_n (lane_rst_n[7][2]),
+    .p7_lane2_data  (lane_data[7][2]),
+    .p7_lane3_clk   (lane_clk[7][3]),
+    .p7_lane3_rst_n (lane_rst_n[7][3]),
+    .p7_lane3_data  (lane_data[7][3]),
+    .p0_tx_data       (tx_data[0]),
+    .p0_tx_valid      (tx_valid[0]),
+    .p0_tx_frame      (tx_frame[0]),
+    .p1_tx_data       (tx_data[1]),
+    .p1_tx_valid      (tx_valid[1]),
+    .p1_tx_frame      (tx_frame[1]),
+    .p2_tx_data       (tx_data[2]),
+    .p2_tx_valid      (tx_valid[2]),
+    .p2_tx_frame      (tx_frame[2]),
+    .p3_tx_data       (tx_data[3]),
+    .p3_tx_valid      (tx_valid[3]),
+    .p3_tx_frame      (tx_frame[3]),
+    .p4_tx_data       (tx_data[4]),
+    .p4_tx_valid      (tx_valid[4]),
+    .p4_tx_frame      (tx_frame[4]),
+    .p5_tx_data       (tx_data[5]),
+    .p5_tx_valid      (tx_valid[5]),
+    .p5_tx_frame      (tx_frame[5]),
+    .p6_tx_data       (tx_data[6]),
+    .p6_tx_valid      (tx_valid[6]),
+    .p6_tx_frame      (tx_frame[6]),
+    .p7_tx_data       (tx_data[7]),
+    .p7_tx_valid      (tx_valid[7]),
+    .p7_tx_frame      (tx_frame[7])
+  );
+
+  // Port 0 carries tributaries on the highest slots, one of them across a row
+  // end; the other ports carry tributaries that the design passes untracked.
+  // Only a few slots are mapped, because every ring write takes 0.25 us.
+  function automatic void build_traffic(int first_omfi);
+    int slots[$];
+    csf_tributary made;
+    layout = new(ROW_WORDS, MULTIFRAME, AM_PERIOD);
+    for (int p = 0; p < PORTS; p++) begin
+      sources[p] = new(layout, first_omfi + p * MULTIFRAME * 3);
+      if (p == 0) begin
+        slots = '{78};
+        made = tributary(sources[p], 0, slots, 14528.0 * (1.0 + 20.0e-6), 100, 3);
+        slots = '{39, 40, 79};
+        made = tributary(sources[p], 1, slots, 15000.5, 2000, 200);
+        slots = '{76};
+        made = tributary(sources[p], 2, slots, 14528.0 * (1.0 - 20.0e-6), 9000, 17);
+        slots = '{77};
+        made = tributary(sources[p], 3, slots, 15190.0, 4000, 40);
+        slots.delete();
+        slot_range(slots, 60, 75);
+        made = tributary(sources[p], 4, slots, 15050.25, 7000, 90);
+        slots.delete();
+        slot_range(slots, 0, 7);
+        made = tributary(sources[p], 5, slots, 14650.6, 300, 250);
+      end
+      else begin
+        slots.delete();
+        slot_range(slots, 8 * (p - 1), 8 * (p - 1) + 7);
+        made = tributary(sources[p], p, slots, 14650.6 * (1.0 - 20.0e-6), 1000 * p, p);
+        slots = '{79 - p};
+        made = tributary(sources[p], 40 + p, slots, 14528.0, 500 * p, 7 * p);
+        slots.delete();
+        slot_range(slots, 56, 71);
+        made = tributary(sources[p], 60 + p, slots, 15200.0 - 13 * p, 333 * p, 11 * p);
+      end
+      lanes[p] = new(sources[p], LANE_PERIOD, core_period, 0.0);
+      for (int l = 0; l < LANE_COUNT; l++) lanes[p].lane_skew[l] = LANE_PERIOD * ((p + 3 * l) % 5);
+      checkers[p] = new($sformatf("port %0d", p), sources[p]);
+      checkers[p].verbose = $test$plusargs("verbose");
+    end
+    // port 0 lanes 0 to 3 skewed by 0, 4, 1 and 3 blocks
+    lanes[0].lane_skew[0] = 0.0;
+    lanes[0].lane_skew[1] = 4.0 * LANE_PERIOD;
+    lanes[0].lane_skew[2] = 1.0 * LANE_PERIOD;
+    lanes[0].lane_skew[3] = 3.0 * LANE_PERIOD;
+  endfunction
+
+  // sustained traffic on all ports and the throughput figure
+  task automatic run_workload();
+    build_traffic(MULTIFRAME - 4);
+    power_up();
+    map_tributary(0, 0);
+    map_tributary(0, 1);
+    wait_normal(0, PORTS - 1, 1, 6);
+    strict(0, PORTS - 1, 1);
+    while (checkers[0].windows < 3 || checkers[0].frames_normal < 2) @(posedge core_clk);
+    check_port_state(0, 10'h03F, 10'h03F);
+    check_port_state(7, 10'h03F, 10'h03F);
+    print_figure();
+  endtask
+
+  // each domain's reset alone in traffic, each followed by an access in its
+  // first cycle: ring reset, a lane of port 0, then the core
+  task automatic run_resets();
+    int lost_before;
+    int lost_count [PORTS];
+    int result;
+    bit [63:0] value;
+    build_traffic(MULTIFRAME - 4);
+    power_up();
+    map_tributary(0, 1);
+    set_channel(0, 1, 0, 0, 0);
+
+    // ring reset: the write in flight is lost, core state and traffic stay;
+    // the reset ends just ahead of a rising ring_clk edge, which sends the
+    // first word of the next request
+    fork
+      ring_access(3, 1, 16'd10, 64'h8A, result, value);
+      begin
+        repeat (8) @(posedge ring_clk);
+        ring_rst_n = 0;
+        repeat (4) @(posedge ring_clk);
+        #(RING_PERIOD - 0.2);
+        ring_rst_n = 1;
+        ring_abort = 1;
+      end
+    join
+    ring_abort = 0;
+    $display("write cut by ring reset: %s", result_name(result));
+    for (int p = 0; p < PORTS; p++) lost_count[p] = checkers[p].frames_lost + checkers[p].errors;
+    answer_words.delete();
+    capture_count = 0;
+    ring_access(0, 0, 16'd79, '0, result, value);
+    $display("read in the first ring cycle after ring reset: %s", result_name(result));
+    if (result == RING_ERROR) bench_fail("read after ring reset answered error");
+    if (result == RING_DONE && value != 64'h81) bench_fail($sformatf("slot map read after ring reset gave %h", value));
+    ring_read(0, 16'd79, value);
+    if (value != 64'h81) bench_fail($sformatf("slot map not kept through ring reset (%h)", value));
+    ring_read(3, 16'd10, value);
+    if (value != 0 && value != 64'h8A) bench_fail($sformatf("slot written by the cut transaction reads %h", value));
+    ring_read(4, 16'd8, value);
+    if (value[33:0] != sources[0].owner_of[1].state_word(0, 0, 0)) bench_fail($sformatf("state word not kept through ring reset (%h)", value));
+    wait_normal(0, PORTS - 1, 1, 6);
+    strict(0, PORTS - 1, 1);
+
+    // lane 2 of port 0 in reset: the HO overhead from the flywheel and ODUk-AIS
+    // on every tributary; the design holds the Cm in force of the first whole
+    // multiframe, so the reset comes after that boundary
+    while (checkers[0].multiframes < 1) wait_frames(1);
+    check_tributary_cm(0, 1);
+    checkers[0].allow_lost = 1;
+    checkers[0].allow_mixed = 1;
+    lost_before = checkers[0].frames_lost;
+    lane_rst_n[0][2] = 0;
+    wait_frames(2);
+    @(posedge lane_clk[0][2]);
+    #0.1;
+    lane_rst_n[0][2] = 1;
+    ring_access(0, 0, 16'h0101, '0, result, value);
+    if (result != RING_DONE) bench_fail($sformatf("state read after lane reset: %s", result_name(result)));
+    if (value[5]) bench_fail("port 0 still in frame after a lane reset");
+    if (checkers[0].frames_lost - lost_before < 1) bench_fail("port 0: no lost-frame signal while lane 2 was in reset");
+    for (int t = 1; t <= 1; t++)
+      if (!checkers[0].lost_mode_seen[t][MODE_AIS]) bench_fail($sformatf("port 0: tributary %0d not seen with ODUk-AIS while the frame was lost", t));
+    ring_read(0, 16'h0100, value);
+    if (!value[9]) bench_fail($sformatf("port 0: alarms %h do not hold HO out of frame", value[12:0]));
+    for (int p = 1; p < PORTS; p++)
+      if (checkers[p].frames_lost + checkers[p].errors != lost_count[p]) bench_fail($sformatf("port %0d disturbed by a lane reset of port 0", p));
+
+    // core reset, then accesses in the first ring cycle after it and after the
+    // SRAM clear; every port sends the lost-frame signal until the deskew meets
+    // the next marker
+    @(negedge ring_clk);
+    core_rst_n = 0;
+    repeat (30) @(posedge core_clk);
+    @(negedge ring_clk);
+    #(RING_PERIOD / 2.0 - 0.2);
+    core_rst_n = 1;
+    ring_access(4, 0, 16'(8 * 1 + 0), '0, result, value);
+    $display("state word read in the first ring cycle after core reset: %s", result_name(result));
+    if (result == RING_TIMEOUT) bench_fail("state word read after core reset timed out");
+    if (result == RING_DONE && value != 0) bench_fail($sformatf("state word read during the SRAM clear gave %h", value));
+    wait_clear_done();
+    ring_access(4, 0, 16'(8 * 1 + 0), '0, result, value);
+    if (result != RING_DONE || value[33:0] != 0) bench_fail($sformatf("state word after the SRAM clear: %s, %h", result_name(result), value));
+    // the next marker is near, so the frame may be found again soon after one
+    // whole frame of the lost-frame signal
+    for (int p = 0; p < PORTS; p++) lost_count[p] = checkers[p].frames_lost;
+    for (int waited = 0; waited < 3 * layout.frame_cycles; waited++) begin
+      bit all_seen;
+      all_seen = 1;
+      for (int p = 0; p < PORTS; p++) if (checkers[p].frames_lost == lost_count[p]) all_seen = 0;
+      if (all_seen) break;
+      @(posedge core_clk);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (checkers[p].frames_lost - lost_count[p] < 1) bench_fail($sformatf("port %0d: no lost-frame signal after core reset", p));
+    end
+  endtask
+
+  // core reset of eight cycles at each ring cycle of a ring write, with the
+  // lanes stopped: the write is either done and answered done, or not done
+  // and answered error, and never hangs
+  task automatic run_ring_core();
+    int result;
+    int done_count;
+    int error_count;
+    bit [63:0] value;
+    bit [63:0] written;
+    lanes_running = 0;
+    wait_for_clear = 0;
+    power_up();
+    done_count = 0;
+    error_count = 0;
+    for (int step = 0; step < sweep_steps; step++) begin
+      written = 64'h80 | 64'(step);
+      fork
+        ring_access(0, 1, 16'(step), written, result, value);
+        begin
+          while (ring_in_frame !== 1'b1) @(posedge ring_clk);
+          #(step * sweep_step_ns);
+          core_rst_n = 0;
+          repeat (8) @(posedge core_clk);
+          core_rst_n = 1;
+        end
+      join
+      if (result == RING_TIMEOUT) bench_fail($sformatf("ring write hung when core reset came %0.1f ns after its header", step * sweep_step_ns));
+      if (result == RING_DONE) done_count++;
+      if (result == RING_ERROR) begin
+        error_count++;
+        ring_read(0, 16'(step), value);
+        if (value != 0)
+          bench_fail($sformatf("write answered error but done (%h), core reset %0.1f ns after its header", value, step * sweep_step_ns));
+      end
+    end
+    $display("ring writes cut by core reset: %0d done, %0d error", done_count, error_count);
+    if (error_count == 0) bench_fail("no core reset met a waiting ring request");
+    if (done_count == 0) bench_fail("no ring write completed ahead of the core reset");
+  endtask
+
+  // port 0 from a case of the reference model
+  bit [83:0] case_ring [0:1023];
+  bit [127:0] case_expected [0:16383];
+  bit [31:0] case_meta [0:1];
+  int case_words;
+  int case_compared;
+  int case_mismatches;
+  bit case_comparing;
+
+  task automatic run_model();
+    string folder;
+    int ring_count;
+    folder = {"tests/cases/", case_name, "/"};
+    for (int i = 0; i < 8192; i++) case_lanes[i] = '1;
+    for (int i = 0; i < 1024; i++) case_ring[i] = '1;
+    case_meta[0] = '1;
+    case_meta[1] = '1;
+    $readmemh({folder, "lanes.mem"}, case_lanes);
+    $readmemh({folder, "ring.mem"}, case_ring);
+    $readmemh({folder, "expected.mem"}, case_expected);
+    $readmemh({folder, "meta.mem"}, case_meta);
+    case_rows = 0;
+    while (case_rows < 8192 && case_lanes[case_rows] != '1) case_rows++;
+    ring_count = 0;
+    while (ring_count < 1024 && case_ring[ring_count] != '1) ring_count++;
+    case_words = int'(case_meta[1]);
+    if (case_rows == 0 || case_meta[1] == '1 || case_words > 16384) begin
+      bench_fail($sformatf("case %s cannot be read", case_name));
+      return;
+    end
+    $display("case %s: %0d block periods, %0d ring writes, %0d words from MFAS %02x", case_name, case_rows, ring_count, case_words, case_meta[0][7:0]);
+    layout = new(ROW_WORDS, MULTIFRAME, AM_PERIOD);
+    for (int p = 1; p < PORTS; p++) port_running[p] = 0;
+    power_up();
+    // the lanes idle until the first block, so their clocks stand still meanwhile
+    lanes_running = 0;
+    for (int i = 0; i < ring_count; i++) ring_write(int'(case_ring[i][83:80]), case_ring[i][79:64], case_ring[i][63:0]);
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      case_row[l] = 0;
+      case_skew[l] = LANE_PERIOD * ((l * 3) % 5);
+    end
+    lanes_running = 1;
+    case_start = $realtime;
+    case_active = 1;
+    case_compared = 0;
+    case_mismatches = 0;
+    case_comparing = 0;
+    for (int waited = 0; waited < int'((case_rows + 10) * LANE_PERIOD / core_period) && case_compared < case_words; waited++)
+      @(posedge core_clk);
+    if (case_compared < case_words)
+      bench_fail($sformatf("case %s: %0d of %0d expected words seen", case_name, case_compared, case_words));
+    else
+      $display("case %s: %0d words compared, %0d differ", case_name, case_compared, case_mismatches);
+  endtask
+
+  always @(posedge core_clk) begin
+    if (case_active && core_rst_n && tx_valid[0] === 1'b1 && case_compared < case_words) begin
+      if (!case_comparing && tx_frame[0] === 1'b1 && tx_data[0][55:48] == case_meta[0][7:0]) case_comparing = 1;
+      if (case_comparing) begin
+        if (case_compared == 0 && tx_frame[0] !== 1'b1) bench_fail("case start word not marked by tx_frame");
+        if (tx_data[0] !== case_expected[case_compared]) begin
+          case_mismatches++;
+          if (case_mismatches <= 10)
+            bench_fail($sformatf("case %s word %0d (frame word %0d): got %h, expected %h", case_name, case_compared,
+                                 case_compared % (4 * ROW_WORDS), tx_data[0], case_expected[case_compared]));
+        end
+        case_compared++;
+      end
+    end
+  end
+
+  // actions landed on port 0 at the first boundary: LCK, OCI, and the failure
+  // actions of client-mapped tributaries (local fault, NOS) whose input has no
+  // LO frame. The design has not seen a whole multiframe before that boundary,
+  // so the phase of each replacement is taken from its first FAS.
+  task automatic run_actions();
+    build_traffic(MULTIFRAME - 7);
+    sources[0].owner_of[0].client_type = 1;
+    sources[0].owner_of[0].broken_fas_from = 0;
+    sources[0].owner_of[1].client_type = 2;
+    sources[0].owner_of[1].broken_fas_from = 0;
+    for (int p = 1; p < PORTS; p++) port_running[p] = 0;
+    power_up();
+    map_tributary(0, 2);
+    map_tributary(0, 3);
+    map_tributary(0, 0);
+    map_tributary(0, 1);
+    set_channel(0, 2, 1, 1, 0);
+    set_channel(0, 3, 1, 0, 1);
+    set_channel(0, 0, 1, 0, 0);
+    set_channel(0, 1, 1, 0, 0);
+    checkers[0].allowed[2] = 1 << MODE_LCK;
+    checkers[0].allowed[3] = 1 << MODE_OCI;
+    checkers[0].allowed[0] = 1 << MODE_LOCAL_FAULT;
+    checkers[0].allowed[1] = 1 << MODE_NOS;
+    for (int t = 0; t <= 3; t++) checkers[0].free_phase[t] = 1;
+    wait_normal(0, 0, 1, 6);
+    strict(0, 0, 1);
+    while (checkers[0].multiframes < 1 + action_multiframes) wait_frames(1);
+    wait_frames(1);
+    expect_mode(0, 2, MODE_LCK);
+    expect_mode(0, 3, MODE_OCI);
+    expect_mode(0, 0, MODE_LOCAL_FAULT);
+    expect_mode(0, 1, MODE_NOS);
+  endtask
+
+  // checker self-test: the checker of port 3 is given a wrong expected byte
+  // (an unused slot in row 2) in two frames, which it must report
+  task automatic run_wrong_expectation();
+    build_traffic(MULTIFRAME - 3);
+    power_up();
+    wait_normal(0, PORTS - 1, 1, 6);
+    strict(0, PORTS - 1, 1);
+    repeat (2) begin
+      while (!checkers[3].frame_open || checkers[3].word > 100) @(posedge core_clk);
+      checkers[3].input_bytes[8000] ^= 8'h01;
+      wait_frames(1);
+    end
+  endtask
+
+  initial begin
+    harness_start();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("case=%s", case_name)) case_name = "slots";
+    if (!$value$plusargs("multiframes=%d", action_multiframes)) action_multiframes = 0;
+    if (!$value$plusargs("sweep_steps=%d", sweep_steps)) sweep_steps = 26;
+    if (!$value$plusargs("sweep_step_ns=%f", sweep_step_ns)) sweep_step_ns = RING_PERIOD;
+    $display("test %s, core period %0.4f ns", test_name, core_period);
+    case (test_name)
+      "workload": run_workload();
+      "wrong_expectation": run_wrong_expectation();
+      "resets": run_resets();
+      "ring_core": run_ring_core();
+      "model": run_model();
+      "actions": run_actions();
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
