@@ -168,3 +168,26 @@ says whether that cover has been run and what it gave.
        seen the synchronized request low.
      - ring unit bench; bench run ``ring_core_race``
      - open
+
+Known weaknesses
+----------------
+
+These were found by running the testbenches and the models, and are not
+fixed yet.
+
+- A channel can wait several multiframes to enter an action, because the
+  engine acts only on a visit that falls between the tributary's JC and the
+  NEAR_CYCLES window. With a highest slot of 79 that window is about 530
+  cycles at the default sizes, shorter than a 640-cycle sweep. When the
+  multiframe is an exact multiple of the sweep (a shortened bench with
+  1,920-cycle multiframes), some channels never enter. Keeping a per-channel
+  flag that the JC was seen would remove the window.
+- The first landing after a port starts uses LO position 0, because no
+  multiframe start has been latched yet. The engine should wait for a whole
+  multiframe in frame before it enters.
+- A first JC with increment coding is decoded against the tracker's own Cm in
+  force (0 after reset), not the old Cm carried in the C bits as the plan
+  states, so the tributary register reads 1 where the stream carries 14,529
+  until a JC in full coding arrives.
+- csf_port is far larger than planned (see runs/first_synthesis.rst), and the
+  RTL's clock-gated register groups halve the testbench's speed.

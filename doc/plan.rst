@@ -165,7 +165,10 @@ in the same block period. It sends the ODU4 stream at the system reference
 rate, so data enters each lane at exactly the rate at which the output
 schedule takes it, and in any 64 consecutive blocks of one lane at most 4 are
 idles or markers. Lanes of one port may be skewed by up to four blocks
-(9.4 ns) and run at +/-100 ppm from nominal.
+(9.4 ns) and run at +/-100 ppm from nominal. Each lane adds or drops its own
+idles to hold the reference data rate, and the markers follow the same stripe
+on every lane, so a lane's marker spacing can be AM_PERIOD +/- 1 blocks.
+Marker block periods count toward the data rate.
 
 Elastic buffer and deskew
 ~~~~~~~~~~~~~~~~~~~~~~~~~
