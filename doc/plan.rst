@@ -364,7 +364,8 @@ Consequent-action engine
 
 The engine sweeps all channels in order, one per core cycle, so a channel is
 visited every 640 cycles at TRIBUTARIES = 80, plus one cycle for each ring
-access, since the sweep yields one cycle to it. For the channel of cycle r it
+access and each revisit (see `Revisits`_), since the sweep yields one cycle to
+each. For the channel of cycle r it
 sends the status index ahead, reads the state and phase words at r,
 registers both words in cycle r + 1, decides in cycle r + 2, and writes both
 words at r + 3 with masks that cover only the sweep's own fields. No channel is
@@ -374,8 +375,8 @@ Actions are, in priority: LCK (lock set), OCI (open set), the failure action
 (fail integrated), none. The failure action is ODUk-AIS for an ODUk tributary,
 local fault for an Ethernet client and NOS for a Fibre Channel client. Fail
 is the status fail bit (HO frame lost, or loss of the LO frame). It is
-integrated when seen on 3 visits in a row and cleared after 8 clean visits in
-a row. A channel whose enable bit is clear has no action.
+integrated when seen on 3 sweep visits in a row and cleared after 8 clean
+sweep visits in a row. A revisit leaves the counts unchanged. A channel whose enable bit is clear has no action.
 
 Updates and landing
 ~~~~~~~~~~~~~~~~~~~
@@ -424,12 +425,9 @@ passed, the engine sends nothing for the tributary, even if the action
 returns; it decides again after the tributary is back in traffic.
 
 A JC with a CRC error, or with II and DI both set, still sets
-status_next_seen, with status_cm_in_next equal to the Cm in force. A
-tributary whose JC sits in the last frame of the multiframe gets an update
-only when the sweep reaches it between JC3 and the NEAR_CYCLES window, about
-a third of the visits, so it steps and switches back only in some
-multiframes. The fraction accumulator steps on every update sent and is not
-wound back when the update is dropped.
+status_next_seen, with status_cm_in_next equal to the Cm in force. The
+fraction accumulator steps on every update sent and is not wound back when
+the update is dropped.
 
 The engine sends at most one update per tributary per multiframe, and only
 after status_next_seen, since the landing multiframe's incoming Cm must be
@@ -441,8 +439,47 @@ position, MFAS, landing count, action, pass-through flag); a record whose
 landing count is neither the current nor the next multiframe is stale and is
 cleared, so the 4-bit count cannot match an old record.
 
+Revisits
+~~~~~~~~
+
+Entering and the switch back with the JC passed through need the incoming JC
+of the multiframe in flight, so they can be sent only between the JC and the
+NEAR_CYCLES window. For a tributary whose JC comes in one of the last frames
+that span is shorter than a sweep (about 530 cycles for a JC in the last
+frame at the default sizes), and the sweep alone would miss it in some
+multiframes, or in every multiframe when the multiframe is a whole number of
+sweeps. The engine therefore visits such a channel once more, just before the
+NEAR_CYCLES window.
+
+The engine follows each port's multiframe from the status it receives every
+cycle: the cycles since status_mf_count last stepped, and the offset at
+which status_near last rose on any port. A port's revisit point is LEAD =
+STATUS_LATENCY + 8 x WATCH + 5 cycles before that offset (28 at the defaults,
+WATCH being 2). A sweep visit that would enter or switch back but finds
+status_next_seen clear (and no pending update and no near boundary) keeps
+the channel in one of its port's WATCH entries, if it comes within
+5 x CHANNELS / 4 cycles ahead of the revisit point. A later sweep visit that
+no longer waits frees the entry, and the port's boundary clears all of its
+entries. From the revisit point each entry is visited once, one per cycle,
+in a slot that the sweep yields, and the revisit decides like a sweep visit.
+An entry is dropped without a revisit when the sweep visits the channel
+within three slots of it, because the sweep's own visit is as late and the
+two would overlap in the read-modify-write pipeline.
+
+Every revisit takes its status before the NEAR_CYCLES window, so a channel
+held in an entry gets its update whenever its JC arrives more than
+8 x WATCH + 4 cycles (20 at the defaults) before that window. At the default
+sizes only the tributary with its JC in the last frame can need a revisit, so
+every port needs one entry. With a shortened multiframe several tributaries
+of a port can have their JC in the last sweep, and only WATCH of them are
+held. Until a port has passed its first boundary after reset and status_near
+has risen once, there are no revisits.
+
+Pipeline
+~~~~~~~~
+
 The status index leads the SRAM read by STATUS_LATENCY + 3 cycles, and ring
-slots are planned at the same time, so the decision in cycle r + 2 sees the
+slots and revisits are planned at the same time, so the decision in cycle r + 2 sees the
 words and status of one channel. A ring read in the cycle of the sweep's
 write to the same word returns the old word. A ring write that lands between
 a visit's read and its write leaves that visit deciding on the old

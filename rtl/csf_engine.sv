@@ -1,6 +1,7 @@
 module csf_engine #(
   parameter int TRIBUTARIES = 80,
-  parameter int STATUS_LATENCY = 7
+  parameter int STATUS_LATENCY = 7,
+  parameter int WATCH = 2
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -73,17 +74,24 @@ module csf_engine #(
   logic       ring_phase;
   logic [9:0] ring_channel;
   logic       take_ring;
+  logic       take_watch;
 
   assign address_state = reg_address[15:10] == 6'd0 && reg_address[9:0] < 10'(CHANNELS);
   assign address_phase = reg_address[15:10] == 6'd1 && reg_address[9:0] < 10'(CHANNELS);
   assign address_clear = reg_address == 16'h0800;
-  assign take_ring = ring_pending && !ring_scheduled;
+  assign take_ring = ring_pending && !ring_scheduled && !take_watch;
 
-  // schedule: one channel per cycle, or a cycle yielded to the ring
+  // schedule: one channel per cycle, or a cycle yielded to the ring or to a
+  // revisit
   logic [9:0]      sweep_channel;
   logic [DECIDE:1] slot_sweep;
   logic [DECIDE:1] slot_ring;
+  logic [DECIDE:1] slot_watch;
   logic [9:0]      slot_channel [1:DECIDE];
+  logic            sweep_step;
+  logic [9:0]      watch_channel;
+
+  assign sweep_step = clear_done && !take_ring && !take_watch;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -91,19 +99,31 @@ module csf_engine #(
       param_status_index <= 7'd0;
       slot_sweep <= '0;
       slot_ring <= '0;
+      slot_watch <= '0;
       for (int k = 1; k <= DECIDE; k++) begin
         slot_channel[k] <= 10'd0;
       end
     end else begin
-      slot_sweep <= {slot_sweep[DECIDE-1:1], clear_done && !take_ring};
+      slot_sweep <= {slot_sweep[DECIDE-1:1], sweep_step};
       slot_ring <= {slot_ring[DECIDE-1:1], clear_done && take_ring};
-      slot_channel[1] <= take_ring ? ring_channel : sweep_channel;
+      slot_watch <= {slot_watch[DECIDE-1:1], take_watch};
+      if (take_watch) begin
+        slot_channel[1] <= watch_channel;
+      end else if (take_ring) begin
+        slot_channel[1] <= ring_channel;
+      end else begin
+        slot_channel[1] <= sweep_channel;
+      end
       for (int k = 2; k <= DECIDE; k++) begin
         slot_channel[k] <= slot_channel[k - 1];
       end
-      if (clear_done && !take_ring) begin
-        sweep_channel <= sweep_channel == 10'(CHANNELS - 1) ? 10'd0 : sweep_channel + 10'd1;
+      if (take_watch) begin
+        param_status_index <= watch_channel[9:3];
+      end else if (sweep_step) begin
         param_status_index <= sweep_channel[9:3];
+      end
+      if (sweep_step) begin
+        sweep_channel <= sweep_channel == 10'(CHANNELS - 1) ? 10'd0 : sweep_channel + 10'd1;
       end
     end
   end
@@ -113,7 +133,7 @@ module csf_engine #(
   logic [9:0] decide_channel;
 
   assign arrive_channel = slot_channel[ARRIVE];
-  assign decide_valid = slot_sweep[DECIDE];
+  assign decide_valid = slot_sweep[DECIDE] || slot_watch[DECIDE];
   assign decide_channel = slot_channel[DECIDE];
 
   // status of the arriving channel's port
@@ -172,6 +192,7 @@ module csf_engine #(
 
   // SRAM read
   logic [2:0]      read_instance;
+  logic            read_visit;
   logic            read_state;
   logic            read_phase;
   logic [RAMS-1:0] state_read_enable;
@@ -182,8 +203,9 @@ module csf_engine #(
 
   assign read_instance = slot_channel[READ][9:7];
   assign read_address = slot_channel[READ][6:0];
-  assign read_state = slot_sweep[READ] || (slot_ring[READ] && !ring_write && !ring_phase);
-  assign read_phase = slot_sweep[READ] || (slot_ring[READ] && !ring_write && ring_phase);
+  assign read_visit = slot_sweep[READ] || slot_watch[READ];
+  assign read_state = read_visit || (slot_ring[READ] && !ring_write && !ring_phase);
+  assign read_phase = read_visit || (slot_ring[READ] && !ring_write && ring_phase);
 
   always_comb begin
     for (int i = 0; i < RAMS; i++) begin
@@ -226,6 +248,7 @@ module csf_engine #(
   logic [13:0] update_cm;
   logic [13:0] landing_position;
   logic [7:0]  landing_mfas;
+  logic        awaiting;
 
   csf_engine_decide u_decide (
     .state_word        (state_word),
@@ -239,13 +262,15 @@ module csf_engine #(
     .dropped           (decide_dropped),
     .mf_count          (decide_mf_count),
     .near              (decide_near),
+    .revisit           (slot_watch[DECIDE]),
     .state_engine      (state_engine),
     .phase_engine      (phase_engine),
     .send              (send),
     .update_action     (update_action),
     .update_jc_through (update_jc_through),
     .update_landing    (update_landing),
-    .update_cm         (update_cm)
+    .update_cm         (update_cm),
+    .awaiting          (awaiting)
   );
 
   csf_engine_phase u_phase (
@@ -456,6 +481,236 @@ module csf_engine #(
     .write_data    (write_phase_data),
     .write_mask    (write_phase_mask)
   );
+
+  // Revisits. A tributary whose JC comes late in the multiframe can see its
+  // last visit before the NEAR window fall ahead of the JC. A sweep visit
+  // that would enter or switch back but for the JC, within WINDOW cycles of
+  // the revisit point, keeps the channel in its port's watch entries, and the
+  // entries are visited again LEAD cycles before the port's NEAR window, the
+  // latest point at which all of them still see it clear.
+  localparam int LEAD = ARRIVE + 8 * WATCH + 4;
+  localparam int WINDOW = CHANNELS + CHANNELS / 4;
+  localparam int ENTRY_BITS = WATCH > 1 ? $clog2(WATCH) : 1;
+
+  // multiframe timing of each port, from the status as it arrives, counted
+  // from its first boundary after reset
+  logic [3:0]  last_mf_count [8];
+  logic [7:0]  last_near;
+  logic [16:0] since [8];
+  logic [7:0]  since_valid;
+  logic [7:0]  port_boundary;
+  logic [7:0]  near_rise;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      port_boundary[p] = status_mf_count[p * 4 +: 4] != last_mf_count[p];
+      near_rise[p] = status_near[p] && !last_near[p] && since_valid[p];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      last_near <= 8'd0;
+      since_valid <= 8'd0;
+      for (int p = 0; p < 8; p++) begin
+        last_mf_count[p] <= 4'd0;
+        since[p] <= 17'd0;
+      end
+    end else begin
+      last_near <= status_near;
+      for (int p = 0; p < 8; p++) begin
+        last_mf_count[p] <= status_mf_count[p * 4 +: 4];
+        if (port_boundary[p]) begin
+          since[p] <= 17'd0;
+          since_valid[p] <= 1'b1;
+        end else if (since[p] != '1) begin
+          since[p] <= since[p] + 17'd1;
+        end
+      end
+    end
+  end
+
+  // Offset of the NEAR window from the boundary, as last seen on any port.
+  // It is a constant of the partition, and a multiframe cut short by a
+  // re-phase has no NEAR window at all.
+  logic        rise_valid;
+  logic [16:0] rise_since;
+  logic [16:0] near_at;
+  logic        near_known;
+  logic [16:0] due_from;
+  logic [16:0] window_from;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      rise_valid <= 1'b0;
+      rise_since <= 17'd0;
+      near_at <= 17'd0;
+      near_known <= 1'b0;
+      due_from <= 17'd0;
+      window_from <= 17'd0;
+    end else begin
+      rise_valid <= near_rise != 8'd0;
+      rise_since <= since[0];
+      for (int p = 7; p >= 0; p--) begin
+        if (near_rise[p]) begin
+          rise_since <= since[p];
+        end
+      end
+      if (rise_valid) begin
+        near_at <= rise_since;
+      end
+      near_known <= near_at > 17'(LEAD);
+      due_from <= near_at - 17'(LEAD);
+      window_from <= near_at > 17'(LEAD + WINDOW) ? near_at - 17'(LEAD + WINDOW) : 17'd0;
+    end
+  end
+
+  logic [7:0] port_due;
+  logic [7:0] port_window;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      port_due <= 8'd0;
+      port_window <= 8'd0;
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        port_due[p] <= near_known && !port_boundary[p] && since[p] >= due_from;
+        port_window[p] <= near_known && !port_boundary[p] && since[p] >= window_from;
+      end
+    end
+  end
+
+  // sweep visit outcome, a cycle after the decision
+  logic       seen_valid;
+  logic       seen_awaiting;
+  logic [9:0] seen_channel;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      seen_valid <= 1'b0;
+    end else begin
+      seen_valid <= slot_sweep[DECIDE];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    seen_awaiting <= awaiting;
+    seen_channel <= decide_channel;
+  end
+
+  // watch entries of each port
+  logic [WATCH-1:0] watch_valid [8];
+  logic [6:0]       watch_tributary [8][WATCH];
+  logic [2:0]       seen_port;
+  logic [6:0]       seen_tributary;
+  logic [WATCH-1:0] seen_match;
+  logic [WATCH-1:0] seen_free;
+  logic             seen_add;
+
+  assign seen_port = seen_channel[2:0];
+  assign seen_tributary = seen_channel[9:3];
+
+  always_comb begin
+    for (int k = 0; k < WATCH; k++) begin
+      seen_match[k] = watch_valid[seen_port][k] && watch_tributary[seen_port][k] == seen_tributary;
+    end
+    seen_free = '0;
+    for (int k = WATCH - 1; k >= 0; k--) begin
+      if (!watch_valid[seen_port][k]) begin
+        seen_free = WATCH'(1) << k;
+      end
+    end
+    seen_add = seen_valid && seen_awaiting && port_window[seen_port] && seen_match == '0;
+  end
+
+  // one due entry is picked a cycle ahead of its slot
+  logic                     pick_valid;
+  logic [2:0]               pick_port;
+  logic [ENTRY_BITS-1:0]    pick_entry;
+  logic                     candidate_valid;
+  logic [2:0]               candidate_port;
+  logic [ENTRY_BITS-1:0]    candidate_entry;
+  logic [6:0]               candidate_tributary;
+
+  always_comb begin
+    pick_valid = 1'b0;
+    pick_port = 3'd0;
+    pick_entry = '0;
+    for (int p = 7; p >= 0; p--) begin
+      for (int k = WATCH - 1; k >= 0; k--) begin
+        if (watch_valid[p][k] && port_due[p]
+            && !(candidate_valid && candidate_port == 3'(p) && candidate_entry == ENTRY_BITS'(k))) begin
+          pick_valid = 1'b1;
+          pick_port = 3'(p);
+          pick_entry = ENTRY_BITS'(k);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      candidate_valid <= 1'b0;
+      candidate_port <= 3'd0;
+      candidate_entry <= '0;
+      candidate_tributary <= 7'd0;
+    end else begin
+      candidate_valid <= pick_valid && clear_done;
+      candidate_port <= pick_port;
+      candidate_entry <= pick_entry;
+      candidate_tributary <= watch_tributary[pick_port][pick_entry];
+    end
+  end
+
+  // A revisit within three slots of a sweep visit of the same channel would
+  // read the word before that visit writes it. The sweep visit is as late as
+  // the revisit would be, so the entry is dropped instead.
+  logic              candidate_live;
+  logic signed [11:0] candidate_distance;
+  logic              candidate_close;
+
+  assign watch_channel = {candidate_tributary, candidate_port};
+  assign candidate_live = candidate_valid && watch_valid[candidate_port][candidate_entry];
+  assign candidate_distance = 12'(watch_channel) - 12'(sweep_channel);
+  assign candidate_close = (candidate_distance >= -12'sd3 && candidate_distance <= 12'sd2)
+                        || candidate_distance >= 12'(CHANNELS - 3)
+                        || candidate_distance <= -12'(CHANNELS - 2);
+  assign take_watch = clear_done && candidate_live && !candidate_close;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      for (int p = 0; p < 8; p++) begin
+        watch_valid[p] <= '0;
+      end
+    end else begin
+      if (seen_valid) begin
+        for (int k = 0; k < WATCH; k++) begin
+          if (seen_match[k] && !seen_awaiting) begin
+            watch_valid[seen_port][k] <= 1'b0;
+          end
+          if (seen_add && seen_free[k]) begin
+            watch_valid[seen_port][k] <= 1'b1;
+          end
+        end
+      end
+      if (candidate_valid) begin
+        watch_valid[candidate_port][candidate_entry] <= 1'b0;
+      end
+      for (int p = 0; p < 8; p++) begin
+        if (port_boundary[p]) begin
+          watch_valid[p] <= '0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int k = 0; k < WATCH; k++) begin
+      if (seen_add && seen_free[k]) begin
+        watch_tributary[seen_port][k] <= seen_tributary;
+      end
+    end
+  end
 
   // updates leave the cycle after the write
   logic        update_valid;

@@ -10,13 +10,15 @@ module csf_engine_decide (
   input  logic        dropped,
   input  logic [3:0]  mf_count,
   input  logic        near,
+  input  logic        revisit,
   output logic [29:0] state_engine,
   output logic [27:0] phase_engine,
   output logic        send,
   output logic [2:0]  update_action,
   output logic        update_jc_through,
   output logic [3:0]  update_landing,
-  output logic [13:0] update_cm
+  output logic [13:0] update_cm,
+  output logic        awaiting
 );
 
   localparam logic [2:0] NONE = 3'd0;
@@ -62,21 +64,23 @@ module csf_engine_decide (
   assign record_action = phase_word[43:41];
   assign record_through = phase_word[44];
 
-  // fail integration, 3 visits in and 8 clean visits out
+  // Fail integration, 3 visits in and 8 clean visits out. A revisit leaves
+  // the counts alone, so the integration time stays a number of sweeps.
   logic [2:0] count_next;
   logic       integrated_next;
 
   always_comb begin
     count_next = 3'd0;
     integrated_next = integrated;
-    if (!integrated && fail) begin
+    if (revisit) begin
+      count_next = count;
+    end else if (!integrated && fail) begin
       if (count == 3'(FAIL_VISITS - 1)) begin
         integrated_next = 1'b1;
       end else begin
         count_next = count + 3'd1;
       end
-    end
-    if (integrated && !fail) begin
+    end else if (integrated && !fail) begin
       if (count == 3'(CLEAN_VISITS - 1)) begin
         integrated_next = 1'b0;
       end else begin
@@ -148,6 +152,14 @@ module csf_engine_decide (
   assign leaving = inserting && !returning && target == NONE && next_seen;
   assign through = leaving && cm_next == cm_in_next;
   assign send = !near && !pending && (entering || stepping || leaving);
+
+  // could send but for the incoming JC of this multiframe
+  logic wants_enter;
+  logic wants_leave;
+
+  assign wants_enter = !inserting && target != NONE;
+  assign wants_leave = inserting && !returning && target == NONE;
+  assign awaiting = !near && !pending && !next_seen && (wants_enter || wants_leave);
 
   // one step toward the nominal Cm, alternating around a fractional one
   logic [14:0] offset;

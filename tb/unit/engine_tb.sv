@@ -7,8 +7,8 @@ module engine_tb;
   localparam int CHANNELS = 8 * TRIBUTARIES;
   localparam int FRAME = 15296;
   localparam int NEAR_CYCLES = 64;
-  localparam int MULTIFRAME_CYCLES = 3333;
   localparam int SEEN_AT = 1000;
+  localparam int DECIDE = STATUS_LATENCY + 4;
 
   // the partition model registers the index and answers from a snapshot two
   // cycles before the engine's input, and sees an update three cycles after
@@ -138,6 +138,10 @@ module engine_tb;
   int           left_pipe [STATUS_PIPE][8];
   int           index_history [16];
 
+  // multiframe length and the cycle of each tributary's JC in it
+  int multiframe_cycles = 3333;
+  int seen_at [8][TRIBUTARIES];
+
   // configuration the model shares with the engine
   int slots [8][TRIBUTARIES];
   int incoming_whole [8][TRIBUTARIES];
@@ -184,6 +188,8 @@ module engine_tb;
   int switch_checks = 0;
   int updates_seen = 0;
   bit expect_drop [8][TRIBUTARIES];
+  bit watched [8][TRIBUTARIES];
+  int watched_multiframes = 0;
   bit force_late [8][TRIBUTARIES];
 
   // status the engine used for each channel, recorded as it arrives
@@ -236,6 +242,12 @@ module engine_tb;
     int in_force;
     int new_cm_in;
     int difference;
+    if (watched[p][t] && action[p][t] != 0 && !passing[p][t]) begin
+      watched_multiframes++;
+      if (updates_this_multiframe[p][t] == 0) begin
+        fail_check($sformatf("channel %0d: no update in multiframe %0d while inserting", 8 * t + p, mf_count[p]));
+      end
+    end
     if (8 * t + p == trace) begin
       $display("trace %0d: boundary to %0d, action %0d passing %0d pending %0d, out %0d announced %0d, in %0d next %0d, fail %0d",
                cycle, (mf_count[p] + 1) % 16, action[p][t], passing[p][t], pending[p][t], cm_out[p][t],
@@ -304,7 +316,7 @@ module engine_tb;
     end
     mf_count[p] = (mf_count[p] + 1) % 16;
     since_boundary[p] = 0;
-    cycles_left[p] = MULTIFRAME_CYCLES;
+    cycles_left[p] = multiframe_cycles;
   endtask
 
   task automatic take_update(input int p, input int t, input int update_action, input bit through,
@@ -418,8 +430,8 @@ module engine_tb;
             hook_stage = 0;
           end
         end
-        if (since_boundary[p] == SEEN_AT) begin
-          for (int t = 0; t < TRIBUTARIES; t++) begin
+        for (int t = 0; t < TRIBUTARIES; t++) begin
+          if (since_boundary[p] == seen_at[p][t]) begin
             next_seen[p][t] = 1'b1;
           end
         end
@@ -520,6 +532,7 @@ module engine_tb;
   int  alignment_checks = 0;
   int  word_checks = 0;
   int  integration_checks = 0;
+  int  revisits = 0;
   bit  mirror_integrated [CHANNELS];
   int  mirror_count [CHANNELS];
   logic [33:0] config_now [CHANNELS];
@@ -543,7 +556,7 @@ module engine_tb;
         visits[k] = 0;
       end
     end else begin
-      if (dut.slot_sweep[STATUS_LATENCY + 1]) begin
+      if (dut.slot_sweep[STATUS_LATENCY + 1] || dut.slot_watch[STATUS_LATENCY + 1]) begin
         c = int'(dut.arrive_channel);
         p = c % 8;
         alignment_checks++;
@@ -582,14 +595,16 @@ module engine_tb;
         end
         expect_integrated = mirror_integrated[c];
         expect_count = 0;
-        if (!mirror_integrated[c] && used_fail[c]) begin
+        if (dut.slot_watch[DECIDE]) begin
+          expect_count = mirror_count[c];
+          revisits++;
+        end else if (!mirror_integrated[c] && used_fail[c]) begin
           if (mirror_count[c] == 2) begin
             expect_integrated = 1'b1;
           end else begin
             expect_count = mirror_count[c] + 1;
           end
-        end
-        if (mirror_integrated[c] && !used_fail[c]) begin
+        end else if (mirror_integrated[c] && !used_fail[c]) begin
           if (mirror_count[c] == 7) begin
             expect_integrated = 1'b0;
           end else begin
@@ -856,6 +871,8 @@ module engine_tb;
         slots[q][u] = 1;
         incoming_whole[q][u] = 14000 + u;
         incoming_fraction[q][u] = 0;
+        seen_at[q][u] = SEEN_AT;
+        watched[q][u] = 1'b0;
       end
     end
     model_reset();
@@ -1195,6 +1212,77 @@ module engine_tb;
     wait_cycles(3);
     reset_engine();
     check_clear("reset in mid traffic");
+
+
+    // Late JC in a multiframe of exactly three sweeps, so the sweep meets
+    // each channel at the same point of every multiframe. Two tributaries of
+    // each port have their JC 40 and 150 cycles before the NEAR window. Each
+    // must enter, get an update in every multiframe while inserting, and
+    // switch back.
+    begin
+      int late [8][2];
+      int through_before [8][2];
+      int rounds;
+      bit all_back;
+      multiframe_cycles = 3 * CHANNELS;
+      for (int q = 0; q < 8; q++) begin
+        late[q][0] = 40 + 3 * q;
+        late[q][1] = 9 + 5 * q;
+        seen_at[q][late[q][0]] = multiframe_cycles - NEAR_CYCLES - 40;
+        seen_at[q][late[q][1]] = multiframe_cycles - NEAR_CYCLES - 150;
+        for (int k = 0; k < 2; k++) begin
+          incoming_whole[q][late[q][k]] = 6000 + 100 * q + k;
+          incoming_fraction[q][late[q][k]] = 0;
+        end
+      end
+      reset_engine();
+      check_clear("reset for the short multiframe");
+      revisits = 0;
+      for (int q = 0; q < 8; q++) begin
+        for (int k = 0; k < 2; k++) begin
+          t = late[q][k];
+          configure(8 * t + q, config_word(1'b1, 0, 1'b0, 1'b0, 3 + k, incoming_whole[q][t] + 2, 0));
+          fail[q][t] = 1'b1;
+          watched[q][t] = 1'b1;
+          through_before[q][k] = through_count[q][t];
+        end
+      end
+      wait_boundaries(0, 4);
+      for (int q = 0; q < 8; q++) begin
+        for (int k = 0; k < 2; k++) begin
+          if (action[q][late[q][k]] == 0) begin
+            fail_check($sformatf("late JC: channel %0d did not enter", 8 * late[q][k] + q));
+          end
+          fail[q][late[q][k]] = 1'b0;
+        end
+      end
+      rounds = 0;
+      all_back = 1'b0;
+      while (!all_back && rounds < 8) begin
+        wait_boundaries(0, 1);
+        rounds++;
+        all_back = 1'b1;
+        for (int q = 0; q < 8; q++) begin
+          for (int k = 0; k < 2; k++) begin
+            all_back &= action[q][late[q][k]] == 0;
+          end
+        end
+      end
+      if (!all_back) begin
+        fail_check("late JC: switch back did not complete in 8 multiframes");
+      end
+      for (int q = 0; q < 8; q++) begin
+        for (int k = 0; k < 2; k++) begin
+          if (through_count[q][late[q][k]] != through_before[q][k] + 1) begin
+            fail_check($sformatf("late JC: channel %0d passed the JC %0d times", 8 * late[q][k] + q,
+                                 through_count[q][late[q][k]] - through_before[q][k]));
+          end
+          watched[q][late[q][k]] = 1'b0;
+        end
+      end
+      $display("late JC: 16 channels entered, updated in %0d inserting multiframes and back %0d multiframes after fail cleared, %0d revisits",
+               watched_multiframes, rounds, revisits);
+    end
 
     $display("checks: %0d alignment, %0d word, %0d integration, %0d phase unit, %0d landing phase, %0d Cm step, %0d switch back, %0d updates",
              alignment_checks, word_checks, integration_checks, unit_checks, phase_checks, step_checks, switch_checks, updates_seen);
