@@ -29,6 +29,7 @@ synthesize = mkdir -p $(2) && \
   $(GATESYN) tools/synth.tcl $(1) $(2) constraints/$(1)_func.sdc $(call design_files,$(1)) \
   > $(2)/synth.log 2>&1 || { tail -30 $(2)/synth.log; exit 1; }; \
   ! grep -h "SDC-002" $(2)/synth.log || { echo "synthesis: a constraint was not read"; exit 1; }; \
+  ! grep -h "SV-003/cell-parameter" $(2)/synth.log || { echo "synthesis: a hardened block is given parameters"; exit 1; }; \
   python3 tools/module_counts.py $(2)/cells_by_module.txt > $(2)/module_counts.txt && \
   grep -h "FLOW-040" $(2)/synth.log && cat $(2)/thresholds.txt
 
