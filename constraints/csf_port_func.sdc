@@ -19,7 +19,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 
 source $here/derates.sdc
 
-# Functional mode holds the scan controls and inputs low, so no shift path is timed here.
+# Functional mode holds the scan controls and inputs low. The scan flops still check SI whatever scan_en holds,
+# so each chain's hops inside one clock stay timed here, and those between clocks are bounded at the end.
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_in*]
@@ -100,3 +101,4 @@ set_max_delay 900 -ignore_clock_latency -from $entries -to [get_clocks core_clk]
 set_false_path -hold -from $entries -to [get_clocks core_clk]
 
 source $here/ring_node.sdc
+source $here/scan_lockups.sdc

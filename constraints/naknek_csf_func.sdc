@@ -27,8 +27,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 
 # Functional mode holds the scan clock, controls and inputs low, so the clock muxes pass the functional
-# clocks alone and no shift path is timed here. The scan clock is held because the muxes keep a redundant
-# term of both clocks, which the timer would otherwise follow.
+# clocks alone. The scan clock is held because the muxes keep a redundant term of both clocks, which the timer
+# would otherwise follow. The scan flops still check SI whatever scan_en holds, so each chain's hops inside one
+# clock stay timed here, and those between clocks are bounded at the end.
 set_case_analysis 0 [get_ports scan_clk]
 set_case_analysis 0 [get_ports scan_mode]
 set_case_analysis 0 [get_ports scan_en]
@@ -70,3 +71,4 @@ set_max_delay 900 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
 source $here/ring_node.sdc
+source $here/scan_lockups.sdc

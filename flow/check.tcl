@@ -20,7 +20,8 @@ set targets {
     }
     centred {core_clk south}
     ordered_buses {*}
-    chains {0 {lane0_clk core_clk} 1 {lane1_clk core_clk} 2 {lane2_clk core_clk} 3 {lane3_clk core_clk ring_clk}}
+    chains {0 {lane0_clk core_clk} 1 {lane1_clk core_clk} 2 {lane2_clk core_clk} 3 {lane3_clk ring_clk core_clk}}
+    chain_end core_clk
     chain_spread 0.02
   }
   naknek_csf {
@@ -32,7 +33,8 @@ set targets {
     }
     centred {core_clk south}
     ordered_buses {p*_* ring_*}
-    chains {32 {core_clk} 33 {core_clk ring_clk}}
+    chains {32 {core_clk} 33 {ring_clk core_clk}}
+    chain_end core_clk
     chain_spread 0.02
     partition csf_port
     partitions 8
@@ -616,6 +618,9 @@ dict for {chain planned} [target chains] {
   }
   if {$last ne {} && [regexp $synchronizer_first_stage [$last getName]]} {
     lappend chain_faults "chain $chain ends on synchronizer stage [$last getName]"
+  }
+  if {$last ne {} && [domain $last] ne [target chain_end]} {
+    lappend chain_faults "chain $chain ends on [$last getName] of [domain $last], not of [target chain_end]"
   }
   if {$domains ne $planned} {
     lappend chain_faults "chain $chain holds $domains, planned $planned"

@@ -1,5 +1,10 @@
 -include tools/tools.mk
 
+# the netlists, unless the including makefile has their rules already
+ifeq ($(filter flow/synth.mk,$(MAKEFILE_LIST)),)
+include flow/synth.mk
+endif
+
 FLOW_THREADS := 4
 BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
@@ -14,7 +19,8 @@ naknek_csf_SDC ?= constraints/naknek_csf_func.sdc
 FLOW_LEVELS := csf_port naknek_csf
 STAGES := floorplan pdn place stitch
 BLOCK_DIR := $(BUILD)/csf_port/stitch
-BLOCK_VIEWS := $(BLOCK_DIR)/csf_port.lef $(BLOCK_DIR)/csf_port.lib
+VIEW_CORNERS := slow typical fast
+BLOCK_VIEWS := $(BLOCK_DIR)/csf_port.lef $(foreach corner,$(VIEW_CORNERS),$(BLOCK_DIR)/csf_port_$(corner).lib)
 
 # files read by each stage
 COMMON_FILES = flow/open.tcl flow/save.tcl flow/check_setup.tcl flow/$(1)/settings.tcl \
@@ -25,7 +31,7 @@ pdn_FILES = flow/pdn.tcl flow/$(1)/pdn.tcl
 place_FILES = flow/place.tcl
 stitch_FILES = flow/stitch.tcl flow/scan_stitch.tcl
 
-.PHONY: FORCE $(FLOW_LEVELS) $(foreach level,$(FLOW_LEVELS),$(level)-check $(level)-check-faults $(level)-image $(addprefix $(level)-,$(STAGES)))
+.PHONY: FORCE ci csf_port-views $(FLOW_LEVELS) $(foreach level,$(FLOW_LEVELS),$(level)-check $(level)-check-faults $(level)-image $(addprefix $(level)-,$(STAGES)))
 
 # A stage reruns only when the hash of what it reads changes, so an unchanged
 # file with a new date, or a stage that writes the same DEF again, stops here.
@@ -62,7 +68,20 @@ $(foreach level,$(FLOW_LEVELS),\
   $(eval $(call stage_rules,$(level),place,pdn))\
   $(eval $(call stage_rules,$(level),stitch,place)))
 
-$(BLOCK_VIEWS): $(BLOCK_DIR)/csf_port.def ;
+# the partition's abstract comes with its stitched DEF, and one timing view a corner follows in a session of its own
+$(BLOCK_DIR)/csf_port.lef: $(BLOCK_DIR)/csf_port.def ;
+
+$(BLOCK_DIR)/csf_port_%.lib: $(BLOCK_DIR)/csf_port.def flow/views.tcl flow/csf_port/settings.tcl $(wildcard constraints/*.sdc)
+	@echo "flow: csf_port view $*"
+	@LEVEL=csf_port DEF=$< SDC=$(csf_port_SDC) CORNER=$* OUT=$@.new THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(PLACE_ROUTE) -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl > $(BLOCK_DIR)/view_$*.log 2>&1 \
+	  || { tail -20 $(BLOCK_DIR)/view_$*.log; echo "flow: csf_port view $* failed"; exit 1; }
+	@mv $@.new $@
+
+csf_port-views: $(BLOCK_VIEWS)
+
+# CI: the main partition from synthesis through global placement, stitching and its floorplan check
+ci: csf_port-check
 
 # floorplan and scan targets held against the placed design
 define level_rules
@@ -85,7 +104,7 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call level_rules,$(level))))
 
 # the check must fail on each of these copies: fault, then the item that must fail
-CHECK_FAULTS_csf_port := pin_side:pin_sides lockup:scan_chains utilization:utilization top_layer:layers
+CHECK_FAULTS_csf_port := pin_side:pin_sides lockup:scan_chains utilization:utilization top_layer:layers chain_end:scan_chains
 CHECK_FAULTS_naknek_csf := pin_side:pin_sides lockup:scan_chains orientation:macros held_track:m7_tracks
 
 define fault_rules
@@ -97,6 +116,7 @@ $(1)-check-faults: $(BUILD)/$(1)/stitch/$(1).def flow/check.tcl flow/check_fault
 	  case $$$$fault in \
 	    utilization) sed -e 's/^set utilization .*/set utilization 0.68/' $$$$settings > $$$$out.tcl; settings=$$$$out.tcl ;; \
 	    top_layer) sed -e 's/^set top_layer .*/set top_layer M8/' $$$$settings > $$$$out.tcl; settings=$$$$out.tcl ;; \
+	    chain_end) sed -e 's/^  3 {lane3_clk ring_clk core_clk}/  3 {lane3_clk core_clk ring_clk}/' $$$$settings > $$$$out.tcl; settings=$$$$out.tcl ;; \
 	    *) LEVEL=$(1) DEF=$$< OUT=$$$$out.def FAULT=$$$$fault PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_DIR=$(BLOCK_DIR) \
 	         $(OPENROAD) -exit -no_init flow/check_faults.tcl > $$$$out.log 2>&1 || { tail $$$$out.log; exit 1; }; \
 	       def=$$$$out.def ;; \

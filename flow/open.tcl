@@ -35,12 +35,15 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 
 # constraints
 # sta only warns about a query that matches nothing, so any warning while the SDC is read stops the stage.
-utl::teeStringBegin
-read_sdc $::env(SDC)
-set sdc_messages [utl::teeStringEnd]
-if {[regexp {WARNING|ERROR} $sdc_messages]} {
-  error "constraints: $::env(SDC) has lines that match nothing or fail"
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::env(SDC)
+  set sdc_messages [utl::teeStringEnd]
+  if {[regexp {WARNING|ERROR} $sdc_messages]} {
+    error "constraints: $::env(SDC) has lines that match nothing or fail"
+  }
 }
+read_constraints
 source $platform/setRC.tcl
 set_dont_use $dont_use
 if {$::env(IN) ne ""} {

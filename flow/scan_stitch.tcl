@@ -182,7 +182,7 @@ dict for {chain domains} $scan_chains {
       set lockup [odb::dbInst_create $block $lockup_master scan_lockup_${chain}_[incr lockups]]
       [$lockup findITerm D] connect $net
       [$lockup findITerm CLK] connect [[$previous findITerm CLK] getNet]
-      set net [odb::dbNet_create $block scan_lockup_${chain}_${lockups}]
+      set net [odb::dbNet_create $block scan_lockup_${chain}_${lockups}_q]
       [$lockup findITerm Q] connect $net
       lassign [centre $previous] x0 y0
       lassign [centre [lindex $flops 0]] x1 y1
@@ -198,6 +198,9 @@ dict for {chain domains} $scan_chains {
   }
   if {[regexp $synchronizer_first_stage [$previous getName]]} {
     error "scan: chain $chain ends on synchronizer stage [$previous getName]"
+  }
+  if {[dict get $domain_of [$previous getName]] ne $scan_end_clock} {
+    error "scan: chain $chain ends on [$previous getName] of [dict get $domain_of [$previous getName]], not of $scan_end_clock"
   }
 
   # scan_out leaves its tie cell for the last flop's output

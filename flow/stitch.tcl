@@ -2,6 +2,9 @@ source [file dirname [info script]]/open.tcl
 
 source $flow_dir/scan_stitch.tcl
 global_connect
+
+# The lockup latches' hops have exceptions of their own, which need the latches in place.
+read_constraints
 source $flow_dir/check_setup.tcl
 
 # scan_en and the long chain hops get buffers here
@@ -16,32 +19,46 @@ foreach net {VDD VSS} {
 write_verilog $::env(OUT)/$level.v
 if {$level eq "csf_port"} {
   write_abstract_lef -bloat_occupied_layers $::env(OUT)/$level.lef
-  write_timing_model $::env(OUT)/$level.lib
 }
 
-# placed timing and area
+# placed timing and area, over all endpoints and by the clock that captures (bounded crossings apart)
 estimate_parasitics -placement
-set rpt $::env(OUT)/placed.rpt
-report_worst_slack -max > $rpt
-report_tns >> $rpt
-report_design_area >> $rpt
-report_checks -path_delay max -format end -group_path_count 5 >> $rpt
-
-# The kit's scan flops time SI whatever scan_en holds, so the chains' hops between unrelated clocks show up
-# in the functional mode. The second report leaves them out.
-set scan_ends [get_ports $scan_out_port*]
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[string match SDF* $master]} {
-    lappend scan_ends [get_pins [$inst getName]/SI]
-  } elseif {[string match scan_lockup_* [$inst getName]]} {
-    lappend scan_ends [get_pins [$inst getName]/D]
+proc class_of {end} {
+  if {[$end is_path_delay]} {
+    return max_delay
+  }
+  return [get_full_name [get_property $end endpoint_clock]]
+}
+set figures [dict create all {wns - tns 0.0 failing 0 hold -}]
+foreach side {max min} {
+  foreach end [find_timing_paths -path_delay $side -group_path_count 100 -endpoint_path_count 1] {
+    set key [expr {$side eq "max" ? "wns" : "hold"}]
+    foreach class [list all [class_of $end]] {
+      if {![dict exists $figures $class]} {
+        dict set figures $class {wns - tns 0.0 failing 0 hold -}
+      }
+      set slack [get_property $end slack]
+      if {[dict get $figures $class $key] eq "-" || $slack < [dict get $figures $class $key]} {
+        dict set figures $class $key [format %.2f $slack]
+      }
+    }
   }
 }
-set_false_path -to $scan_ends
-set rpt $::env(OUT)/placed_functional.rpt
-report_worst_slack -max > $rpt
-report_tns >> $rpt
-report_checks -path_delay max -format end -group_path_count 5 >> $rpt
+foreach end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0] {
+  foreach class [list all [class_of $end]] {
+    dict set figures $class tns [expr {[dict get $figures $class tns] + [get_property $end slack]}]
+    dict set figures $class failing [expr {[dict get $figures $class failing] + 1}]
+  }
+}
+set rpt [open $::env(OUT)/placed.rpt w]
+puts $rpt [format "%-12s %9s %11s %8s %9s" clock wns_ps tns_ps failing hold_ps]
+dict for {class values} $figures {
+  puts $rpt [format "%-12s %9s %11.2f %8d %9s" $class [dict get $values wns] [dict get $values tns] \
+    [dict get $values failing] [dict get $values hold]]
+}
+close $rpt
+report_design_area >> $::env(OUT)/placed.rpt
+report_checks -path_delay max -format end -group_path_count 5 >> $::env(OUT)/placed.rpt
+report_checks -path_delay max >> $::env(OUT)/placed.rpt
 
 source $flow_dir/save.tcl

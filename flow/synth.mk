@@ -24,6 +24,8 @@ $(TOP_SYNTH)/naknek_csf.v: designs/naknek_csf.json $(call design_files,naknek_cs
   $(TOP_SYNTH)/csf_port_pins.lib | $(PORT_SYNTH)/csf_port.v
 	@echo "synthesis: naknek_csf"
 	@$(call synthesize,naknek_csf,$(TOP_SYNTH),csf_port,$(TOP_SYNTH)/csf_port_pins.lib)
+	@test "$$(grep -c '^ *csf_port u_port[0-7] (' $@)" -eq 8 && ! grep -q '^module csf_port\|csf_port *#' $@ \
+	  || { echo "synthesis: the partitions are not eight plain csf_port cells in $@"; exit 1; }
 
 equivalence-csf_port: $(PORT_SYNTH)/csf_port.v
 	@echo "equivalence: csf_port"

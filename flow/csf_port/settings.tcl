@@ -57,8 +57,9 @@ set scan_chains {
   0 {lane0_clk core_clk}
   1 {lane1_clk core_clk}
   2 {lane2_clk core_clk}
-  3 {lane3_clk core_clk ring_clk}
+  3 {lane3_clk ring_clk core_clk}
 }
+set scan_end_clock core_clk
 set lockup_cell DLLx1_ASAP7_75t_R
 set scan_stripe_height 5.4
 set synchronizer_first_stage {(^|[./])meta(\\?\[|\$|$)}

@@ -2,7 +2,7 @@
 set site asap7sc7p5t
 set cell_lefs {asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef}
 set macro_lefs [list $platform/lef/fakeregfile_128x64.lef $::env(BLOCK_DIR)/csf_port.lef]
-set macro_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib $::env(BLOCK_DIR)/csf_port.lib]
+set macro_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib $::env(BLOCK_DIR)/csf_port_slow.lib]
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL*}
 
 # floorplan
@@ -67,8 +67,9 @@ set scan_out_port scan_out
 set scan_clock scan_clk
 set scan_chains {
   32 {core_clk}
-  33 {core_clk ring_clk}
+  33 {ring_clk core_clk}
 }
+set scan_end_clock core_clk
 set lockup_cell DLLx1_ASAP7_75t_R
 set scan_stripe_height 5.4
 set synchronizer_first_stage {(^|[./])meta(\\?\[|\$|$)}
