@@ -1,0 +1,63 @@
+# Naknek-CSF: RTL to placed database, checks and sign-off
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+include flow/synth.mk
+include flow/flow.mk
+include model/model.mk
+
+SIGNOFF_LEVELS := csf_port naknek_csf
+SIGNOFF_OUT := build/signoff-runs
+
+.PHONY: help test bench-checks mutants unit switchover sign-early fourstate scan-check
+
+help:
+	@echo "make test        what CI runs: lock, design and bench sign-off of both levels, mutants,"
+	@echo "                 the unit benches, the model's tests, the switchover bench, csf_port"
+	@echo "                 through global placement with its floorplan and scan check, the"
+	@echo "                 equivalence of that netlist with the RTL, and the early sign-off"
+	@echo "make model       the Murphi models (outside CI)"
+	@echo "make synth       both levels' netlists"
+	@echo "make csf_port    csf_port through placement, check and picture (also naknek_csf)"
+	@echo "make fourstate   the four-state run of the top from X"
+	@echo "make scan-check  shift through every chain of the stitched netlists"
+
+test: bench-checks mutants unit model-unit switchover ci equivalence-csf_port sign-early
+
+# the sign-off command's own checks, one out folder a level
+bench-checks:
+	@mkdir -p $(SIGNOFF_OUT)
+	@for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.bench \
+	    > $(SIGNOFF_OUT)/$$level.bench.log 2>&1; status=$$?; \
+	  tail -12 $(SIGNOFF_OUT)/$$level.bench.log; test $$status -eq 0 || exit 1; \
+	done
+
+mutants:
+	@mkdir -p $(SIGNOFF_OUT)
+	@signoff run signoff/naknek_csf.toml --only mutants --out $(SIGNOFF_OUT)/naknek_csf.mutants \
+	  > $(SIGNOFF_OUT)/naknek_csf.mutants.log 2>&1; status=$$?; \
+	  tail -12 $(SIGNOFF_OUT)/naknek_csf.mutants.log; exit $$status
+
+# early sign-off on the synthesized netlists (the stitched DEF takes too long for CI)
+sign-early: synth
+	@mkdir -p $(SIGNOFF_OUT)
+	@for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml --early build/$$level/synth/$$level.v --out $(SIGNOFF_OUT)/$$level.early \
+	    > $(SIGNOFF_OUT)/$$level.early.log 2>&1; status=$$?; \
+	  tail -12 $(SIGNOFF_OUT)/$$level.early.log; test $$status -eq 0 || exit 1; \
+	done
+
+unit:
+	@for script in tb/unit/run_*.sh; do echo "unit: $$script"; bash $$script || exit 1; done
+
+switchover:
+	bash tests/switchover/run.sh
+
+fourstate:
+	bash tests/fourstate/run.sh
+
+scan-check: csf_port naknek_csf
+	bash tests/scan/run.sh csf_port build/csf_port/stitch/csf_port.v
+	bash tests/scan/run.sh naknek_csf build/naknek_csf/stitch/naknek_csf.v

@@ -1,0 +1,76 @@
+Runs
+====
+
+One row for each run that decided something. Figures are at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainties. WNS and
+TNS at placement are with ideal clocks and before timing repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+     - record
+   * - synth-1
+     - 00f53b5
+     - csf_port
+     - synthesis
+     - +7 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 142,868 cells, 20,639 um2
+     - first_synthesis.rst
+   * - synth-2
+     - e02ed30
+     - csf_port
+     - synthesis
+     - 0 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 119,370 cells
+     - first_synthesis.rst
+   * - place-1
+     - 288433d
+     - csf_port
+     - global placement, scan stitched
+     - -922 (scan hops), -42.75 without them
+     - -4.86
+     - not run
+     - not run
+     - not run
+     - 324.9 x 144 um, 52.7% placed
+     - placement.rst
+   * - place-2
+     - 873210d
+     - csf_port
+     - global placement, scan stitched
+     - -194.03
+     - -25.08
+     - -6.69 (lane inputs, no tree)
+     - not run
+     - not run
+     - 58.3% expected after tree and repair
+     - placement.rst
+   * - place-2
+     - 873210d
+     - naknek_csf
+     - global placement, scan stitched
+     - -273.95
+     - -12.02
+     - -6.36
+     - not run
+     - not run
+     - 2,750 x 164 um, 16.7:1
+     - placement.rst
