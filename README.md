@@ -20,7 +20,26 @@ recorded in [runs/](runs/README.rst).
 
 ## Targets and results
 
-STATUS_TABLE
+Figures come from the runs in [runs/](runs/README.rst); each names the commit
+it ran on. Nothing is signed off: there is no clock tree, routing or GDS yet,
+and the whole sign-off has not been run.
+
+| target | specification | measured | run, commit | state |
+|---|---|---|---|---|
+| throughput per port | 956 words in every 1,195-cycle frame | 956 (bench run workload) | sign-off bench, 6130429 | met in simulation |
+| core_clk, 977.1 ps, slow corner, 5% OCV | slack >= 0 | csf_port -194 ps, top -274 ps (placed, ideal clocks, no repair) | place-2, 873210d | open |
+| csf_port size | about 26,000 cells; size bar 78,000 | 119,370 cells at 80 tributaries | synth-2, e02ed30 | open |
+| naknek_csf size | about 12,000 cells and 10 SRAMs | 8,317 cells and 10 SRAMs | synthesis, 873210d | met at synthesis |
+| partition utilization | 58% | 52.7% placed; 58.3% expected after tree and repair | place-1, 288433d | open until routed |
+| outline | about 4:1 | 2,750 x 164 um, 16.7:1 | place-2, 873210d | open (partition size) |
+| channels between partitions | at most 12 um | 10.18 um | place-2, 873210d | met at placement |
+| SLVT share | at most 25% | csf_port 6.5%, top 1.6% | synthesis, 873210d | met at synthesis |
+| deskew range | 4 blocks at +/-100 ppm | passes | switchover bench run deskew, 90ee51c | met in simulation |
+| hitless switchover, every action | into and out of AIS, OCI, LCK, LF, NOS | passes | switchover bench runs switch, 90ee51c | met in simulation |
+| mutants | 85% of 30, 70% of 20 control | 11 of 30, 6 of 20 | mutant check, 873210d | open |
+| equivalence, csf_port netlist to RTL | proved | proved (exit 0) | 873210d | met |
+| latency, buffer read to output register | at most 10 cycles | 8 cycles by the RTL's register count | 00f53b5 | not measured |
+| skew, insertion, Gray buses, IR drop, DRC, LVS | as the specification's limits | not built | | open |
 
 ## Using it
 
@@ -45,4 +64,15 @@ read from `$FLOW_HOME/platforms/asap7`.
 
 ## Status
 
-STATUS_TEXT
+Closed: the specification and review table, the reference model and Murphi
+models, the RTL of both levels at full size, the testbench and switchover
+bench (all runs pass), synthesis, equivalence of csf_port, and both levels
+placed on their floorplans with scan chains stitched.
+
+Open, with their figures above and in `signoff/pending` and
+[doc/design_review.rst](doc/design_review.rst): the partition is about 4.6
+times its planned size, which also stretches the top's outline to 16.7:1;
+placed timing misses core_clk by 194 ps in csf_port and 274 ps at the top; the
+testbench catches too few mutants and its runs take about 120 s instead of
+40 s; coverage, clock trees, routing, GDS and the whole sign-off are not run.
+TRIBUTARIES stays 80 (see runs/first_synthesis.rst).
