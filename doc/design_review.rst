@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by
 reviewers who had no part in it, and again later by reading the plan alone.
 Each row gives the failing case that was shown, its severity, the fix taken
 into the specification and the test or run that covers it. The status column
-says whether that cover has been run and what it gave.
+says whether that cover has been run and what it gave, on the RTL of commits
+90ee51c to f655bb5.
 
 .. list-table::
    :header-rows: 1
@@ -26,9 +27,8 @@ says whether that cover has been run and what it gave.
      - The slot of byte lane k in word n is (16(n - 1) + k + 40 x odd row)
        mod 80, presented a cycle ahead. A word may hold two GMP words of one
        tributary.
-     - bench run ``slots``; model comparison ``model``; unit bench of the port
-       path
-     - open
+     - bench run ``model`` with the case ``slots``; unit bench of the port path
+     - passes: model case slots, 0 of 3,289 words differ; port unit bench
    * - DR-2
      - A decision taken a few cycles before boundary B reaches the partition
        after B and lands one multiframe late with the phase computed for B.
@@ -36,8 +36,8 @@ says whether that cover has been run and what it gave.
      - Updates name their landing multiframe count and are dropped, flagged
        and resent when late. The engine sends nothing while status_near is
        set.
-     - bench run ``boundary``; Murphi model of the switchover messages
-     - open
+     - switchover bench run ``near``; Murphi model of the switchover messages
+     - passes: switchover run near, 4 trials; Murphi model
    * - DR-3
      - LCK commanded on a healthy tributary uses a stale phase word, so the
        replacement frame starts at the wrong LO position.
@@ -46,7 +46,7 @@ says whether that cover has been run and what it gave.
        start and the output Cm in force. Type, M and nominal Cm are channel
        configuration in the state word.
      - switchover bench, every action from a non-zero LO position
-     - open
+     - passes: switchover runs switch, rounds 0 to 2
    * - DR-4
      - ODU2 in ODTU4.8 has a nominal Cm near 14,650.6, and no constant
        integer lies within 20 ppm of it.
@@ -55,7 +55,7 @@ says whether that cover has been run and what it gave.
        the two integers by an accumulator, one step at a time.
      - model unit test and switchover bench, average over 16 multiframes for
        ODU0, ODU2, ODU3
-     - open
+     - passes: switchover bench, averages within 1/16 word at the shortened size; model unit tests at full size
    * - DR-5
      - With a lane in reset, the HO overhead would come from the dead data
        path, so OMFI and MSI are lost and no AIS tributary can be demapped.
@@ -63,8 +63,8 @@ says whether that cover has been run and what it gave.
      - While the HO frame is lost, csf_insert writes the HO overhead from the
        flywheel and the slot map, with each used slot's JC from its inserted
        Cm.
-     - bench run ``lane_reset``
-     - open
+     - bench run ``resets``
+     - passes: bench run resets
    * - DR-6
      - At the end of an action the far end decodes the incoming Cm against the
        engine's last announcement, which can differ, and the LO frame slips.
@@ -72,7 +72,7 @@ says whether that cover has been run and what it gave.
      - The incoming JC is passed through only in a multiframe whose output Cm
        equals the incoming Cm announced for it (see DR-14).
      - switchover bench, release of every action at -20, 0 and +20 ppm
-     - open
+     - passes: switchover runs switch at -20, 0 and +20 ppm
    * - DR-7
      - The SRAMs start unknown, so the sweep reads and writes X and shift mode
        writes random words.
@@ -80,8 +80,8 @@ says whether that cover has been run and what it gave.
      - The wrapper blocks ren and wen in shift mode, and the engine clears
        every word after each core reset before its first sweep. Ring accesses
        to SRAM words answer error until the clear is done.
-     - bench run ``core_reset``; four-state simulation; SRAM unit bench
-     - open
+     - bench run ``resets``; four-state simulation; SRAM unit bench
+     - passes: bench run resets; four-state run; SRAM unit bench
    * - DR-8
      - A ring write meets a core reset and is reported failed although the
        core side performs it after reset.
@@ -89,8 +89,8 @@ says whether that cover has been run and what it gave.
      - The core side acts only on a request edge seen after its reset. The
        node answers error only with its request withdrawn and the acknowledge
        low. A core reset lasts at least four core cycles.
-     - ring unit bench and bench run ``ring_core_race``
-     - open
+     - ring unit bench and bench run ``ring_core``
+     - passes: ring unit bench, resets of 4 to 40 cycles at 245 offsets; bench run ring_core
    * - DR-9
      - Status of the swept channel arrives 3 to 7 cycles after the read, too
        late for the write-back.
@@ -99,7 +99,7 @@ says whether that cover has been run and what it gave.
        STATUS_LATENCY, with equal pipeline depth to every partition.
      - engine unit bench assertion; Murphi model of the read-modify-write
        pipeline
-     - open
+     - passes: engine unit bench assertion on every visit; Murphi model; bench run actions
    * - DR-10
      - csf_port's own 80 ps of core_clk skew leaves the trunk and the top's
        sinks 20 ps at both corners, so the block misses 100 ps.
@@ -115,14 +115,14 @@ says whether that cover has been run and what it gave.
      - The partition is sized from the expected placed area (synthesized area
        x 1.16).
      - floorplan check on the placed and the routed partition
-     - open
+     - open: 52.7% placed, 58.3% expected after tree and repair; not routed
    * - DR-12
      - Three stacks of SRAMs do not fit the top column with halos.
      - minor
      - Two rows of five, state above phase, with a pin-access gap beside each
        macro.
      - top floorplan run with legal macros and global route
-     - open
+     - open: macros legal and the floorplan check passes; global route not run
    * - DR-13
      - The platform's fakeregfile model has one address and ORs writes, so a
        count written from 3 to 2 reads 3 and an AIS never releases.
@@ -130,7 +130,7 @@ says whether that cover has been run and what it gave.
      - csf_sram_128x64 has its own 1R1W model with the Liberty pin names and a
        masked overwrite.
      - SRAM model unit bench; release of every action
-     - open
+     - passes: SRAM unit bench; release of every action in the switchover runs
    * - DR-14
      - Switch back when the output Cm is 14,650 and the incoming 14,651: the
        passed JC announces a decrement against 14,651 and the far end, holding
@@ -141,7 +141,7 @@ says whether that cover has been run and what it gave.
        incoming Cm in force of the multiframe in flight, which a constant or
        alternating incoming Cm takes again.
      - switchover bench, release with Cm one apart; Murphi model
-     - open
+     - passes: switchover runs switch (0 to 9 multiframes of waiting seen); Murphi model
    * - DR-15
      - While the HO frame is lost, zero JC bytes announce Cm = 0 and a zero
        payload type raises a mismatch, so the far end cannot extract the AIS.
@@ -149,8 +149,8 @@ says whether that cover has been run and what it gave.
      - In this state PSI[0] is 0x21 and each used slot's JC carries its
        tributary's inserted Cm with correct coding and CRC. Only the other
        overhead bytes are zero.
-     - bench run ``lane_reset``
-     - open
+     - bench run ``resets``
+     - passes: bench run resets; port unit bench, two lost episodes
    * - DR-16
      - A switchover deferred past the next boundary needs the phase at B + 2,
        which depends on a Cm that status does not return yet, and lands 8
@@ -158,16 +158,16 @@ says whether that cover has been run and what it gave.
      - serious
      - The engine sends no update while status_near is set, and decides on the
        first visit after the boundary from the newly latched values.
-     - bench run ``boundary``; Murphi model
-     - open
+     - switchover bench run ``near``; Murphi model
+     - passes: engine unit bench, visits 1 to 80 cycles before a boundary; switchover run near
    * - DR-17
      - A core reset of eight cycles between two ring_clk edges is never seen
        by the ring side, and both sides wait for ever.
      - serious
      - The core side keeps its in-reset indication after reset until it has
        seen the synchronized request low.
-     - ring unit bench; bench run ``ring_core_race``
-     - open
+     - ring unit bench; bench run ``ring_core``
+     - passes: ring unit bench, eight-cycle reset at 245 offsets; bench run ring_core
 
 Known weaknesses
 ----------------
