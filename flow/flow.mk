@@ -28,7 +28,7 @@ COMMON_FILES = flow/open.tcl flow/save.tcl flow/check_setup.tcl flow/$(1)/settin
 floorplan_FILES = $($(1)_NETLIST) flow/floorplan.tcl flow/tracks.tcl flow/edge_pins.tcl flow/taps.tcl flow/scan_cells.tcl \
   flow/scan_swap.tcl $(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/$(1)/macros.tcl)
 pdn_FILES = flow/pdn.tcl flow/$(1)/pdn.tcl
-place_FILES = flow/place.tcl
+place_FILES = flow/place.tcl $(wildcard flow/$(1)/pipes.tcl)
 stitch_FILES = flow/stitch.tcl flow/scan_stitch.tcl
 
 .PHONY: FORCE ci csf_port-views $(FLOW_LEVELS) $(foreach level,$(FLOW_LEVELS),$(level)-check $(level)-check-faults $(level)-image $(addprefix $(level)-,$(STAGES)))
@@ -80,7 +80,7 @@ $(BLOCK_DIR)/csf_port_%.lib: $(BLOCK_DIR)/csf_port.def flow/views.tcl flow/csf_p
 
 csf_port-views: $(BLOCK_VIEWS)
 
-# CI: the main partition from synthesis through global placement, stitching and its floorplan check
+# CI: the main partition from synthesis through placement with timing repair, stitching and its floorplan check
 ci: csf_port-check
 
 # floorplan and scan targets held against the placed design

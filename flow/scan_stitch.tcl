@@ -131,15 +131,35 @@ dict for {domain chains} $owners {
 }
 
 # serpentine order, north to south, in stripes
+# The last stripe runs towards end_x where one is given, so that the chain's last flop sits near scan_out.
 set die_top [[$block getDieArea] yMax]
 set stripe [expr {round($scan_stripe_height * $dbu)}]
-proc serpentine {units} {
+proc serpentine {units {end_x {}}} {
   global die_top stripe
+  set last_row -1
+  foreach unit $units {
+    lassign $unit x y
+    set last_row [expr {max($last_row, ($die_top - $y) / $stripe)}]
+  }
+  set turn 0
+  if {$end_x ne {}} {
+    set west {}
+    set east {}
+    foreach unit $units {
+      lassign $unit x y
+      if {($die_top - $y) / $stripe == $last_row} {
+        set west [expr {$west eq {} ? $x : min($west, $x)}]
+        set east [expr {$east eq {} ? $x : max($east, $x)}]
+      }
+    }
+    set eastward [expr {abs($end_x - $east) <= abs($end_x - $west)}]
+    set turn [expr {($last_row % 2 == 0) != $eastward}]
+  }
   set keyed {}
   foreach unit $units {
     lassign $unit x y
     set row [expr {($die_top - $y) / $stripe}]
-    lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $unit]
+    lappend keyed [list $row [expr {($row + $turn) % 2 ? -$x : $x}] $unit]
   }
   set flops {}
   foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
@@ -172,8 +192,11 @@ dict for {chain domains} $scan_chains {
   set previous {}
   set length 0
   set lockups 0
+  set out_box [[$block findBTerm "$scan_out_port\[$chain\]"] getBBox]
+  set out_x [expr {([$out_box xMin] + [$out_box xMax]) / 2}]
   foreach domain $domains {
-    set flops [serpentine [dict get $segments $chain,$domain]]
+    set end_x [expr {$domain eq [lindex $domains end] ? $out_x : {}}]
+    set flops [serpentine [dict get $segments $chain,$domain] $end_x]
     if {$flops eq {}} {
       continue
     }

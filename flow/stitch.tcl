@@ -7,9 +7,10 @@ global_connect
 read_constraints
 source $flow_dir/check_setup.tcl
 
-# scan_en and the long chain hops get buffers here
+# scan_en and the long chain hops get buffers here, and the flops' new SI loads a second timing repair
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement -verbose
 foreach net {VDD VSS} {

@@ -120,7 +120,11 @@ module csf_elastic_buffer (
 
   // read pointer
   logic [4:0]       write_count_synced;
+  logic [4:0]       write_gray_seen;
+  logic             write_step;
   logic [4:0]       read_count_step;
+  logic [4:0]       level_up;
+  logic [4:0]       level_down;
   logic [4:0]       level_stay;
   logic [4:0]       level_step;
   logic [DEPTH-1:0] read_select;
@@ -145,10 +149,23 @@ module csf_elastic_buffer (
     end
   end
 
+  // The level steps up on each write seen and down on each read, rather than
+  // being the difference of the pointers, which keeps the Gray decode out of
+  // its path. This is exact only while lane_clk is over twice as slow as
+  // core_clk, so that the synchronized write pointer moves one step a cycle
+  // at most.
+  always_ff @(posedge read_clk) begin
+    write_gray_seen <= write_gray_synced;
+  end
+
+  assign write_step = write_gray_synced != write_gray_seen;
+  assign level_up = level + 5'd1;
+  assign level_down = level - 5'd1;
+  assign level_stay = write_step ? level_up : level;
+  assign level_step = write_step ? level : level_down;
+
   assign advance = read_enable && level != '0;
   assign read_count_step = read_count + 5'd1;
-  assign level_stay = write_count_synced - read_count;
-  assign level_step = write_count_synced + ~read_count;
   assign select_step = {read_select[DEPTH-2:0], read_select[DEPTH-1]};
   assign marker_stay = |(marker_flags & read_select);
   assign marker_step = |(marker_flags & select_step);

@@ -3,7 +3,7 @@ Runs
 
 One row for each run that decided something. Figures are at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV and the specification's uncertainties. WNS and
-TNS at placement are with ideal clocks and before timing repair.
+TNS at placement are with ideal clocks, and before timing repair up to place-2.
 
 .. list-table::
    :header-rows: 1
@@ -70,6 +70,28 @@ TNS at placement are with ideal clocks and before timing repair.
      - -273.95
      - -12.02
      - -6.36
+     - not run
+     - not run
+     - 2,750 x 164 um, 16.7:1
+     - placement.rst
+   * - place-3
+     - after 57aac2d
+     - csf_port
+     - placement with timing repair, scan stitched
+     - -45.86
+     - -1.82
+     - +20.35 (no tree)
+     - not run
+     - not run
+     - 21,639 um2, 52.5% placed
+     - placement.rst
+   * - place-3
+     - after 57aac2d
+     - naknek_csf
+     - placement with timing repair, scan stitched
+     - +79.55
+     - 0
+     - +48.29 (no tree)
      - not run
      - not run
      - 2,750 x 164 um, 16.7:1

@@ -47,3 +47,105 @@ would span the distance.
 
 Not run: timing repair, clock trees, global routing (no overflow figure),
 IR drop.
+
+place-3: both levels with timing repair
+---------------------------------------
+
+The place stage now buffers the ports, runs repair_design and repair_timing
+on placement parasitics with a 20 ps setup margin, and legalizes. The stitch
+stage repairs timing once more after the chains are connected, because the
+SI pins and lockup latches load flops that the first repair had just sized.
+csf_port then read::
+
+   core_clk   WNS -45.86 ps  TNS -1,821.62 ps  127 endpoints
+   lane0..3   WNS +958.25 ps or more
+   ring_clk   WNS +4,169.23 ps
+   crossings  +391.51 ps against their 900 ps bound
+   hold       +20.35 ps (no clock tree yet)
+
+and the top, on the new slow view of the partition::
+
+   core_clk   WNS +79.55 ps  TNS 0
+   lanes      WNS +1,060.39 ps or more
+   ring_clk   WNS +4,813.15 ps
+   crossings  +399.62 ps against their 900 ps bound
+
+The level adder needed an RTL change. The level was the Gray-decoded
+synchronized write pointer less the read pointer, a chain of about fifteen
+gates behind the synchronizer. It is now counted instead, up when the
+synchronized Gray value differs from the cycle before and down on a read,
+starting from the level register. This is exact because lane_clk is over
+twice as slow as core_clk, so that pointer moves at most one step a core
+cycle. Registering the decoded pointer once more was tried first and
+overflowed the lane that leads by four blocks in the lane path testbench,
+since the start level of 6 assumes the present crossing delay. The counted
+level gives the same words and levels as before in every case of that
+testbench.
+
+At the top, the status, param and core reset pipeline registers are set down
+in the south strip before global placement (flow/naknek_csf/pipes.tcl). Each
+stage sits at its share of the distance between its partition's pins and the
+top column, and the last reset stage sits at the partition's core_rst_n pin,
+because the reset fans out inside the partition. The cells are free again for
+the repair and legalization. PIPE_DEPTH and the reset depth stay 2. The held
+reset stage beside u_port7 then became the end of scan chain 33 and missed
+scan_out's 490 ps output delay by 340 ps, so the stitcher now runs the last
+stripe of each chain towards its scan_out pin.
+
+.. list-table:: Worst core_clk slack by unit
+   :header-rows: 1
+
+   * - unit
+     - place-2 (ps)
+     - place-3 (ps)
+     - place-3 endpoints
+   * - csf_port, elastic buffer level
+     - -194
+     - -2.0 (from core_rst_n)
+     - 1
+   * - csf_port, GMP sweep
+     - -81
+     - -14.2
+     - 38
+   * - csf_port, slot state
+     - -69
+     - -37.5
+     - 79
+   * - csf_port, tributary lanes
+     - -93
+     - met
+     - 0
+   * - csf_port, rest of the tributary tracker
+     - -73
+     - -45.9
+     - 8
+   * - csf_port, LO frame hunters
+     - -37
+     - met
+     - 0
+   * - csf_port, frame tracker
+     - -19
+     - met
+     - 0
+   * - csf_port, insertion
+     - met
+     - -1.4 (from core_rst_n)
+     - 1
+   * - naknek_csf, status pipeline
+     - -274
+     - +124.20
+     - 0
+   * - naknek_csf, core reset into u_port0
+     - -225
+     - +281.27
+     - 0
+
+The worst csf_port path now runs from u_trib.g_lane[0].u_lane.d_position_in
+to u_trib.e_mfas_delta[6], and the slot state misses from u_trib.fix_stuff to
+u_trib.g_slot[*].u_state.mismatch. Both are within 5% of the period. Cell
+area after stitching is 21,639 um2, against 21,492 um2 in place-2, and
+make -f flow/flow.mk ci took 5 min 11 s from an empty build folder, with the
+same figures.
+
+Not run: clock trees, hold repair, global routing, IR drop. The sign-off
+slack check was not run on these layouts.

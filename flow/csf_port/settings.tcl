@@ -48,6 +48,7 @@ set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 
 # placement
 set place_density 0.65
+set setup_margin 20
 
 # scan chains
 set scan_in_port scan_in

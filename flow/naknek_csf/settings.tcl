@@ -60,6 +60,7 @@ set strap_m7 {-width 0.032 -spacing 0.032 -pitch 0.768}
 
 # placement
 set place_density 0.60
+set setup_margin 20
 
 # scan chains
 set scan_in_port scan_in
