@@ -200,6 +200,11 @@ cleared only while the core side is also in reset. The depth
 covers four blocks of skew, a marker and a run of idles on each side, and the
 read cadence (256 bits every 2.5 cycles on average).
 
+The read side counts the buffer's level: up when the synchronized Gray write
+pointer changes, down on a read. The count is exact because lane_clk's period
+is more than twice core_clk's, so the synchronized pointer moves at most one
+step a core cycle.
+
 A 256-to-128-bit gearbox follows, and the read pace comes from the output
 schedule: a 256-bit read is made whenever the gearbox holds fewer than 128
 bits for the next valid output cycle.
@@ -630,7 +635,10 @@ Floorplan
 
 All eight partitions are placed R0 in one row and span from the north strip
 to the south strip. The channels between neighbours are 10 um wide (12 um at
-most) and hold the ring hops and the top's supply straps. The top column
+most) and hold the ring hops and the top's supply straps. The status, param
+and core reset pipeline stages of each partition stand in the south strip,
+each at an equal share of the distance from the partition's pins to the top
+column, and the last reset stage at the partition's core_rst_n pin. The top column
 between u_port3 and u_port4 holds the engine and the ten SRAMs in two rows of
 five, state above phase, with a pin-access gap of about 7 um beside each
 macro's pin edge. Inside a partition the lane receivers lie along the north

@@ -75,7 +75,7 @@ TNS at placement are with ideal clocks, and before timing repair up to place-2.
      - 2,750 x 164 um, 16.7:1
      - placement.rst
    * - place-3
-     - after 57aac2d
+     - 623b351
      - csf_port
      - placement with timing repair, scan stitched
      - -45.86
@@ -86,7 +86,7 @@ TNS at placement are with ideal clocks, and before timing repair up to place-2.
      - 21,639 um2, 52.5% placed
      - placement.rst
    * - place-3
-     - after 57aac2d
+     - 623b351
      - naknek_csf
      - placement with timing repair, scan stitched
      - +79.55

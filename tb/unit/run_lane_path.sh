@@ -3,6 +3,7 @@ set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/lane/verilator}
+mkdir -p "$build"
 
 verilator --binary --timing -j 4 -Wno-TIMESCALEMOD -Wno-ZERODLY \
   --top-module csf_lane_path_tb -Mdir "$build" \

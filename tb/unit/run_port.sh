@@ -5,6 +5,7 @@ set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${BUILD_DIR:-$root/build/port/verilator}
+mkdir -p "$build"
 
 verilator --binary --timing -j 4 -Wno-fatal \
   --top-module csf_port_tb -Mdir "$build" \

@@ -27,7 +27,7 @@ and the whole sign-off has not been run.
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
 | throughput per port | 956 words in every 1,195-cycle frame | 956 (bench run workload) | sign-off bench, 6130429 | met in simulation |
-| core_clk, 977.1 ps, slow corner, 5% OCV | slack >= 0 | csf_port -194 ps, top -274 ps (placed, ideal clocks, no repair) | place-2, 873210d | open |
+| core_clk, 977.1 ps, slow corner, 5% OCV | slack >= 0; at placement within 5% (-49 ps) | csf_port -45.86 ps, top +79.55 ps (placed and repaired, ideal clocks) | place-3, 623b351 | within 5% at placement; open for sign-off |
 | csf_port size | about 26,000 cells; size bar 78,000 | 119,370 cells at 80 tributaries | synth-2, e02ed30 | open |
 | naknek_csf size | about 12,000 cells and 10 SRAMs | 8,317 cells and 10 SRAMs | synthesis, 873210d | met at synthesis |
 | partition utilization | 58% | 52.7% placed; 58.3% expected after tree and repair | place-1, 288433d | open until routed |
@@ -72,7 +72,7 @@ placed on their floorplans with scan chains stitched.
 Open, with their figures above and in `signoff/pending` and
 [doc/design_review.rst](doc/design_review.rst): the partition is about 4.6
 times its planned size, which also stretches the top's outline to 16.7:1;
-placed timing misses core_clk by 194 ps in csf_port and 274 ps at the top; the
-testbench catches too few mutants and its runs take about 120 s instead of
+placed timing is within 5% of the core period but not met (csf_port -45.86
+ps); the testbench catches too few mutants and its runs take about 120 s instead of
 40 s; coverage, clock trees, routing, GDS and the whole sign-off are not run.
 TRIBUTARIES stays 80 (see runs/first_synthesis.rst).
