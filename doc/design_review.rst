@@ -185,9 +185,7 @@ fixed yet.
 - The first landing after a port starts uses LO position 0, because no
   multiframe start has been latched yet. The engine should wait for a whole
   multiframe in frame before it enters.
-- A first JC with increment coding is decoded against the tracker's own Cm in
-  force (0 after reset), not the old Cm carried in the C bits as the plan
-  states, so the tributary register reads 1 where the stream carries 14,529
-  until a JC in full coding arrives.
-- csf_port is far larger than planned (see runs/first_synthesis.rst), and the
-  RTL's clock-gated register groups halve the testbench's speed.
+- The reference model still lets a JC with a CRC error set
+  status_next_seen, where the plan and the RTL now leave it low; no case of
+  the model has such a JC yet.
+- csf_port is far larger than planned (see runs/first_synthesis.rst).

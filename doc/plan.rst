@@ -429,8 +429,9 @@ take again; a change of more than one uses the full coding. While the JC is
 passed, the engine sends nothing for the tributary, even if the action
 returns; it decides again after the tributary is back in traffic.
 
-A JC with a CRC error, or with II and DI both set, still sets
-status_next_seen, with status_cm_in_next equal to the Cm in force. The
+A JC with a CRC error, or with II and DI both set, leaves status_next_seen
+low and the announced Cm as it was, so the engine sends no update for that
+tributary in that multiframe. The
 fraction accumulator steps on every update sent and is not wound back when
 the update is dropped.
 

@@ -128,11 +128,14 @@ module csf_insert (
 
   // payload structure identifier of the generated overhead
   logic [7:0] psi_pick;
+  logic [7:0] psi_slot;
+
+  assign psi_slot = d_mfas - 8'd2;
 
   always_comb begin
     psi_pick = {2'b00, d_mfas == 8'd0, 4'b0000, d_mfas == 8'd0};
-    for (int slot = 0; slot < 80; slot++) begin
-      psi_pick |= {8{d_mfas == 8'(slot + 2)}} & slot_map[8*slot +: 8];
+    if (d_mfas >= 8'd2 && d_mfas < 8'd82) begin
+      psi_pick |= slot_map[8*psi_slot +: 8];
     end
   end
 

@@ -42,14 +42,8 @@ module csf_lo_hunter #(
   logic                 pointer_hunting;
   logic                 target_hunting;
 
-  always_comb begin
-    pointer_hunting = 1'b0;
-    target_hunting = 1'b0;
-    for (int trib = 0; trib < TRIBUTARIES; trib++) begin
-      pointer_hunting |= pointer == 7'(trib) && hunting[trib];
-      target_hunting |= target == 7'(trib) && hunting[trib];
-    end
-  end
+  assign pointer_hunting = pointer < 7'(TRIBUTARIES) && hunting[pointer];
+  assign target_hunting = target < 7'(TRIBUTARIES) && hunting[target];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -4,11 +4,11 @@ module csf_slot_scan #(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic [639:0]           slot_map,
-  output logic                   scan_write,
-  output logic [6:0]             scan_slot,
-  output logic [6:0]             scan_rank,
-  output logic [6:0]             scan_count,
-  output logic                   scan_highest,
+  output logic                   group_write,
+  output logic [3:0]             group_index,
+  output logic [55:0]            group_rank,
+  output logic [55:0]            group_count,
+  output logic [7:0]             group_highest,
   output logic [TRIBUTARIES-1:0] trib_used
 );
 
@@ -16,7 +16,9 @@ module csf_slot_scan #(
   localparam int GROUPS = 5;
 
   // The map changes only over the ring, so one slot is scanned per cycle and
-  // the per-slot rank and count follow a map change within about 90 cycles.
+  // the per-slot rank and count follow a map change within about 100 cycles.
+  // Results are written eight slots at a time, so that a group of slots
+  // shares one clock gate.
   function automatic logic slot_used(input logic [7:0] entry);
     return entry[7] && entry[6:0] < 7'(TRIBUTARIES);
   endfunction
@@ -36,12 +38,7 @@ module csf_slot_scan #(
   logic [7:0] pick_entry;
   logic [7:0] pointer_entry;
 
-  always_comb begin
-    pointer_entry = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      pointer_entry |= {8{pointer == 7'(slot)}} & slot_map[8*slot +: 8];
-    end
-  end
+  assign pointer_entry = (pointer < 7'(SLOTS)) ? slot_map[8*pointer +: 8] : 8'h00;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,19 +116,20 @@ module csf_slot_scan #(
     end
   end
 
+  // line of the last eight results, slot 8 x group_index first
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scan_write <= 1'b0;
-      scan_slot <= 7'd0;
-      scan_rank <= 7'd0;
-      scan_count <= 7'd0;
-      scan_highest <= 1'b0;
+      group_write <= 1'b0;
+      group_index <= 4'd0;
+      group_rank <= '0;
+      group_count <= '0;
+      group_highest <= '0;
     end else begin
-      scan_write <= 1'b1;
-      scan_slot <= sum_slot;
-      scan_rank <= total_below;
-      scan_count <= sum_used ? total_below + total_above + 7'd1 : 7'd0;
-      scan_highest <= sum_used && total_above == 7'd0;
+      group_write <= sum_slot[2:0] == 3'd7;
+      group_index <= sum_slot[6:3];
+      group_rank <= {total_below, group_rank[55:7]};
+      group_count <= {sum_used ? total_below + total_above + 7'd1 : 7'd0, group_count[55:7]};
+      group_highest <= {sum_used && total_above == 7'd0, group_highest[7:1]};
     end
   end
 

@@ -1,9 +1,9 @@
 module csf_slot_state (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        test_enable,
   input  logic        boundary,
   input  logic        latch_clk,
+  input  logic        static_clk,
   input  logic        restart,
 
   input  logic        low_write,
@@ -15,7 +15,6 @@ module csf_slot_state (
   input  logic [13:0] high_position_out,
   input  logic [7:0]  high_mfas,
 
-  input  logic        scan_write,
   input  logic [6:0]  scan_rank,
   input  logic [6:0]  scan_count,
   input  logic        scan_highest,
@@ -38,28 +37,7 @@ module csf_slot_state (
   output logic        mismatch
 );
 
-  // The static fields, the pending update and the latched phase each have
-  // one write bus and a clock gate, the latch gate shared by every slot. A
-  // reset opens the gates, and the buses are zero from the second reset
-  // cycle.
-  logic static_clk;
-  logic pend_clk;
-
-  csf_clock_gate u_static_gate (
-    .clk         (clk),
-    .enable      (scan_write || !rst_n),
-    .test_enable (test_enable),
-    .gclk        (static_clk)
-  );
-
-  csf_clock_gate u_pend_gate (
-    .clk         (clk),
-    .enable      ((accept && !boundary) || !rst_n),
-    .test_enable (test_enable),
-    .gclk        (pend_clk)
-  );
-
-  // static fields from the map scan
+  // static fields from the map scan, written a group of slots at a time
   always_ff @(posedge static_clk) begin
     rank <= scan_rank;
     count <= scan_count;
@@ -126,11 +104,13 @@ module csf_slot_state (
   end
 
   // pending update, taking effect at the boundary
-  always_ff @(posedge pend_clk) begin
-    pend_action <= accept_action;
-    pend_through <= accept_through;
-    pend_position <= accept_position;
-    pend_mfas <= accept_mfas;
+  always_ff @(posedge clk) begin
+    if ((accept && !boundary) || !rst_n) begin
+      pend_action <= accept_action;
+      pend_through <= accept_through;
+      pend_position <= accept_position;
+      pend_mfas <= accept_mfas;
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -182,25 +182,25 @@ module csf_trib_tracker #(
   end
 
   // slot scan
-  logic         scan_write;
-  logic [6:0]   scan_slot;
-  logic [6:0]   scan_rank;
-  logic [6:0]   scan_count;
-  logic         scan_highest;
+  logic         group_write;
+  logic [3:0]   group_index;
+  logic [55:0]  group_rank;
+  logic [55:0]  group_count;
+  logic [7:0]   group_highest;
   logic [T-1:0] trib_used;
 
   csf_slot_scan #(
     .TRIBUTARIES (T)
   ) u_scan (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .slot_map     (slot_map),
-    .scan_write   (scan_write),
-    .scan_slot    (scan_slot),
-    .scan_rank    (scan_rank),
-    .scan_count   (scan_count),
-    .scan_highest (scan_highest),
-    .trib_used    (trib_used)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .slot_map      (slot_map),
+    .group_write   (group_write),
+    .group_index   (group_index),
+    .group_rank    (group_rank),
+    .group_count   (group_count),
+    .group_highest (group_highest),
+    .trib_used     (trib_used)
   );
 
   // After the flywheel moves, the slots of a tributary may have taken a pass
@@ -240,6 +240,19 @@ module csf_trib_tracker #(
     .gclk        (latch_clk)
   );
 
+  // Static slot fields, one clock gate for each group of eight slots. A reset
+  // opens the gates while the scan gives zero.
+  logic [9:0] static_clk;
+
+  for (genvar group = 0; group < 10; group++) begin : g_static
+    csf_clock_gate u_static_gate (
+      .clk         (clk),
+      .enable      ((group_write && group_index == 4'(group)) || !rst_n),
+      .test_enable (test_enable),
+      .gclk        (static_clk[group])
+    );
+  end
+
   // lane write-back
   logic        wb_write [LANES];
   logic [9:0]  wb_select [LANES];
@@ -267,9 +280,9 @@ module csf_trib_tracker #(
     csf_slot_state u_state (
       .clk               (clk),
       .rst_n             (rst_n),
-      .test_enable       (test_enable),
       .boundary          (b_boundary),
       .latch_clk         (latch_clk),
+      .static_clk        (static_clk[GROUP]),
       .restart           (restart),
       .low_write         (wb_write[LOW] && wb_select[LOW][GROUP] && !hold),
       .low_position_in   (wb_in[LOW]),
@@ -279,10 +292,9 @@ module csf_trib_tracker #(
       .high_position_in  (wb_in[HIGH]),
       .high_position_out (wb_out[HIGH]),
       .high_mfas         (wb_mfas[HIGH]),
-      .scan_write        (scan_write && scan_slot == 7'(slot)),
-      .scan_rank         (scan_rank),
-      .scan_count        (scan_count),
-      .scan_highest      (scan_highest),
+      .scan_rank         (group_rank[7*(slot%8) +: 7]),
+      .scan_count        (group_count[7*(slot%8) +: 7]),
+      .scan_highest      (group_highest[slot%8]),
       .accept            (accept && slot_map[8*slot +: 8] == {1'b1, p_trib}),
       .accept_action     (p_action),
       .accept_through    (p_through),
@@ -596,13 +608,11 @@ module csf_trib_tracker #(
   logic [T-1:0] word_end;
 
   always_comb begin
-    for (int trib = 0; trib < T; trib++) begin
-      word_bad[trib] = 1'b0;
-      word_end[trib] = 1'b0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        word_bad[trib] |= e_fas_bad[lane] && e_trib[lane] == 7'(trib);
-        word_end[trib] |= e_fas_end[lane] && e_trib[lane] == 7'(trib);
-      end
+    word_bad = '0;
+    word_end = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      word_bad |= e_fas_bad[lane] ? T'(1) << e_trib[lane] : '0;
+      word_end |= e_fas_end[lane] ? T'(1) << e_trib[lane] : '0;
     end
   end
 
@@ -668,10 +678,7 @@ module csf_trib_tracker #(
     for (int hunter = 0; hunter < HUNTERS; hunter++) begin
       hunt_taken[hunter] = take_found && take_hunter == 2'(hunter);
     end
-    found_slot_count = '0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      found_slot_count |= {7{hunt_slot[take_hunter] == 7'(slot)}} & slot_count[slot];
-    end
+    found_slot_count = (hunt_slot[take_hunter] < 7'(SLOTS)) ? slot_count[hunt_slot[take_hunter]] : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -695,12 +702,7 @@ module csf_trib_tracker #(
 
   logic mfas_request;
 
-  always_comb begin
-    mfas_request = 1'b0;
-    for (int trib = 0; trib < T; trib++) begin
-      mfas_request |= e_mfas_valid && e_mfas_trib == 7'(trib) && lo_state[trib] != LO_HUNT;
-    end
-  end
+  assign mfas_request = e_mfas_valid && e_mfas_trib < 7'(T) && lo_state[e_mfas_trib] != LO_HUNT;
   assign fix_load_hunt = found_valid && fix_state == FIX_IDLE;
   assign fix_load_mfas = mfas_request && fix_state == FIX_IDLE && !found_valid && hunt_found == '0;
 
@@ -763,14 +765,8 @@ module csf_trib_tracker #(
   assign jc_capture = d_ok && d_overhead && d_row != 2'd3;
   logic rx_highest;
 
-  always_comb begin
-    rx_entry = 8'h00;
-    rx_highest = 1'b0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      rx_entry |= {8{d_omfi == 7'(slot)}} & slot_map[8*slot +: 8];
-      rx_highest |= d_omfi == 7'(slot) && slot_highest[slot];
-    end
-  end
+  assign rx_entry = (d_omfi < 7'(SLOTS)) ? slot_map[8*d_omfi +: 8] : 8'h00;
+  assign rx_highest = d_omfi < 7'(SLOTS) && slot_highest[d_omfi];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -797,18 +793,13 @@ module csf_trib_tracker #(
   end
 
   logic [13:0] rx_value;
-  logic [13:0] rx_now;
   logic        rx_error;
   logic [13:0] rx_cm;
 
-  // increment and decrement carry the old Cm with alternate bits inverted
+  // Increment and decrement carry the old Cm with alternate bits inverted. A
+  // JC in error leaves the announced Cm alone, and it equals the Cm in force
+  // until the tributary's one JC of the multiframe is written.
   assign rx_value = {rx_first, rx_second[7:2]};
-  always_comb begin
-    rx_now = '0;
-    for (int trib = 0; trib < T; trib++) begin
-      rx_now |= {14{rx_target == 7'(trib)}} & cm_in[trib];
-    end
-  end
 
   always_comb begin
     rx_error = jc_crc({rx_first, rx_second}) != rx_third || (rx_second[1] && rx_second[0]);
@@ -840,7 +831,7 @@ module csf_trib_tracker #(
       jc_write <= rx_decode && rx_target_valid;
       jc_write_error <= rx_error;
       jc_write_trib <= rx_target;
-      jc_write_cm <= rx_error ? rx_now : rx_cm;
+      jc_write_cm <= rx_cm;
       jc_event <= rx_decode && rx_target_valid && rx_error;
     end
   end
@@ -855,14 +846,8 @@ module csf_trib_tracker #(
 
   logic tx_highest;
 
-  always_comb begin
-    tx_entry = 8'h00;
-    tx_highest = 1'b0;
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      tx_entry |= {8{b_omfi == 7'(slot)}} & slot_map[8*slot +: 8];
-      tx_highest |= b_omfi == 7'(slot) && slot_highest[slot];
-    end
-  end
+  assign tx_entry = (b_omfi < 7'(SLOTS)) ? slot_map[8*b_omfi +: 8] : 8'h00;
+  assign tx_highest = b_omfi < 7'(SLOTS) && slot_highest[b_omfi];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -884,16 +869,12 @@ module csf_trib_tracker #(
   logic [13:0] tx_pick_now;
   logic [13:0] tx_pick_next;
 
-  always_comb begin
-    tx_pick_inserting = 1'b0;
-    tx_pick_now = '0;
-    tx_pick_next = '0;
-    for (int trib = 0; trib < T; trib++) begin
-      tx_pick_inserting |= tx_trib_c == 7'(trib) && action[trib] != 3'd0 && !through[trib];
-      tx_pick_now |= {14{tx_trib_c == 7'(trib)}} & cm_out[trib];
-      tx_pick_next |= {14{tx_trib_c == 7'(trib)}} & cm_out_next[trib];
-    end
-  end
+  logic tx_pick_valid;
+
+  assign tx_pick_valid = tx_trib_c < 7'(T);
+  assign tx_pick_inserting = tx_pick_valid && action[tx_trib_c] != 3'd0 && !through[tx_trib_c];
+  assign tx_pick_now = tx_pick_valid ? cm_out[tx_trib_c] : '0;
+  assign tx_pick_next = tx_pick_valid ? cm_out_next[tx_trib_c] : '0;
 
   logic        tx_frame_d;
   logic        tx_used_d;
@@ -966,9 +947,11 @@ module csf_trib_tracker #(
 
   assign generate_mark = e_valid && e_frame_start && e_lost && jc_used && tx_highest_e;
 
-  // Per-tributary registers. Each group shares one write bus and a clock
-  // gate, so a register holds its value without a feedback mux. A reset
-  // opens every gate, and every group holds zero from the third reset cycle.
+  // Per-tributary registers. Those written at the boundary share one clock
+  // gate, so they hold their value without a feedback mux. The rest take
+  // plain enables, since a gate for each tributary slows simulation far more
+  // than it saves area. A reset opens the gate and the enables, and every
+  // register holds zero from the third reset cycle.
   logic boundary_open;
   logic boundary_clk;
 
@@ -997,37 +980,16 @@ module csf_trib_tracker #(
     end
   end
 
-  for (genvar trib = 0; trib < T; trib++) begin : g_trib
-    logic pend_open;
-    logic pend_clk;
-    logic next_open;
-    logic next_clk;
-
-    assign pend_open = (accept && !b_boundary && p_trib == 7'(trib)) || !rst_n;
-    assign next_open = (jc_write && !b_boundary && jc_write_trib == 7'(trib)) || !rst_n;
-
-    csf_clock_gate u_pend_gate (
-      .clk         (clk),
-      .enable      (pend_open),
-      .test_enable (test_enable),
-      .gclk        (pend_clk)
-    );
-
-    csf_clock_gate u_next_gate (
-      .clk         (clk),
-      .enable      (next_open),
-      .test_enable (test_enable),
-      .gclk        (next_clk)
-    );
-
-    always_ff @(posedge pend_clk) begin
-      pend_action[trib] <= p_action;
-      pend_through[trib] <= p_through;
-      pend_cm[trib] <= accept_cm;
-    end
-
-    always_ff @(posedge next_clk) begin
-      cm_in_next[trib] <= jc_write_cm;
+  always_ff @(posedge clk) begin
+    for (int trib = 0; trib < T; trib++) begin
+      if ((accept && !b_boundary && p_trib == 7'(trib)) || !rst_n) begin
+        pend_action[trib] <= p_action;
+        pend_through[trib] <= p_through;
+        pend_cm[trib] <= accept_cm;
+      end
+      if ((jc_write && !jc_write_error && !b_boundary && jc_write_trib == 7'(trib)) || !rst_n) begin
+        cm_in_next[trib] <= jc_write_cm;
+      end
     end
   end
 
@@ -1148,6 +1110,9 @@ module csf_trib_tracker #(
   logic [13:0] pick_cm_out;
   logic [2:0]  pick_action;
   logic        pick_dropped;
+  logic        pick_valid;
+
+  assign pick_valid = st_index < 7'(T);
 
   always_comb begin
     pick_lo_lost = 1'b0;
@@ -1158,15 +1123,15 @@ module csf_trib_tracker #(
     pick_cm_out = '0;
     pick_action = '0;
     pick_dropped = 1'b0;
-    for (int trib = 0; trib < T; trib++) begin
-      pick_lo_lost |= st_index == 7'(trib) && lo_state[trib] != LO_SYNC;
-      pick_stat |= {3{st_index == 7'(trib)}} & stat[trib];
-      pick_cm_in |= {14{st_index == 7'(trib)}} & cm_in[trib];
-      pick_cm_in_next |= {14{st_index == 7'(trib)}} & cm_in_next[trib];
-      pick_next_seen |= st_index == 7'(trib) && next_seen[trib];
-      pick_cm_out |= {14{st_index == 7'(trib)}} & cm_out[trib];
-      pick_action |= {3{st_index == 7'(trib)}} & action[trib];
-      pick_dropped |= st_index == 7'(trib) && dropped[trib];
+    if (pick_valid) begin
+      pick_lo_lost = lo_state[st_index] != LO_SYNC;
+      pick_stat = stat[st_index];
+      pick_cm_in = cm_in[st_index];
+      pick_cm_in_next = cm_in_next[st_index];
+      pick_next_seen = next_seen[st_index];
+      pick_cm_out = cm_out[st_index];
+      pick_action = action[st_index];
+      pick_dropped = dropped[st_index];
     end
   end
 
@@ -1244,8 +1209,8 @@ module csf_trib_tracker #(
 
   always_comb begin
     reg_pick = '0;
-    for (int trib = 0; trib < T; trib++) begin
-      reg_pick |= {21{reg_index == 7'(trib)}} & {action[trib], lo_state[trib] == LO_SYNC, stat[trib], cm_in[trib]};
+    if (reg_index < 7'(T)) begin
+      reg_pick = {action[reg_index], lo_state[reg_index] == LO_SYNC, stat[reg_index], cm_in[reg_index]};
     end
   end
 

@@ -169,7 +169,7 @@ module csf_port_tb;
 
   function automatic int cm_of(input int t, input int mf);
     case (t)
-      0: return 1376 + (mf % 2);
+      0: return 1376 + ((mf + 1) % 2);
       1: return 1388;
       default: return 1420 + ((mf / 3) % 3);
     endcase
@@ -689,9 +689,22 @@ module csf_port_tb;
     checking = 1'b1;
     if (broken == 1) broken_frame = gen_frame + 3;
 
+    // the first JC of the ODU0 after reset announces 1,377 in increment
+    // coding from 1,376 in the C bits
+    first_mf = gen_mf + 1;
+    wait_frame(20);
+    if (gen_mf != first_mf || cm_of(0, gen_mf + 1) != cm_of(0, gen_mf) + 1) fail("first JC case not reached");
+    read_status(0);
+    if (status_cm_in_next !== 14'(cm_of(0, gen_mf + 1)))
+      fail($sformatf("tributary 3: first JC, in increment coding, read as %0d", status_cm_in_next));
+    wait_frame(10);
+    reg_index = 7'(trib_number[0]);
+    repeat (4) @(posedge core_clk);
+    #0.1;
+    if (dut.trib_data[13:0] !== 14'(cm_of(0, gen_mf))) fail($sformatf("tributary 3: register reads Cm %0d", dut.trib_data[13:0]));
+
     // every tributary's latched phase once its FAS has been found; the MFAS
     // of an ODU0 follows one LO frame later
-    first_mf = gen_mf + 1;
     all_known = 1'b0;
     while (!all_known && gen_mf < first_mf + 10) begin
       wait_frame(40);
