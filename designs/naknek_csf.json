@@ -388,7 +388,6 @@
       "+test=workload",
       "+test=resets",
       "+test=ring_core",
-      "+test=actions",
       "+test=model +case=slots"
     ],
     "data": [

@@ -7,6 +7,7 @@
   localparam int RING_TIMEOUT_CYCLES = 80;
 
   real core_period;
+  real ring_period;
   real core_half;
   longint core_half_fs;
   real time_limit;
@@ -51,7 +52,7 @@
     wait (clocks_ready);
     fork
       forever #(core_half) core_clk = ~core_clk;
-      forever #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+      forever #(ring_period / 2.0) ring_clk = ~ring_clk;
     join
   end
 
@@ -351,16 +352,33 @@
       bench_fail($sformatf("port %0d: state register %h, expected %h under mask %h", port, value[9:0], expected, mask));
   endtask
 
-  // incoming Cm in force of a tributary against the stream
-  task automatic check_tributary_cm(int port, int index);
+  // tributary register against the checker: the action in force, and for a
+  // tributary in traffic the incoming Cm in force
+  task automatic check_tributary(int port, int index, int action);
     bit [63:0] value;
-    csf_tributary made;
-    csf_frame_record last;
-    made = sources[port].owner_of[index];
-    last = sources[port].history[sources[port].history.size() - 1];
+    int expected;
     ring_read(hop_of(port), 16'h0200 + 16'(index), value);
-    if (int'(value[13:0]) != last.cm[index])
-      bench_fail($sformatf("port %0d tributary %0d: incoming Cm in force reads %0d, stream carries %0d", port, index, value[13:0], last.cm[index]));
+    expected = checkers[port].cm_force[index];
+    if (int'(value[20:18]) != action)
+      bench_fail($sformatf("port %0d tributary %0d: action in force reads %0d, expected %0d", port, index, value[20:18], action));
+    if (action == MODE_TRAFFIC && int'(value[13:0]) != expected)
+      bench_fail($sformatf("port %0d tributary %0d: incoming Cm in force reads %0d, expected %0d", port, index, value[13:0], expected));
+  endtask
+
+  task automatic check_alarms(int port, bit [12:0] mask, bit [12:0] expected);
+    bit [63:0] value;
+    ring_read(hop_of(port), 16'h0100, value);
+    if ((value[12:0] & mask) != expected)
+      bench_fail($sformatf("port %0d: alarms %h, expected %h under mask %h", port, value[12:0], expected, mask));
+  endtask
+
+  // wait for a word of the output frame with the given OMFI
+  task automatic wait_frame_place(int port, int omfi, int word);
+    for (int waited = 0; waited < 3 * layout.frame_cycles; waited++) begin
+      if (checkers[port].frame_open && checkers[port].frame_omfi == omfi && checkers[port].word >= word) return;
+      @(posedge core_clk);
+    end
+    bench_fail($sformatf("port %0d: no output frame with OMFI %0d", port, omfi));
   endtask
 
   function automatic void print_figure();
@@ -428,6 +446,7 @@
     ring_in_data = '0;
     ring_in_frame = 0;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.9771;
+    ring_period = RING_PERIOD;
     core_half_fs = longint'(core_period * 1.0e6 / 2.0 + 0.5);
     core_half = real'(core_half_fs) / 1.0e6;
     set_clocks();

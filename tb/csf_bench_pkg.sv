@@ -642,6 +642,8 @@ package csf_bench_pkg;
     int miss_normal[SLOTS];
     int miss_lost[SLOTS];
     bit jc_taken[SLOTS];
+    bit jc_decoded[SLOTS];
+    bit cm_known[SLOTS];
     int jc_kind[SLOTS];
     bit jc_pending[SLOTS];
     byte unsigned jc_out[SLOTS][6];
@@ -711,6 +713,8 @@ package csf_bench_pkg;
         candidates[t] = 1;
         jc_taken[t] = 0;
         jc_pending[t] = 0;
+        jc_decoded[t] = 0;
+        cm_known[t] = 0;
         through_now[t] = 0;
         through_last[t] = 0;
         toward_nominal[t] = 0;
@@ -1013,8 +1017,11 @@ package csf_bench_pkg;
             candidates[t] = 1;
             jc_taken[t] = 0;
             jc_pending[t] = 0;
-            cm_force[t] = record.cm[t];
-            cm_next[t] = record.cm_next[t];
+            // the design knows no Cm until it has decoded a JC of the tributary
+            cm_force[t] = 0;
+            cm_next[t] = 0;
+            jc_decoded[t] = 0;
+            cm_known[t] = 0;
             position[t] = record.position_end[t];
             lo_mfas[t] = record.lo_frame_end[t] % 256;
             continue;
@@ -1024,7 +1031,7 @@ package csf_bench_pkg;
           if (left == 1) begin
             position[t] = record.position_end[t];
             lo_mfas[t] = record.lo_frame_end[t] % 256;
-            cm_force[t] = record.cm[t];
+            if (cm_known[t]) cm_force[t] = record.cm[t];
           end
         end
       end
@@ -1042,7 +1049,10 @@ package csf_bench_pkg;
           jc_taken[t] = (verdict != FRAME_MIXED);
           jc_kind[t] = verdict;
           jc_in_cm[t] = normal_possible ? record.cm[t] : -1;
-          if (verdict == FRAME_NORMAL) cm_next[t] = record.cm_next[t];
+          if (verdict == FRAME_NORMAL) begin
+            cm_next[t] = record.cm_next[t];
+            jc_decoded[t] = 1;
+          end
         end
       end
       flywheel_known = 1;
@@ -1134,6 +1144,7 @@ package csf_bench_pkg;
         log_mode.push_back(mode[t]);
         log_cm.push_back(cm_force[t]);
         cm_force[t] = cm_next[t];
+        if (jc_decoded[t]) cm_known[t] = 1;
         through_last[t] = through_now[t];
         candidates[t] = (1 << mode[t]) | allowed[t];
         if (through_last[t]) candidates[t] = 1;

@@ -9,13 +9,17 @@ module naknek_csf_tb;
   localparam int ROW_WORDS = 239;
   localparam int MULTIFRAME = 80;
   localparam int AM_PERIOD = 4096;
+  localparam int TRIBUTARIES = 80;
   localparam real WATCHDOG_US = 60.0;
+  // the ring runs at 500 MHz while a run only sets up and reads registers
+  localparam real CONFIG_RING_PERIOD = 2.0;
 
   string test_name;
   string case_name;
   int action_multiframes;
   int sweep_steps;
   real sweep_step_ns;
+  real config_ring_period;
 
 `include "tb/csf_bench_harness.svh"
 
@@ -155,40 +159,68 @@ module naknek_csf_tb;
     .p7_tx_frame      (tx_frame[7])
   );
 
-  // Port 0 carries tributaries on the highest slots, one of them across a row
-  // end; the other ports carry tributaries that the design passes untracked.
-  // Only a few slots are mapped, because every ring write takes 0.25 us.
-  function automatic void build_traffic(int first_omfi);
+  // Every port carries a main tributary on slots that end in slot 79, whose JC
+  // comes in the last frame before the first boundary, so the design knows its
+  // Cm from that boundary on. The side tributaries take half of the port's own
+  // block of slots (variant 0 the lower half, 1 the upper), so the runs together
+  // use every slot; their Cm stays unknown to the design. Variant 0 adds on
+  // every port a tributary for an action, which ends in slot 75 to 78: the
+  // action can be sent only after the JC, and in the first multiframe no
+  // revisit helps the sweep to meet a JC of the last frame.
+  int main_index [PORTS] = '{23, 9, 19, 42, 45, 5, 60, 71};
+  int side_index [PORTS] = '{0, 12, 3, 30, 79, 50, 66, 1};
+  int action_index [PORTS] = '{1, 33, 52, 47, 64, 28, 38, 70};
+  int action_mode [PORTS] = '{MODE_NOS, MODE_AIS, MODE_LCK, MODE_OCI, MODE_LCK, MODE_AIS, MODE_NOS, MODE_LCK};
+  real main_cm [PORTS] = '{15000.5, 15100.0, 14528.0, 14650.6, 15200.0, 14900.25, 15000.0, 14528.3};
+  // low rates too, so that the Cm bits at 4096 and 8192 are clear in some
+  real action_cm [PORTS] = '{0.0, 14578.0, 10000.0, 14678.0, 14728.0, 3000.25, 14828.0, 14878.0};
+
+  function automatic void build_traffic(int first_omfi, int variant);
     int slots[$];
     csf_tributary made;
     layout = new(ROW_WORDS, MULTIFRAME, AM_PERIOD);
     for (int p = 0; p < PORTS; p++) begin
       sources[p] = new(layout, first_omfi + p * MULTIFRAME * 3);
       if (p == 0) begin
-        slots = '{78};
+        slots = '{79};
+        made = tributary(sources[p], 23, slots, main_cm[0], 2000, 200);
+        slots = '{28, 78};
         made = tributary(sources[p], 0, slots, 14528.0 * (1.0 + 20.0e-6), 100, 3);
-        slots = '{39, 40, 79};
+        slots = '{39, 40, 75};
         made = tributary(sources[p], 1, slots, 15000.5, 2000, 200);
         slots = '{76};
         made = tributary(sources[p], 2, slots, 14528.0 * (1.0 - 20.0e-6), 9000, 17);
         slots = '{77};
         made = tributary(sources[p], 3, slots, 15190.0, 4000, 40);
         slots.delete();
-        slot_range(slots, 60, 75);
+        slot_range(slots, 60, 74);
         made = tributary(sources[p], 4, slots, 15050.25, 7000, 90);
         slots.delete();
         slot_range(slots, 0, 7);
         made = tributary(sources[p], 5, slots, 14650.6, 300, 250);
       end
       else begin
+        // port 4 puts its main tributary on two slots of byte lane 10
+        if (p == 4) slots = '{34, 74, 79};
+        else slots = '{10 * p + 6, 10 * p + 7, 79};
+        made = tributary(sources[p], main_index[p], slots, main_cm[p], 1000 * p, 7 * p);
         slots.delete();
-        slot_range(slots, 8 * (p - 1), 8 * (p - 1) + 7);
-        made = tributary(sources[p], p, slots, 14650.6 * (1.0 - 20.0e-6), 1000 * p, p);
-        slots = '{79 - p};
-        made = tributary(sources[p], 40 + p, slots, 14528.0, 500 * p, 7 * p);
-        slots.delete();
-        slot_range(slots, 56, 71);
-        made = tributary(sources[p], 60 + p, slots, 15200.0 - 13 * p, 333 * p, 11 * p);
+        slot_range(slots, 10 * p - 2 + 4 * variant, 10 * p + 1 + 4 * variant);
+        made = tributary(sources[p], side_index[p], slots, 14400.0 + 97.0 * p, 500, 11 * p);
+        // port 6 gives its client action tributary slot 7, and slot 5 to another
+        if (variant == 0) begin
+          slots = '{(p == 6) ? 7 : 10 * p + 2, 78};
+          made = tributary(sources[p], action_index[p], slots, action_cm[p], 3000 + 500 * p, 3 * p);
+        end
+        if (variant == 0 && p == 6) begin
+          slots = '{5};
+          made = tributary(sources[p], 6, slots, 14600.0, 1200, 9);
+        end
+        // a tributary of port 3 whose JC comes in the second frame of the multiframe
+        if (p == 3) begin
+          slots = '{1};
+          made = tributary(sources[p], 14, slots, 14528.0, 800, 5);
+        end
       end
       lanes[p] = new(sources[p], LANE_PERIOD, core_period, 0.0);
       for (int l = 0; l < LANE_COUNT; l++) lanes[p].lane_skew[l] = LANE_PERIOD * ((p + 3 * l) % 5);
@@ -202,31 +234,91 @@ module naknek_csf_tb;
     lanes[0].lane_skew[3] = 3.0 * LANE_PERIOD;
   endfunction
 
-  // sustained traffic on all ports and the throughput figure
+  // Sustained traffic on all ports with the throughput figure, and actions
+  // landed at the first boundary on every port: on port 0 LCK, OCI, and the
+  // failure actions of client-mapped tributaries (local fault, NOS) whose input
+  // has no LO frame; on the other ports LCK, OCI, or ODUk-AIS where the channel
+  // is only enabled, since no LO frame is found that early. The design has not
+  // seen a whole multiframe before that boundary, so the phase of each
+  // replacement is taken from its first FAS. The action channels lie in all
+  // five SRAM instances. The Cm in force of the main tributaries is read before
+  // and after the boundary, and the alarms are cleared once in frame and must
+  // stay clear but for the phase mismatch of a first landing.
   task automatic run_workload();
-    build_traffic(MULTIFRAME - 4);
+    build_traffic(MULTIFRAME - 8, 0);
+    sources[0].owner_of[0].client_type = 1;
+    sources[0].owner_of[0].broken_fas_from = 0;
+    sources[0].owner_of[1].client_type = 2;
+    sources[0].owner_of[1].broken_fas_from = 0;
+    sources[6].owner_of[action_index[6]].client_type = 2;
+    sources[6].owner_of[action_index[6]].broken_fas_from = 0;
+    ring_period = config_ring_period;
     power_up();
-    map_tributary(0, 0);
-    map_tributary(0, 1);
+    // actions first, as they need the JC of slots 75 to 78
+    set_action(0, 2, MODE_LCK);
+    set_action(0, 3, MODE_OCI);
+    set_action(0, 0, MODE_LOCAL_FAULT);
+    for (int p = 0; p < PORTS; p++) set_action(p, action_index[p], action_mode[p]);
+    for (int p = 0; p < PORTS; p++) map_tributary(p, main_index[p]);
+    for (int p = 1; p < PORTS; p++) map_tributary(p, side_index[p]);
+    map_tributary(3, 14);
+    map_tributary(6, 6);
     wait_normal(0, PORTS - 1, 1, 6);
     strict(0, PORTS - 1, 1);
-    while (checkers[0].windows < 3 || checkers[0].frames_normal < 2) @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) ring_write(hop_of(p), 16'h0100, 64'h1FFF);
+
+    // the JC of slot 79 is decoded in rows 0 to 2; the Cm in force waits for the boundary
+    wait_frame_place(2, MULTIFRAME - 1, 3 * ROW_WORDS + 8);
+    check_tributary(2, main_index[2], MODE_TRAFFIC);
+    check_tributary(6, main_index[6], MODE_TRAFFIC);
+    while (checkers[0].multiframes < 1 + action_multiframes) wait_frames(1);
+    wait_frames(1);
+    expect_mode(0, 2, MODE_LCK);
+    expect_mode(0, 3, MODE_OCI);
+    expect_mode(0, 0, MODE_LOCAL_FAULT);
+    for (int p = 0; p < PORTS; p++) expect_mode(p, action_index[p], action_mode[p]);
+    for (int p = 0; p < PORTS; p++) check_alarms(p, 13'h1BFF, 13'h0);
     check_port_state(0, 10'h03F, 10'h03F);
     check_port_state(7, 10'h03F, 10'h03F);
     print_figure();
+
+    // registers, with the lanes stopped
+    checking = 0;
+    lanes_running = 0;
+    for (int p = 0; p < PORTS; p++) check_tributary(p, main_index[p], MODE_TRAFFIC);
+    check_landing(0, 2, MODE_LCK);
+    check_landing(0, 0, MODE_LOCAL_FAULT);
+    for (int p = 0; p < PORTS; p++) check_landing(p, action_index[p], action_mode[p]);
+  endtask
+
+  task automatic set_action(int port, int index, int mode);
+    map_tributary(port, index);
+    set_channel(port, index, 1, mode == MODE_LCK, mode == MODE_OCI);
+    checkers[port].allowed[index] = 1 << mode;
+    checkers[port].free_phase[index] = 1;
   endtask
 
   // each domain's reset alone in traffic, each followed by an access in its
-  // first cycle: ring reset, a lane of port 0, then the core
+  // first cycle: ring reset, one lane of every port, then the core
+  int lane_to_reset [PORTS] = '{3, 0, 2, 1, 0, 3, 1, 2};
+
   task automatic run_resets();
-    int lost_before;
+    int lost_before [PORTS];
     int lost_count [PORTS];
+    int reset_lane [PORTS];
     int result;
     bit [63:0] value;
-    build_traffic(MULTIFRAME - 4);
+    build_traffic(MULTIFRAME - 4, 1);
+    ring_period = config_ring_period;
     power_up();
-    map_tributary(0, 1);
-    set_channel(0, 1, 0, 0, 0);
+    // main tributaries last, so that a write that also lands in another slot
+    // gives it a tributary whose ODUk-AIS is seen while the frame is lost
+    for (int p = 1; p < PORTS; p++) map_tributary(p, side_index[p]);
+    map_tributary(3, 14);
+    for (int p = 0; p < PORTS; p++) map_tributary(p, main_index[p]);
+    set_channel(0, 23, 0, 0, 0);
+    ring_period = RING_PERIOD;
+    @(posedge ring_clk);
 
     // ring reset: the write in flight is lost, core state and traffic stay;
     // the reset ends just ahead of a rising ring_clk edge, which sends the
@@ -244,61 +336,71 @@ module naknek_csf_tb;
     join
     ring_abort = 0;
     $display("write cut by ring reset: %s", result_name(result));
-    for (int p = 0; p < PORTS; p++) lost_count[p] = checkers[p].frames_lost + checkers[p].errors;
     answer_words.delete();
     capture_count = 0;
     ring_access(0, 0, 16'd79, '0, result, value);
     $display("read in the first ring cycle after ring reset: %s", result_name(result));
     if (result == RING_ERROR) bench_fail("read after ring reset answered error");
-    if (result == RING_DONE && value != 64'h81) bench_fail($sformatf("slot map read after ring reset gave %h", value));
+    if (result == RING_DONE && value != 64'h97) bench_fail($sformatf("slot map read after ring reset gave %h", value));
+    ring_period = config_ring_period;
+    @(posedge ring_clk);
     ring_read(0, 16'd79, value);
-    if (value != 64'h81) bench_fail($sformatf("slot map not kept through ring reset (%h)", value));
+    if (value != 64'h97) bench_fail($sformatf("slot map not kept through ring reset (%h)", value));
     ring_read(3, 16'd10, value);
     if (value != 0 && value != 64'h8A) bench_fail($sformatf("slot written by the cut transaction reads %h", value));
-    ring_read(4, 16'd8, value);
-    if (value[33:0] != sources[0].owner_of[1].state_word(0, 0, 0)) bench_fail($sformatf("state word not kept through ring reset (%h)", value));
+    if (value != 0) ring_write(3, 16'd10, 64'h0);
+    ring_read(4, 16'(8 * 23), value);
+    if (value[33:0] != sources[0].owner_of[23].state_word(0, 0, 0)) bench_fail($sformatf("state word not kept through ring reset (%h)", value));
     wait_normal(0, PORTS - 1, 1, 6);
     strict(0, PORTS - 1, 1);
 
-    // lane 2 of port 0 in reset: the HO overhead from the flywheel and ODUk-AIS
-    // on every tributary; the design holds the Cm in force of the first whole
-    // multiframe, so the reset comes after that boundary
+    // one lane of every port in reset, all four lane numbers among the ports:
+    // the HO overhead from the flywheel and ODUk-AIS on every tributary; the
+    // design holds the Cm in force of the first whole multiframe, so the reset
+    // comes after that boundary
     while (checkers[0].multiframes < 1) wait_frames(1);
-    check_tributary_cm(0, 1);
-    checkers[0].allow_lost = 1;
-    checkers[0].allow_mixed = 1;
-    lost_before = checkers[0].frames_lost;
-    lane_rst_n[0][2] = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      reset_lane[p] = lane_to_reset[p];
+      checkers[p].allow_lost = 1;
+      checkers[p].allow_mixed = 1;
+      lost_before[p] = checkers[p].frames_lost;
+      lane_rst_n[p][reset_lane[p]] = 0;
+    end
     wait_frames(2);
-    @(posedge lane_clk[0][2]);
+    @(posedge lane_clk[0][3]);
     #0.1;
-    lane_rst_n[0][2] = 1;
+    for (int p = 0; p < PORTS; p++) lane_rst_n[p][reset_lane[p]] = 1;
     ring_access(0, 0, 16'h0101, '0, result, value);
     if (result != RING_DONE) bench_fail($sformatf("state read after lane reset: %s", result_name(result)));
-    if (value[5]) bench_fail("port 0 still in frame after a lane reset");
-    if (checkers[0].frames_lost - lost_before < 1) bench_fail("port 0: no lost-frame signal while lane 2 was in reset");
-    for (int t = 1; t <= 1; t++)
-      if (!checkers[0].lost_mode_seen[t][MODE_AIS]) bench_fail($sformatf("port 0: tributary %0d not seen with ODUk-AIS while the frame was lost", t));
-    ring_read(0, 16'h0100, value);
-    if (!value[9]) bench_fail($sformatf("port 0: alarms %h do not hold HO out of frame", value[12:0]));
-    for (int p = 1; p < PORTS; p++)
-      if (checkers[p].frames_lost + checkers[p].errors != lost_count[p]) bench_fail($sformatf("port %0d disturbed by a lane reset of port 0", p));
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != 0) ring_read(hop_of(p), 16'h0101, value);
+      if (value[5]) bench_fail($sformatf("port %0d still in frame after a lane reset", p));
+      if (checkers[p].frames_lost - lost_before[p] < 1) bench_fail($sformatf("port %0d: no lost-frame signal while lane %0d was in reset", p, reset_lane[p]));
+      foreach (sources[p].tributaries[i]) begin
+        int t;
+        t = sources[p].tributaries[i].index;
+        if (checkers[p].known[t] && !checkers[p].lost_mode_seen[t][MODE_AIS])
+          bench_fail($sformatf("port %0d: tributary %0d not seen with ODUk-AIS while the frame was lost", p, t));
+      end
+    end
+    check_alarms(0, 13'h0200, 13'h0200);
 
     // core reset, then accesses in the first ring cycle after it and after the
     // SRAM clear; every port sends the lost-frame signal until the deskew meets
     // the next marker
+    ring_period = RING_PERIOD;
     @(negedge ring_clk);
     core_rst_n = 0;
     repeat (30) @(posedge core_clk);
     @(negedge ring_clk);
     #(RING_PERIOD / 2.0 - 0.2);
     core_rst_n = 1;
-    ring_access(4, 0, 16'(8 * 1 + 0), '0, result, value);
+    ring_access(4, 0, 16'(8 * 23 + 0), '0, result, value);
     $display("state word read in the first ring cycle after core reset: %s", result_name(result));
     if (result == RING_TIMEOUT) bench_fail("state word read after core reset timed out");
     if (result == RING_DONE && value != 0) bench_fail($sformatf("state word read during the SRAM clear gave %h", value));
     wait_clear_done();
-    ring_access(4, 0, 16'(8 * 1 + 0), '0, result, value);
+    ring_access(4, 0, 16'(8 * 23 + 0), '0, result, value);
     if (result != RING_DONE || value[33:0] != 0) bench_fail($sformatf("state word after the SRAM clear: %s, %h", result_name(result), value));
     // the next marker is near, so the frame may be found again soon after one
     // whole frame of the lost-frame signal
@@ -317,7 +419,7 @@ module naknek_csf_tb;
 
   // core reset of eight cycles at each ring cycle of a ring write, with the
   // lanes stopped: the write is either done and answered done, or not done
-  // and answered error, and never hangs
+  // and answered error, and never hangs. Then the register map of every node.
   task automatic run_ring_core();
     int result;
     int done_count;
@@ -353,6 +455,59 @@ module naknek_csf_tb;
     $display("ring writes cut by core reset: %0d done, %0d error", done_count, error_count);
     if (error_count == 0) bench_fail("no core reset met a waiting ring request");
     if (done_count == 0) bench_fail("no ring write completed ahead of the core reset");
+
+    ring_period = config_ring_period;
+    @(posedge ring_clk);
+    core_rst_n = 0;
+    repeat (8) @(posedge core_clk);
+    core_rst_n = 1;
+    repeat (10) @(posedge ring_clk);
+    wait_clear_done();
+    check_register_map();
+  endtask
+
+  // Slot map words at addresses 0, 48 and 79, which between them set every
+  // address bit, written with a value of their own in every port and read
+  // back. Then the tributary registers, an unlisted address, a write to a
+  // read-only register, and at the top a state and a phase word in every SRAM
+  // instance.
+  localparam int MAP_PROBES = 3;
+  int map_probe [MAP_PROBES] = '{0, 48, 79};
+
+  task automatic check_register_map();
+    int result;
+    int channel;
+    bit [63:0] value;
+    bit [63:0] word;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < MAP_PROBES; i++) ring_write(hop_of(p), 16'(map_probe[i]), 64'(8'h80 | 8'(16 * p + 5 * i + 1)));
+      for (int i = 0; i < MAP_PROBES; i++) begin
+        ring_read(hop_of(p), 16'(map_probe[i]), value);
+        if (value != 64'(8'h80 | 8'(16 * p + 5 * i + 1)))
+          bench_fail($sformatf("port %0d: slot %0d reads %h after its write", p, map_probe[i], value));
+      end
+      ring_read(hop_of(p), 16'd1, value);
+      if (value != 0) bench_fail($sformatf("port %0d: slot 1 reads %h, never written", p, value));
+    end
+    ring_read(hop_of(5), 16'h0200 + 16'(TRIBUTARIES - 1), value);
+    if (value[20:18] != 0 || value[17]) bench_fail($sformatf("port 5: tributary %0d reads %h with the lanes stopped", TRIBUTARIES - 1, value));
+    ring_access(hop_of(2), 0, 16'h0200 + 16'(TRIBUTARIES), '0, result, value);
+    if (result != RING_ERROR) bench_fail($sformatf("port 2: read of tributary %0d answered %s", TRIBUTARIES, result_name(result)));
+    ring_access(hop_of(6), 1, 16'h0101, 64'h3F, result, value);
+    if (result != RING_ERROR) bench_fail($sformatf("port 6: write to the state register answered %s", result_name(result)));
+    ring_access(hop_of(3), 0, 16'd80, '0, result, value);
+    if (result != RING_ERROR) bench_fail($sformatf("port 3: read of slot 80 answered %s", result_name(result)));
+    for (int bank = 0; bank < 5; bank++) begin
+      channel = 157 * bank + 3;
+      word = {30'h2AAA_AAAA, 34'(64'h2_5A5A_5A5A ^ 64'(channel))} & ~64'h1;
+      ring_write(4, 16'(channel), word);
+      ring_read(4, 16'(channel), value);
+      if (value[33:0] != word[33:0]) bench_fail($sformatf("state word %0d reads %h after writing %h", channel, value, word));
+      ring_read(4, 16'h0400 + 16'(channel), value);
+      if (value != 0) bench_fail($sformatf("phase word %0d reads %h, never written", channel, value));
+    end
+    ring_access(4, 0, 16'h0C00, '0, result, value);
+    if (result != RING_ERROR) bench_fail($sformatf("top: read of address 0C00 answered %s", result_name(result)));
   endtask
 
   // port 0 from a case of the reference model
@@ -391,6 +546,7 @@ module naknek_csf_tb;
     power_up();
     // the lanes idle until the first block, so their clocks stand still meanwhile
     lanes_running = 0;
+    ring_period = config_ring_period;
     for (int i = 0; i < ring_count; i++) ring_write(int'(case_ring[i][83:80]), case_ring[i][79:64], case_ring[i][63:0]);
     for (int l = 0; l < LANE_COUNT; l++) begin
       case_row[l] = 0;
@@ -426,45 +582,38 @@ module naknek_csf_tb;
     end
   end
 
-  // actions landed on port 0 at the first boundary: LCK, OCI, and the failure
-  // actions of client-mapped tributaries (local fault, NOS) whose input has no
-  // LO frame. The design has not seen a whole multiframe before that boundary,
-  // so the phase of each replacement is taken from its first FAS.
-  task automatic run_actions();
-    build_traffic(MULTIFRAME - 7);
-    sources[0].owner_of[0].client_type = 1;
-    sources[0].owner_of[0].broken_fas_from = 0;
-    sources[0].owner_of[1].client_type = 2;
-    sources[0].owner_of[1].broken_fas_from = 0;
-    for (int p = 1; p < PORTS; p++) port_running[p] = 0;
-    power_up();
-    map_tributary(0, 2);
-    map_tributary(0, 3);
-    map_tributary(0, 0);
-    map_tributary(0, 1);
-    set_channel(0, 2, 1, 1, 0);
-    set_channel(0, 3, 1, 0, 1);
-    set_channel(0, 0, 1, 0, 0);
-    set_channel(0, 1, 1, 0, 0);
-    checkers[0].allowed[2] = 1 << MODE_LCK;
-    checkers[0].allowed[3] = 1 << MODE_OCI;
-    checkers[0].allowed[0] = 1 << MODE_LOCAL_FAULT;
-    checkers[0].allowed[1] = 1 << MODE_NOS;
-    for (int t = 0; t <= 3; t++) checkers[0].free_phase[t] = 1;
-    wait_normal(0, 0, 1, 6);
-    strict(0, 0, 1);
-    while (checkers[0].multiframes < 1 + action_multiframes) wait_frames(1);
-    wait_frames(1);
-    expect_mode(0, 2, MODE_LCK);
-    expect_mode(0, 3, MODE_OCI);
-    expect_mode(0, 0, MODE_LOCAL_FAULT);
-    expect_mode(0, 1, MODE_NOS);
+  // The action in force at the port, and the landed update kept in the phase
+  // word: its Cm is one step from the incoming Cm of the landing multiframe.
+  // Its phase is p + M x Cm with the p and MFAS latched at the last boundary,
+  // which for the first landing after reset are 0, so the LO bytes up to the
+  // landing, counted from MFAS 0, are M times a Cm near the tributary's own, or
+  // none where the output Cm in force was still 0.
+  task automatic check_landing(int port, int index, int mode);
+    bit [63:0] value;
+    int channel;
+    int incoming;
+    int flight;
+    int bytes;
+    csf_tributary made;
+    made = sources[port].owner_of[index];
+    channel = 8 * index + port;
+    flight = made.cm_of(sources[port].first_multiframe);
+    incoming = made.cm_of(sources[port].first_multiframe + 1);
+    check_tributary(port, index, mode);
+    ring_read(4, 16'h0400 + 16'(channel), value);
+    if (checkers[port].verbose) $display("port %0d tributary %0d: phase word %h", port, index, value);
+    if (int'(value[13:0]) < incoming - 1 || int'(value[13:0]) > incoming + 1)
+      bench_fail($sformatf("phase word of channel %0d (port %0d tributary %0d) reads %h, incoming Cm %0d", channel, port, index, value, incoming));
+    bytes = int'(value[27:14]) + LO_FRAME_BYTES * int'(value[35:28]);
+    if (bytes != 0 && (bytes % made.width != 0 || bytes / made.width < flight - 1 || bytes / made.width > flight + 1))
+      bench_fail($sformatf("phase word of channel %0d (port %0d tributary %0d) lands at LO position %0d, MFAS %0d, for %0d slots at Cm %0d",
+                           channel, port, index, value[27:14], value[35:28], made.width, flight));
   endtask
 
   // checker self-test: the checker of port 3 is given a wrong expected byte
   // (an unused slot in row 2) in two frames, which it must report
   task automatic run_wrong_expectation();
-    build_traffic(MULTIFRAME - 3);
+    build_traffic(MULTIFRAME - 3, 0);
     power_up();
     wait_normal(0, PORTS - 1, 1, 6);
     strict(0, PORTS - 1, 1);
@@ -482,6 +631,7 @@ module naknek_csf_tb;
     if (!$value$plusargs("multiframes=%d", action_multiframes)) action_multiframes = 0;
     if (!$value$plusargs("sweep_steps=%d", sweep_steps)) sweep_steps = 26;
     if (!$value$plusargs("sweep_step_ns=%f", sweep_step_ns)) sweep_step_ns = RING_PERIOD;
+    if (!$value$plusargs("ring_ns=%f", config_ring_period)) config_ring_period = CONFIG_RING_PERIOD;
     $display("test %s, core period %0.4f ns", test_name, core_period);
     case (test_name)
       "workload": run_workload();
@@ -489,7 +639,6 @@ module naknek_csf_tb;
       "resets": run_resets();
       "ring_core": run_ring_core();
       "model": run_model();
-      "actions": run_actions();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

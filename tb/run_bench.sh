@@ -10,7 +10,6 @@ runs=(
   "+test=workload"
   "+test=resets"
   "+test=ring_core"
-  "+test=actions"
   "+test=model +case=slots"
 )
 if [ $# -gt 0 ]; then
