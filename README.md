@@ -13,6 +13,10 @@ in ASAP7 at 1.0234 GHz: eight hardened copies of `csf_port` and the top
 
 ![csf_port placed](runs/csf_port_placed.png)
 
+csf_port after global placement and scan stitching (run place-1, commit 288433d).
+The grey mass is the standard cells, the magenta pins on the north edge the
+four lanes, and the south edge holds the framer, bus and core_clk pins.
+
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers
 are in [doc/interface.rst](doc/interface.rst), and the review findings with
 their covers are in [doc/design_review.rst](doc/design_review.rst). Runs are
@@ -26,7 +30,7 @@ and the whole sign-off has not been run.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| throughput per port | 956 words in every 1,195-cycle frame | 956 (bench run workload) | sign-off bench, 6130429 | met in simulation |
+| throughput per port | 956 words in every 1,195-cycle frame | 956 (bench run workload) | sign-off bench, 0c493cb | met in simulation |
 | core_clk, 977.1 ps, slow corner, 5% OCV | slack >= 0; at placement within 5% (-49 ps) | csf_port -45.86 ps, top +79.55 ps (placed and repaired, ideal clocks) | place-3, 623b351 | within 5% at placement; open for sign-off |
 | csf_port size | about 26,000 cells; size bar 78,000 | 119,370 cells at 80 tributaries | synth-2, e02ed30 | open |
 | naknek_csf size | about 12,000 cells and 10 SRAMs | 8,317 cells and 10 SRAMs | synthesis, 873210d | met at synthesis |
@@ -73,6 +77,6 @@ Open, with their figures above and in `signoff/pending` and
 [doc/design_review.rst](doc/design_review.rst): the partition is about 4.6
 times its planned size, which also stretches the top's outline to 16.7:1;
 placed timing is within 5% of the core period but not met (csf_port -45.86
-ps); the testbench catches too few mutants and its runs take about 120 s instead of
-40 s; coverage, clock trees, routing, GDS and the whole sign-off are not run.
+ps); the testbench catches too few mutants (its four runs now take 40 to 46 s in the
+sign-off bench check); coverage, clock trees, routing, GDS and the whole sign-off are not run.
 TRIBUTARIES stays 80 (see runs/first_synthesis.rst).
