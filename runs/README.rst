@@ -41,6 +41,17 @@ TNS at placement are with ideal clocks, and before timing repair up to place-2.
      - not run
      - 119,370 cells
      - first_synthesis.rst
+   * - synth-3
+     - d6862ed
+     - csf_port
+     - synthesis
+     - +4 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 124,389 cells
+     - first_synthesis.rst
    * - place-1
      - 288433d
      - csf_port

@@ -71,3 +71,9 @@ it saves only 17% of the partition while halving the ODU0 count per port, and
 it changes the SRAM count (three of each kind), the top floorplan and every
 bench; the switch is an open item. The size bar and the plan's partition size
 are open misses.
+
+The bench ran about twice as slowly with the 401 clock gates of the rework,
+because the simulator evaluates every gated clock on its own. At commit
+d6862ed the per-tributary and per-slot pending-update gates became plain
+enables and the static slot fields share ten gates (91 in all): 124,389 cells
+(+4.2%), with the four bench runs taking about 40 s instead of about 99 s.

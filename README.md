@@ -32,7 +32,7 @@ and the whole sign-off has not been run.
 |---|---|---|---|---|
 | throughput per port | 956 words in every 1,195-cycle frame | 956 (bench run workload) | sign-off bench, 0c493cb | met in simulation |
 | core_clk, 977.1 ps, slow corner, 5% OCV | slack >= 0; at placement within 5% (-49 ps) | csf_port -45.86 ps, top +79.55 ps (placed and repaired, ideal clocks) | place-3, 623b351 | within 5% at placement; open for sign-off |
-| csf_port size | about 26,000 cells; size bar 78,000 | 119,370 cells at 80 tributaries | synth-2, e02ed30 | open |
+| csf_port size | about 26,000 cells; size bar 78,000 | 124,389 cells at 80 tributaries | synth-3, d6862ed | open |
 | naknek_csf size | about 12,000 cells and 10 SRAMs | 8,317 cells and 10 SRAMs | synthesis, 873210d | met at synthesis |
 | partition utilization | 58% | 52.7% placed; 58.3% expected after tree and repair | place-1, 288433d | open until routed |
 | outline | about 4:1 | 2,750 x 164 um, 16.7:1 | place-2, 873210d | open (partition size) |
