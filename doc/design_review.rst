@@ -99,7 +99,7 @@ says whether that cover has been run and what it gave, on the RTL of commits
        STATUS_LATENCY, with equal pipeline depth to every partition.
      - engine unit bench assertion; Murphi model of the read-modify-write
        pipeline
-     - passes: engine unit bench assertion on every visit; Murphi model; bench run actions
+     - passes: engine unit bench assertion on every visit; Murphi model; bench run workload (an action on every port)
    * - DR-10
      - csf_port's own 80 ps of core_clk skew leaves the trunk and the top's
        sinks 20 ps at both corners, so the block misses 100 ps.
@@ -189,3 +189,7 @@ fixed yet.
   status_next_seen, where the plan and the RTL now leave it low; no case of
   the model has such a JC yet.
 - csf_port is far larger than planned (see runs/first_synthesis.rst).
+- The first landing after a port starts sets the phase-mismatch alarm, and
+  lands at M x the incoming Cm announced for the landing multiframe from
+  position 0, where the plan names the output Cm in force (0 in the first
+  multiframe).

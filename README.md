@@ -40,7 +40,7 @@ and the whole sign-off has not been run.
 | SLVT share | at most 25% | csf_port 6.5%, top 1.6% | synthesis, 873210d | met at synthesis |
 | deskew range | 4 blocks at +/-100 ppm | passes | switchover bench run deskew, 90ee51c | met in simulation |
 | hitless switchover, every action | into and out of AIS, OCI, LCK, LF, NOS | passes | switchover bench runs switch, 90ee51c | met in simulation |
-| mutants | 85% of 30, 70% of 20 control | 11 of 30, 6 of 20 | mutant check, 873210d | open |
+| mutants | 85% of 30, 70% of 20 control | 15 of 30, 12 of 20 | mutant check, 0c493cb | open |
 | equivalence, csf_port netlist to RTL | proved | proved (exit 0) | 873210d | met |
 | latency, buffer read to output register | at most 10 cycles | 8 cycles by the RTL's register count | 00f53b5 | not measured |
 | skew, insertion, Gray buses, IR drop, DRC, LVS | as the specification's limits | not built | | open |
