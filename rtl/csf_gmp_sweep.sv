@@ -57,8 +57,10 @@ module csf_gmp_sweep #(
   assign issue_parity = pass_start ? !pass_new[0] : parity;
   assign issue_first = pass_start ? last_start : first;
 
-  logic [13:0] acc_in [TRIBUTARIES];
-  logic [13:0] acc_out [TRIBUTARIES];
+  // Packed, so that the writes on each part's own gated clock are not read
+  // as one memory with write ports on several clocks.
+  logic [TRIBUTARIES-1:0][13:0] acc_in;
+  logic [TRIBUTARIES-1:0][13:0] acc_out;
 
   // operand select
   logic [13:0] pick_acc_in [UNITS];
