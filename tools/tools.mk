@@ -56,3 +56,13 @@ prove = rm -rf $(4) && mkdir -p $(4)/in && \
 
 # the layout stages of flow/flow.mk, which add OpenROAD's own command-line options
 PLACE_ROUTE ?= $(LAYPNR)
+
+# Settings of the router's own for the stages behind the clock tree. Its repair weighs area against period and
+# stops well short of the clock unless area is priced lower, while the partition has area to spare.
+ROUTER_REPAIR_SETTINGS := set_opt_config -area_per_period 10
+
+# Its messages while an SDC is read that are no fault of the constraints: the fast RVT views of XOR2 and XNOR2
+# have an arc that the slow ones lack, reported (STA-1122) when the corners are first linked, and a mode with
+# a scene at each corner is noted (STA-1556) for every command that names no scene. At the top, the partitions'
+# pins held by case analysis (STA-3793) and their clock pins in shift mode (STA-3792) are noted too.
+ROUTER_KNOWN_WARNINGS := STA-1122 STA-1556 STA-3792 STA-3793
