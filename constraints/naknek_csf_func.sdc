@@ -42,9 +42,14 @@ set_load 5 [all_outputs]
 # port budgets, against the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 
-# fabric lanes, each against its own clock
+# Fabric lanes, each against its own clock. A lane clock has no register at this level, only its partition's
+# pin, so once the tree stands its data count from the clock's arrival at that pin, behind the lane clock mux.
 foreach name $lane_clocks {
   set lane_clock [at_mean_arrival $name]
+  if {[llength $lane_clock] == 2 && [info exists ::clock_tree_built] && $::clock_tree_built} {
+    regexp {^p([0-9]+)_(lane[0-9]+_clk)$} $name -> port pin
+    lappend lane_clock -reference_pin [get_pins u_port$port/$pin]
+  }
   set data [get_ports [string map {_clk _data*} $name]]
   set_input_delay {*}$lane_clock -max 1050 $data
   set_input_delay {*}$lane_clock -min 0 $data

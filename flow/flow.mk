@@ -5,20 +5,24 @@ ifeq ($(filter flow/synth.mk,$(MAKEFILE_LIST)),)
 include flow/synth.mk
 endif
 
-FLOW_THREADS := 4
+FLOW_THREADS ?= 4
 BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PLACE_ROUTE ?= openroad
 OPENROAD ?= openroad
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+STAGE_TIMER := $(if $(wildcard /usr/bin/time),/usr/bin/time -v)
 
 csf_port_NETLIST ?= $(BUILD)/csf_port/synth/csf_port.v
 csf_port_SDC ?= constraints/csf_port_func.sdc
+csf_port_SHIFT_SDC ?= constraints/csf_port_shift.sdc
 naknek_csf_NETLIST ?= $(BUILD)/naknek_csf/synth/naknek_csf.v
 naknek_csf_SDC ?= constraints/naknek_csf_func.sdc
+naknek_csf_SHIFT_SDC ?= constraints/naknek_csf_shift.sdc
 
 FLOW_LEVELS := csf_port naknek_csf
-STAGES := floorplan pdn place stitch
-BLOCK_DIR := $(BUILD)/csf_port/stitch
+STAGES := floorplan pdn place stitch cts route finish
+BLOCK_DIR := $(BUILD)/csf_port/finish
 VIEW_CORNERS := slow typical fast
 BLOCK_VIEWS := $(BLOCK_DIR)/csf_port.lef $(foreach corner,$(VIEW_CORNERS),$(BLOCK_DIR)/csf_port_$(corner).lib)
 
@@ -30,8 +34,12 @@ floorplan_FILES = $($(1)_NETLIST) flow/floorplan.tcl flow/tracks.tcl flow/edge_p
 pdn_FILES = flow/pdn.tcl flow/$(1)/pdn.tcl
 place_FILES = flow/place.tcl $(wildcard flow/$(1)/pipes.tcl)
 stitch_FILES = flow/stitch.tcl flow/scan_stitch.tcl
+cts_FILES = flow/cts.tcl flow/figures.tcl flow/$(1)/clock_tree.tcl
+route_FILES = flow/route.tcl flow/figures.tcl $(wildcard flow/$(1)/route.tcl)
+finish_FILES = flow/finish.tcl flow/figures.tcl $(wildcard flow/$(1)/finish.tcl)
 
-.PHONY: FORCE ci csf_port-views $(FLOW_LEVELS) $(foreach level,$(FLOW_LEVELS),$(level)-check $(level)-check-faults $(level)-image $(addprefix $(level)-,$(STAGES)))
+.PHONY: FORCE ci csf_port-views $(FLOW_LEVELS) $(foreach level,$(FLOW_LEVELS),$(level)-check $(level)-check-faults $(level)-image \
+  $(level)-gds $(addprefix $(level)-,$(STAGES)))
 
 # A stage reruns only when the hash of what it reads changes, so an unchanged
 # file with a new date, or a stage that writes the same DEF again, stops here.
@@ -42,13 +50,15 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
+# A stage that fails leaves no DEF, so that the next make runs it again. Its wall time and peak memory end its log.
 define run_stage
 	@rm -f $(@D)/$(1).def
 	@echo "flow: $(1) $(2)"
-	@LEVEL=$(1) IN=$(3) OUT=$(@D) NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) \
+	@LEVEL=$(1) IN=$(3) OUT=$(@D) NETLIST=$($(1)_NETLIST) SDC=$($(1)_SDC) SHIFT_SDC=$($(1)_SHIFT_SDC) \
 	  THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_DIR=$(BLOCK_DIR) \
-	  $(PLACE_ROUTE) -exit -no_init -threads $(FLOW_THREADS) flow/$(2).tcl > $(@D)/$(2).log 2>&1 \
-	  || { tail -20 $(@D)/$(2).log; echo "flow: $(1) $(2) failed, see $(@D)/$(2).log"; exit 1; }
+	  KNOWN_WARNINGS="$(ROUTER_KNOWN_WARNINGS)" REPAIR_SETTINGS="$(ROUTER_REPAIR_SETTINGS)" \
+	  $(STAGE_TIMER) $(PLACE_ROUTE) -exit -no_init -threads $(FLOW_THREADS) flow/$(2).tcl > $(@D)/$(2).log 2>&1 \
+	  || { rm -f $(@D)/$(1).def; tail -20 $(@D)/$(2).log; echo "flow: $(1) $(2) failed, see $(@D)/$(2).log"; exit 1; }
 endef
 
 # $(1) level, $(2) stage, $(3) stage before it
@@ -66,19 +76,55 @@ $(foreach level,$(FLOW_LEVELS),\
   $(eval $(call stage_rules,$(level),floorplan,))\
   $(eval $(call stage_rules,$(level),pdn,floorplan))\
   $(eval $(call stage_rules,$(level),place,pdn))\
-  $(eval $(call stage_rules,$(level),stitch,place)))
+  $(eval $(call stage_rules,$(level),stitch,place))\
+  $(eval $(call stage_rules,$(level),cts,stitch))\
+  $(eval $(call stage_rules,$(level),route,cts))\
+  $(eval $(call stage_rules,$(level),finish,route)))
 
-# the partition's abstract comes with its stitched DEF, and one timing view a corner follows in a session of its own
-$(BLOCK_DIR)/csf_port.lef: $(BLOCK_DIR)/csf_port.def ;
+# what the finish stage writes beside its DEF
+$(foreach level,$(FLOW_LEVELS),$(foreach file,$(level).v $(level).lef $(foreach corner,$(VIEW_CORNERS),$(level)_$(corner).spef),\
+  $(eval $(BUILD)/$(level)/finish/$(file): $(BUILD)/$(level)/finish/$(level).def ;)))
 
-$(BLOCK_DIR)/csf_port_%.lib: $(BLOCK_DIR)/csf_port.def flow/views.tcl flow/csf_port/settings.tcl $(wildcard constraints/*.sdc)
+# One timing view a corner from the routed partition, each in a session of its own with that corner's parasitics.
+$(BLOCK_DIR)/csf_port_%.lib: $(BLOCK_DIR)/csf_port.def $(BLOCK_DIR)/csf_port_%.spef flow/views.tcl flow/csf_port/settings.tcl \
+  $(wildcard constraints/*.sdc)
 	@echo "flow: csf_port view $*"
-	@LEVEL=csf_port DEF=$< SDC=$(csf_port_SDC) CORNER=$* OUT=$@.new THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $(PLACE_ROUTE) -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl > $(BLOCK_DIR)/view_$*.log 2>&1 \
+	@LEVEL=csf_port DEF=$< SPEF=$(BLOCK_DIR)/csf_port_$*.spef SDC=$(csf_port_SDC) CORNER=$* OUT=$@.new \
+	  THREADS=$(FLOW_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(STAGE_TIMER) $(PLACE_ROUTE) -exit -no_init -threads $(FLOW_THREADS) flow/views.tcl > $(BLOCK_DIR)/view_$*.log 2>&1 \
 	  || { tail -20 $(BLOCK_DIR)/view_$*.log; echo "flow: csf_port view $* failed"; exit 1; }
 	@mv $@.new $@
 
 csf_port-views: $(BLOCK_VIEWS)
+
+# GDS of a routed level: its DEF streamed with the kit's layer map and the cells' own layouts, and at the top the
+# partition's GDS. The register files have no layout.
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+GDS_CELLS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+naknek_csf_GDS_LEFS := $(BUILD)/naknek_csf/fakeregfile_128x64.lef $(BLOCK_DIR)/csf_port.lef
+naknek_csf_GDS_BLOCKS := $(BLOCK_DIR)/csf_port.gds
+naknek_csf_GDS_EMPTY := fakeregfile_128x64
+
+define finish_rules
+$(1)-gds: $(BUILD)/$(1)/finish/$(1).gds
+
+$(BUILD)/$(1)/finish/$(1).gds: $(BUILD)/$(1)/finish/$(1).def flow/gds.py $($(1)_GDS_BLOCKS)
+	@echo "flow: $(1) gds"
+	@$(STAGE_TIMER) $(KLAYOUT_PYTHON) flow/gds.py --def $$< --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(abspath $(GDS_LEFS) $($(1)_GDS_LEFS))) $(addprefix --gds ,$(abspath $(GDS_CELLS) $($(1)_GDS_BLOCKS))) \
+	  $(addprefix --allow-empty ,$($(1)_GDS_EMPTY)) --out $$@.new > $(BUILD)/$(1)/finish/gds.log 2>&1 \
+	  || { tail $(BUILD)/$(1)/finish/gds.log; echo "flow: $(1) gds failed"; exit 1; }
+	@mv $$@.new $$@
+
+$(BUILD)/$(1)/finish/$(1).png: $(BUILD)/$(1)/finish/$(1).def flow/image.tcl
+	@LEVEL=$(1) DEF=$$< IMAGE=$$@ PLATFORM_DIR=$(PLATFORM_DIR) BLOCK_DIR=$(BLOCK_DIR) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -exit -no_init flow/image.tcl > $(BUILD)/$(1)/finish/image.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/finish/image.log; exit 1; }
+
+$(1)-finish: $(BUILD)/$(1)/finish/$(1).gds $(BUILD)/$(1)/finish/$(1).png $(if $(filter csf_port,$(1)),$(BLOCK_VIEWS))
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call finish_rules,$(level))))
 
 # CI: the main partition from synthesis through placement with timing repair, stitching and its floorplan check
 ci: csf_port-check

@@ -1,6 +1,11 @@
 source [file dirname [info script]]/open.tcl
 
 source $flow_dir/scan_stitch.tcl
+
+# Each chain reaches scan_out straight from its last flop, so every scan_out port gets a buffer of its own.
+foreach port [get_ports $scan_out_port*] {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $port -buffer_name scan_out_buffer -net_name scan_out_net
+}
 global_connect
 
 # The lockup latches' hops have exceptions of their own, which need the latches in place.

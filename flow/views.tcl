@@ -16,16 +16,18 @@ foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz 
   }
 }
 read_def $::env(DEF)
+read_spef $::env(SPEF)
 
 # The view counts from the block's own pins, so the neighbours' driving cell is left out of the constraints,
 # which would otherwise add its delay to every arc. The scan pins keep their arcs for the top's shift mode.
+# The clocks are propagated through the routed tree.
+set ::clock_tree_built 1
 rename set_driving_cell driving_cell_left_out
 proc set_driving_cell {args} {}
 read_sdc $::env(SDC)
 rename set_driving_cell {}
 rename driving_cell_left_out set_driving_cell
 unset_case_analysis [get_ports {scan_mode scan_en scan_in*}]
+set_propagated_clock [all_clocks]
 
-source $platform/setRC.tcl
-estimate_parasitics -placement
 write_timing_model -library_name ${level}_$::env(CORNER) $::env(OUT)

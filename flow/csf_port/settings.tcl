@@ -8,7 +8,9 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL*}
 # floorplan
 set utilization 0.58
 set placed_area_growth 1.16
-set die_height 144.0
+# The height gives the top its outline of about 4:1 with eight partitions, a 80 um
+# column and six 10 um channels in a row (doc/plan.rst, Sizes).
+set die_height 315.36
 set core_margin 1.08
 set width_step 0.432
 
@@ -46,9 +48,10 @@ set rail_pitch 0.54
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 
-# placement
+# placement and repair
 set place_density 0.65
 set setup_margin 20
+set hold_margin 5
 
 # scan chains
 set scan_in_port scan_in
@@ -64,3 +67,21 @@ set scan_end_clock core_clk
 set lockup_cell DLLx1_ASAP7_75t_R
 set scan_stripe_height 5.4
 set synchronizer_first_stage {(^|[./])meta(\\?\[|\$|$)}
+
+# clock trees
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_max_skew 30
+set balance_clock core_clk
+set balanced_clocks {lane0_clk lane1_clk lane2_clk lane3_clk ring_clk}
+set balance_buffer BUFx4_ASAP7_75t_R
+set balance_tolerance 10
+
+# routing
+set route_adjustment 0.15
+set filler_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend filler_cells ${cell}_ASAP7_75t_$vt
+  }
+}

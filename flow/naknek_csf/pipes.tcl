@@ -95,3 +95,24 @@ foreach key [lsort [dict keys $stages]] {
   }
 }
 puts "pipes: [llength $held_cells] pipeline registers held in the south strip"
+
+# The scan inputs stand under case analysis in functional mode, where the port buffering after placement
+# leaves them out, but they switch in shift mode. Each that reaches logic straight gets its buffer here.
+foreach bterm [$block getBTerms] {
+  if {![string match "$scan_in_port\\\[*" [$bterm getName]]} {
+    continue
+  }
+  set buffered 0
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 1
+    }
+  }
+  if {!$buffered} {
+    regexp {([0-9]+)\]$} [$bterm getName] -> chain
+    set box [$bterm getBBox]
+    insert_buffer -net [[$bterm getNet] getName] -buffer_cell $scan_in_buffer \
+      -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+      -buffer_name ${scan_in_port}_buffer_$chain -net_name ${scan_in_port}_buffer_$chain
+  }
+}

@@ -1,0 +1,37 @@
+# trees costed on the layer that carries them rather than on the platform's clock wire
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# In shift mode the six trees carry the one scan clock, so each smaller tree is brought to core_clk's insertion
+# delay by a chain of buffers at its pin. One buffer is measured first and the rest follow from its delay.
+proc slow_arrival {clock} {
+  estimate_parasitics -placement
+  return [mean_clock_arrival $clock slow]
+}
+
+proc delay_root {clock count} {
+  global balance_buffer dbu
+  set box [[lindex [[[ord::get_db_block] findBTerm $clock] getBPins] 0] getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  for {set step 0} {$step < $count} {incr step} {
+    set buffer [insert_buffer -net $clock -buffer_cell $balance_buffer -location $location \
+      -buffer_name ${clock}_balance -net_name ${clock}_balance]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+  }
+  detailed_placement
+}
+
+set ::clock_tree_built 1
+set target [slow_arrival $balance_clock]
+foreach clock $balanced_clocks {
+  set before [slow_arrival $clock]
+  if {$target - $before < $balance_tolerance} {
+    continue
+  }
+  delay_root $clock 1
+  set step [expr {[slow_arrival $clock] - $before}]
+  set count [expr {int(round(($target - $before) / $step)) - 1}]
+  delay_root $clock $count
+  puts [format "clock tree: %s from %.1f to %.1f ps by %d buffers, %s at %.1f ps" \
+    $clock $before [slow_arrival $clock] [expr {$count + 1}] $balance_clock $target]
+}

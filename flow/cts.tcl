@@ -1,0 +1,24 @@
+set corners {slow fast}
+set modes {func shift}
+source [file dirname [info script]]/open.tcl
+
+source $flow_dir/$level/clock_tree.tcl
+
+# Port budgets follow the tree, so the constraints are read again once it stands.
+set ::clock_tree_built 1
+read_constraints
+read_constraints $::env(SHIFT_SDC) -mode shift
+
+# the router's own repair settings, from tools.mk
+eval $::env(REPAIR_SETTINGS)
+
+# setup at the slow corner and hold at the fast one, in both modes, on placement wires
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+source $flow_dir/figures.tcl
+source $flow_dir/save.tcl
