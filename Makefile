@@ -6,11 +6,12 @@ SHELL := /bin/bash
 include flow/synth.mk
 include flow/flow.mk
 include model/model.mk
+include checks/checks.mk
 
 SIGNOFF_LEVELS := csf_port naknek_csf
 SIGNOFF_OUT := build/signoff-runs
 
-.PHONY: help test bench-checks mutants unit switchover sign-early fourstate scan-check
+.PHONY: help test bench-checks mutants unit switchover sign-early fourstate scan-check signoff
 
 help:
 	@echo "make test        what CI runs: lock, design and bench sign-off of both levels, mutants,"
@@ -22,6 +23,8 @@ help:
 	@echo "make csf_port    csf_port through placement, check and picture (also naknek_csf)"
 	@echo "make fourstate   the four-state run of the top from X"
 	@echo "make scan-check  shift through every chain of the stitched netlists"
+	@echo "make signoff     both levels from a clean checkout to GDS, the whole sign-off of each"
+	@echo "                 level and the project's own checks (outside CI)"
 
 test: bench-checks mutants unit model-unit switchover ci equivalence-csf_port sign-early
 
@@ -29,7 +32,7 @@ test: bench-checks mutants unit model-unit switchover ci equivalence-csf_port si
 bench-checks:
 	@mkdir -p $(SIGNOFF_OUT)
 	@for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$level.bench \
+	  signoff run signoff/$$level.toml --only lock,design,bench,coverage --out $(SIGNOFF_OUT)/$$level.bench \
 	    > $(SIGNOFF_OUT)/$$level.bench.log 2>&1; status=$$?; \
 	  tail -12 $(SIGNOFF_OUT)/$$level.bench.log; test $$status -eq 0 || exit 1; \
 	done
@@ -61,3 +64,17 @@ fourstate:
 scan-check: csf_port naknek_csf
 	bash tests/scan/run.sh csf_port build/csf_port/stitch/csf_port.v
 	bash tests/scan/run.sh naknek_csf build/naknek_csf/stitch/naknek_csf.v
+
+# Whole sign-off, one level at a time and on two cores, because a run of csf_port takes up to 45 GB. Every step runs
+# on what the steps before it gave, and the target fails at the end when any of them failed.
+SIGNOFF_CORES := 2
+
+signoff:
+	@mkdir -p build/signoff; status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(MAKE) --no-print-directory $$level-finish || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > build/signoff/$$level.log 2>&1 || status=1; \
+	  tail -4 build/signoff/$$level.log; \
+	done; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -12,6 +12,7 @@ set targets {
   csf_port {
     utilization 58.0
     utilization_tolerance 1.0
+    slvt_share 25.0
     pin_sides {
       north {lane*}
       south {tx_* core_clk core_rst_n ring_clk ring_rst_n param_* status_* scan_*}
@@ -43,14 +44,16 @@ set targets {
     sram_columns 5
     sram_gap 7.0
     m7_blocked_every 3
+    outline_ratio {3.6 4.4}
+    slvt_share 25.0
   }
 }
 set target [dict get $targets $level]
 set failures 0
 
-proc result {item ok detail} {
+proc result {item ok detail {figure -} {limit -}} {
   global failures
-  puts [format "check %-22s %s  %s" $item [expr {$ok ? "PASS" : "FAIL"}] $detail]
+  puts [format "check %-22s %s %s %s  %s" $item $figure $limit [expr {$ok ? "PASS" : "FAIL"}] $detail]
   if {!$ok} {
     incr failures
   }
@@ -136,6 +139,8 @@ set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set macro_area 0.0
 set cell_area 0.0
 set tap_area 0.0
+set cells 0
+set slvt_cells 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
@@ -143,12 +148,29 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] eq "CORE_WELLTAP" || [$master getName] eq $tap_cell} {
     set tap_area [expr {$tap_area + $area}]
-  } else {
+  } elseif {[$master getType] ne "CORE_SPACER"} {
     set cell_area [expr {$cell_area + $area}]
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt_cells
+    }
+  }
+}
+
+# Once routed, the tree and the repairs have grown the cells, and the placed share itself must meet the plan.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
   }
 }
 set scan_area 0.0
-set floorplan_def [file join [file dirname [file dirname $::env(DEF)]] floorplan $level.def]
+if {[info exists ::env(FLOORPLAN_DEF)]} {
+  set floorplan_def $::env(FLOORPLAN_DEF)
+} else {
+  set floorplan_def [file join [file dirname [file dirname $::env(DEF)]] floorplan $level.def]
+}
 set in_components 0
 set def_file [open $floorplan_def]
 while {[gets $def_file line] >= 0} {
@@ -168,12 +190,31 @@ set free_area [expr {$core_area - $macro_area}]
 set placed [expr {100.0 * ($cell_area + $tap_area) / $free_area}]
 if {[target utilization] ne {}} {
   set expected [expr {100.0 * ($scan_area * $placed_area_growth + $tap_area) / $free_area}]
-  result utilization [expr {abs($expected - [target utilization]) <= [target utilization_tolerance]
-      && abs(100.0 * $utilization - [target utilization]) < 0.01 && $placed <= [target utilization]}] \
-    [format "set %.1f%%, expected %.1f%% (scan netlist %.0f um2 x %.2f), placed %.1f%%, target %.1f%%" \
-      [expr {100.0 * $utilization}] $expected $scan_area $placed_area_growth $placed [target utilization]]
+  set low [expr {[target utilization] - [target utilization_tolerance]}]
+  set high [expr {[target utilization] + [target utilization_tolerance]}]
+  set detail [format "set %.1f%%, expected %.1f%% (scan netlist %.0f um2 x %.2f), placed %.1f%%, target %.1f%%" \
+    [expr {100.0 * $utilization}] $expected $scan_area $placed_area_growth $placed [target utilization]]
+  if {$routed} {
+    result utilization [expr {$placed >= $low && $placed <= $high}] "routed, $detail" \
+      [format %.1f $placed] [format %.1f..%.1f $low $high]
+  } else {
+    result utilization [expr {$expected >= $low && $expected <= $high
+        && abs(100.0 * $utilization - [target utilization]) < 0.01 && $placed <= [target utilization]}] \
+      $detail [format %.1f $placed] [format <=%.1f [target utilization]]
+  }
 } else {
-  result utilization 1 [format "placed %.1f%% of the core outside the macros" $placed]
+  result utilization 1 [format "placed %.1f%% of the core outside the macros" $placed] [format %.1f $placed]
+}
+
+set slvt [expr {$cells ? 100.0 * $slvt_cells / $cells : 0.0}]
+result slvt_share [expr {$cells > 0 && $slvt <= [target slvt_share]}] "$slvt_cells of $cells cells" \
+  [format %.1f $slvt] <=[target slvt_share]
+
+if {[target outline_ratio] ne {}} {
+  lassign [target outline_ratio] low high
+  set ratio [expr {double([$die dx]) / [$die dy]}]
+  result outline_ratio [expr {$ratio >= $low && $ratio <= $high}] \
+    [format "die %.2f by %.2f um" [um [$die dx]] [um [$die dy]]] [format %.2f $ratio] $low..$high
 }
 
 # pins on their planned edges
@@ -390,7 +431,7 @@ if {$level eq "naknek_csf"} {
       && $in_channels == 0}] \
     [format "%d in one row, west to east %s, channels %.2f to %.2f um with %d cells, column %.2f um" \
       [llength $partitions] [join $order ""] [tcl::mathfunc::min {*}$channels] [tcl::mathfunc::max {*}$channels] \
-      $in_channels $column]
+      $in_channels $column] [format %.2f [tcl::mathfunc::max {*}$channels]] <=[target channel_max]
 
   # SRAMs: two rows of five, state above phase, with the pin gap free of cells and macros
   set state_y {}
@@ -448,28 +489,73 @@ if {$level eq "naknek_csf"} {
   }
   set origin [lindex $tracks 0]
   set pitch [expr {[lindex $tracks 1] - $origin}]
+  set half_width [expr {[$m7 getWidth] / 2}]
+  proc held_tracks_under {x_min x_max} {
+    global origin pitch half_width held_set
+    set count 0
+    set first [expr {int(ceil(($x_min - $half_width - $origin) / double($pitch)))}]
+    set last [expr {int(floor(($x_max + $half_width - $origin) / double($pitch)))}]
+    for {set t $first} {$t <= $last} {incr t} {
+      if {[dict exists $held_set [expr {$origin + $t * $pitch}]]} {
+        incr count
+      }
+    }
+    return $count
+  }
   set supply_on_held 0
+  set wires_on_held 0
+  set nets_on_held {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
-    if {![$net isSpecial]} {
+    if {[$net isSpecial]} {
+      foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box getTechLayer] eq $m7} {
+            incr supply_on_held [held_tracks_under [$box xMin] [$box xMax]]
+          }
+        }
+      }
+    }
+
+    # detailed wires and the M7 side of each via to it
+    if {[$net getWire] eq "NULL"} {
       continue
     }
-    foreach swire [$net getSWires] {
-      foreach box [$swire getWires] {
-        if {[$box getTechLayer] ne $m7} {
-          continue
-        }
-        set first [expr {int(ceil(([$box xMin] - 16 - $origin) / double($pitch)))}]
-        set last [expr {int(floor(([$box xMax] + 16 - $origin) / double($pitch)))}]
-        for {set t $first} {$t <= $last} {incr t} {
-          if {[dict exists $held_set [expr {$origin + $t * $pitch}]]} {
-            incr supply_on_held
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            continue
+          }
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] eq $m7} {
+              set hits [held_tracks_under [expr {$x + [$box xMin]}] [expr {$x + [$box xMax]}]]
+              incr wires_on_held $hits
+              if {$hits} {
+                lappend nets_on_held [$net getName]
+              }
+            }
+          }
+        } elseif {[$shape getTechLayer] eq $m7} {
+          set hits [held_tracks_under [$shape xMin] [$shape xMax]]
+          incr wires_on_held $hits
+          if {$hits} {
+            lappend nets_on_held [$net getName]
           }
         }
       }
     }
   }
-  result m7_tracks [expr {$missing == 0 && [llength $held] == $expected_held && $supply_on_held == 0}] \
-    "[llength $held] of [llength $tracks] M7 tracks held, $missing missing, $supply_on_held supply wires on them"
+  set free [expr {[llength $held] - $missing}]
+  result m7_tracks [expr {$missing == 0 && [llength $held] == $expected_held && $supply_on_held == 0 && $wires_on_held == 0}] \
+    "[llength $held] of [llength $tracks] M7 tracks held, $missing missing, $supply_on_held supply and $wires_on_held signal wires on them[expr {$nets_on_held ne {} ? ": [lrange [lsort -unique $nets_on_held] 0 3]" : ""}]" \
+    [expr {$supply_on_held + $wires_on_held + $missing}] <=0
 }
 
 # scan chains traced from scan_in to scan_out
