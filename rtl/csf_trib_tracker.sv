@@ -1070,6 +1070,33 @@ module csf_trib_tracker #(
     end
   end
 
+  // A tributary is tracked once a whole multiframe has passed in frame with
+  // no jump of its position, so that the phase latched at the boundary is
+  // real. Until then status_next_seen stays low and the engine enters
+  // nothing.
+  logic [T-1:0] jumped;
+  logic [T-1:0] steady;
+  logic [T-1:0] tracked;
+
+  always_comb begin
+    jumped = {T{lost || rephase || hold}};
+    jumped |= fix_load_hunt ? T'(1) << found_trib : '0;
+    jumped |= fix_load_mfas ? T'(1) << e_mfas_trib : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      steady <= '0;
+      tracked <= '0;
+    end else if (b_boundary) begin
+      steady <= ~jumped;
+      tracked <= steady & ~jumped;
+    end else begin
+      steady <= steady & ~jumped;
+      tracked <= tracked & ~jumped;
+    end
+  end
+
   // Multiframe count and cycles to the boundary at stage B. An update at the
   // pins is late one cycle before that, and the near flag reaches the pins a
   // cycle after it is formed, hence the two cycles added to NEAR_CYCLES.
@@ -1128,7 +1155,7 @@ module csf_trib_tracker #(
       pick_stat = stat[st_index];
       pick_cm_in = cm_in[st_index];
       pick_cm_in_next = cm_in_next[st_index];
-      pick_next_seen = next_seen[st_index];
+      pick_next_seen = next_seen[st_index] && tracked[st_index];
       pick_cm_out = cm_out[st_index];
       pick_action = action[st_index];
       pick_dropped = dropped[st_index];

@@ -3,6 +3,8 @@ design = "designs/naknek_csf.json"
 
 [files]
 synth = "build/naknek_csf/synth/naknek_csf.v"
+def = "build/naknek_csf/finish/naknek_csf.def"
+gds = "build/naknek_csf/finish/naknek_csf.gds"
 
 [[mode]]
 name = "func"
@@ -29,15 +31,19 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# The layout reads a copy of the platform's LEF whose M4 supply stripes start clear of the signal pins
+# (flow/naknek_csf/settings.tcl). The macro has no GDS.
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/naknek_csf/fakeregfile_128x64.lef"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
-# the partition's views, one timing view a corner; its GDS joins once it is routed
+# the routed partition's abstract, timing views (one a corner) and GDS, which the top was laid out with
 [[macro]]
 name = "csf_port"
-lef = "build/csf_port/stitch/csf_port.lef"
-lib = { slow = "build/csf_port/stitch/csf_port_slow.lib", typical = "build/csf_port/stitch/csf_port_typical.lib", fast = "build/csf_port/stitch/csf_port_fast.lib" }
+lef = "build/csf_port/finish/csf_port.lef"
+gds = "build/csf_port/finish/csf_port.gds"
+lib = { slow = "build/csf_port/finish/csf_port_slow.lib", typical = "build/csf_port/finish/csf_port_typical.lib", fast = "build/csf_port/finish/csf_port_fast.lib" }
 
 [[crossing]]
 scheme = "synchroniser"
@@ -71,3 +77,9 @@ reason = "scan flops are swapped in and the chains stitched after the first plac
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next"
+
+# port 0 followed over three multiframes to its first landings, then an HO rephase
+[[extra_bench]]
+top = "naknek_csf_long_tb"
+files = ["tb/csf_bench_pkg.sv", "tb/naknek_csf_long_tb.sv"]
+plusargs = ["+test=landing"]

@@ -160,6 +160,7 @@
   int capture_count;
   int ring_tag;
   bit ring_abort;
+  int ring_timeout_cycles;
 
   always @(posedge ring_clk) begin
     if (ring_words.size() > 0) {ring_in_frame, ring_in_data} <= ring_words.pop_front();
@@ -196,7 +197,7 @@
     result = RING_TIMEOUT;
     read_data = '0;
     waited = 0;
-    while (waited < RING_TIMEOUT_CYCLES && !ring_abort) begin
+    while (waited < ring_timeout_cycles && !ring_abort) begin
       @(posedge ring_clk);
       waited++;
       if (answer_words.size() >= 6) begin
@@ -440,6 +441,7 @@
     clocks_ready = 0;
     capture_count = 0;
     ring_tag = 0;
+    ring_timeout_cycles = RING_TIMEOUT_CYCLES;
     scan_mode = 0;
     scan_en = 0;
     scan_in = '0;

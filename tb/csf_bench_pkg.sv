@@ -459,6 +459,7 @@ package csf_bench_pkg;
     byte unsigned frame_data[];
     int frame_offset;
     int am_period;
+    int slip_stripes;
     int lane_row[4];
     real lane_skew[4];
     bit [63:0] scrambler[4];
@@ -476,6 +477,7 @@ package csf_bench_pkg;
       rows_made = 0;
       frame = null;
       frame_offset = 0;
+      slip_stripes = 0;
       for (int lane = 0; lane < 4; lane++) begin
         lane_row[lane] = 0;
         lane_skew[lane] = 0.0;
@@ -512,6 +514,11 @@ package csf_bench_pkg;
             frame = source.make_frame();
             frame_data = frame.data;
             frame_offset = 0;
+          end
+          // a slip drops whole stripes, so the frame moves against the receiver's flywheel
+          if (slip_stripes > 0 && frame_offset + 64 <= layout.frame_bytes) begin
+            frame_offset += 32;
+            slip_stripes--;
           end
           for (int i = 0; i < 32; i++) blocks[8 * i +: 8] = frame_data[frame_offset + i];
           frame_offset += 32;
@@ -664,6 +671,9 @@ package csf_bench_pkg;
     // a replacement whose LO phase the bench cannot know (an input without LO
     // frame) is followed from its first FAS on
     bit free_phase[SLOTS];
+    // LO position and MFAS that a landing takes at the next boundary, -1 for none
+    int landing_position[SLOTS];
+    int landing_mfas[SLOTS];
     bit synced[SLOTS];
     bit [47:0] recent[SLOTS];
     int strays[SLOTS][MODES];
@@ -723,6 +733,7 @@ package csf_bench_pkg;
         unequal_after_release[t] = 0;
         free_phase[t] = 0;
         synced[t] = 1;
+        landing_position[t] = -1;
       end
     endfunction
 
@@ -1145,6 +1156,11 @@ package csf_bench_pkg;
         log_cm.push_back(cm_force[t]);
         cm_force[t] = cm_next[t];
         if (jc_decoded[t]) cm_known[t] = 1;
+        if (landing_position[t] >= 0) begin
+          position[t] = landing_position[t];
+          lo_mfas[t] = landing_mfas[t];
+          landing_position[t] = -1;
+        end
         through_last[t] = through_now[t];
         candidates[t] = (1 << mode[t]) | allowed[t];
         if (through_last[t]) candidates[t] = 1;

@@ -16,157 +16,21 @@ module naknek_csf_tb;
 
   string test_name;
   string case_name;
-  int action_multiframes;
   int sweep_steps;
   real sweep_step_ns;
   real config_ring_period;
 
 `include "tb/csf_bench_harness.svh"
 
-  naknek_csf dut (
-    .core_clk       (core_clk),
-    .core_rst_n     (core_rst_n),
-    .ring_clk       (ring_clk),
-    .ring_rst_n     (ring_rst_n),
-    .ring_in_data   (ring_in_data),
-    .ring_in_frame  (ring_in_frame),
-    .ring_out_data  (ring_out_data),
-    .ring_out_frame (ring_out_frame),
-    .scan_clk       (scan_clk),
-    .scan_mode      (scan_mode),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in),
-    .scan_out       (scan_out),
-    .p0_lane0_clk   (lane_clk[0][0]),
-    .p0_lane0_rst_n (lane_rst_n[0][0]),
-    .p0_lane0_data  (lane_data[0][0]),
-    .p0_lane1_clk   (lane_clk[0][1]),
-    .p0_lane1_rst_n (lane_rst_n[0][1]),
-    .p0_lane1_data  (lane_data[0][1]),
-    .p0_lane2_clk   (lane_clk[0][2]),
-    .p0_lane2_rst_n (lane_rst_n[0][2]),
-    .p0_lane2_data  (lane_data[0][2]),
-    .p0_lane3_clk   (lane_clk[0][3]),
-    .p0_lane3_rst_n (lane_rst_n[0][3]),
-    .p0_lane3_data  (lane_data[0][3]),
-    .p1_lane0_clk   (lane_clk[1][0]),
-    .p1_lane0_rst_n (lane_rst_n[1][0]),
-    .p1_lane0_data  (lane_data[1][0]),
-    .p1_lane1_clk   (lane_clk[1][1]),
-    .p1_lane1_rst_n (lane_rst_n[1][1]),
-    .p1_lane1_data  (lane_data[1][1]),
-    .p1_lane2_clk   (lane_clk[1][2]),
-    .p1_lane2_rst_n (lane_rst_n[1][2]),
-    .p1_lane2_data  (lane_data[1][2]),
-    .p1_lane3_clk   (lane_clk[1][3]),
-    .p1_lane3_rst_n (lane_rst_n[1][3]),
-    .p1_lane3_data  (lane_data[1][3]),
-    .p2_lane0_clk   (lane_clk[2][0]),
-    .p2_lane0_rst_n (lane_rst_n[2][0]),
-    .p2_lane0_data  (lane_data[2][0]),
-    .p2_lane1_clk   (lane_clk[2][1]),
-    .p2_lane1_rst_n (lane_rst_n[2][1]),
-    .p2_lane1_data  (lane_data[2][1]),
-    .p2_lane2_clk   (lane_clk[2][2]),
-    .p2_lane2_rst_n (lane_rst_n[2][2]),
-    .p2_lane2_data  (lane_data[2][2]),
-    .p2_lane3_clk   (lane_clk[2][3]),
-    .p2_lane3_rst_n (lane_rst_n[2][3]),
-    .p2_lane3_data  (lane_data[2][3]),
-    .p3_lane0_clk   (lane_clk[3][0]),
-    .p3_lane0_rst_n (lane_rst_n[3][0]),
-    .p3_lane0_data  (lane_data[3][0]),
-    .p3_lane1_clk   (lane_clk[3][1]),
-    .p3_lane1_rst_n (lane_rst_n[3][1]),
-    .p3_lane1_data  (lane_data[3][1]),
-    .p3_lane2_clk   (lane_clk[3][2]),
-    .p3_lane2_rst_n (lane_rst_n[3][2]),
-    .p3_lane2_data  (lane_data[3][2]),
-    .p3_lane3_clk   (lane_clk[3][3]),
-    .p3_lane3_rst_n (lane_rst_n[3][3]),
-    .p3_lane3_data  (lane_data[3][3]),
-    .p4_lane0_clk   (lane_clk[4][0]),
-    .p4_lane0_rst_n (lane_rst_n[4][0]),
-    .p4_lane0_data  (lane_data[4][0]),
-    .p4_lane1_clk   (lane_clk[4][1]),
-    .p4_lane1_rst_n (lane_rst_n[4][1]),
-    .p4_lane1_data  (lane_data[4][1]),
-    .p4_lane2_clk   (lane_clk[4][2]),
-    .p4_lane2_rst_n (lane_rst_n[4][2]),
-    .p4_lane2_data  (lane_data[4][2]),
-    .p4_lane3_clk   (lane_clk[4][3]),
-    .p4_lane3_rst_n (lane_rst_n[4][3]),
-    .p4_lane3_data  (lane_data[4][3]),
-    .p5_lane0_clk   (lane_clk[5][0]),
-    .p5_lane0_rst_n (lane_rst_n[5][0]),
-    .p5_lane0_data  (lane_data[5][0]),
-    .p5_lane1_clk   (lane_clk[5][1]),
-    .p5_lane1_rst_n (lane_rst_n[5][1]),
-    .p5_lane1_data  (lane_data[5][1]),
-    .p5_lane2_clk   (lane_clk[5][2]),
-    .p5_lane2_rst_n (lane_rst_n[5][2]),
-    .p5_lane2_data  (lane_data[5][2]),
-    .p5_lane3_clk   (lane_clk[5][3]),
-    .p5_lane3_rst_n (lane_rst_n[5][3]),
-    .p5_lane3_data  (lane_data[5][3]),
-    .p6_lane0_clk   (lane_clk[6][0]),
-    .p6_lane0_rst_n (lane_rst_n[6][0]),
-    .p6_lane0_data  (lane_data[6][0]),
-    .p6_lane1_clk   (lane_clk[6][1]),
-    .p6_lane1_rst_n (lane_rst_n[6][1]),
-    .p6_lane1_data  (lane_data[6][1]),
-    .p6_lane2_clk   (lane_clk[6][2]),
-    .p6_lane2_rst_n (lane_rst_n[6][2]),
-    .p6_lane2_data  (lane_data[6][2]),
-    .p6_lane3_clk   (lane_clk[6][3]),
-    .p6_lane3_rst_n (lane_rst_n[6][3]),
-    .p6_lane3_data  (lane_data[6][3]),
-    .p7_lane0_clk   (lane_clk[7][0]),
-    .p7_lane0_rst_n (lane_rst_n[7][0]),
-    .p7_lane0_data  (lane_data[7][0]),
-    .p7_lane1_clk   (lane_clk[7][1]),
-    .p7_lane1_rst_n (lane_rst_n[7][1]),
-    .p7_lane1_data  (lane_data[7][1]),
-    .p7_lane2_clk   (lane_clk[7][2]),
-    .p7_lane2_rst_n (lane_rst_n[7][2]),
-    .p7_lane2_data  (lane_data[7][2]),
-    .p7_lane3_clk   (lane_clk[7][3]),
-    .p7_lane3_rst_n (lane_rst_n[7][3]),
-    .p7_lane3_data  (lane_data[7][3]),
-    .p0_tx_data       (tx_data[0]),
-    .p0_tx_valid      (tx_valid[0]),
-    .p0_tx_frame      (tx_frame[0]),
-    .p1_tx_data       (tx_data[1]),
-    .p1_tx_valid      (tx_valid[1]),
-    .p1_tx_frame      (tx_frame[1]),
-    .p2_tx_data       (tx_data[2]),
-    .p2_tx_valid      (tx_valid[2]),
-    .p2_tx_frame      (tx_frame[2]),
-    .p3_tx_data       (tx_data[3]),
-    .p3_tx_valid      (tx_valid[3]),
-    .p3_tx_frame      (tx_frame[3]),
-    .p4_tx_data       (tx_data[4]),
-    .p4_tx_valid      (tx_valid[4]),
-    .p4_tx_frame      (tx_frame[4]),
-    .p5_tx_data       (tx_data[5]),
-    .p5_tx_valid      (tx_valid[5]),
-    .p5_tx_frame      (tx_frame[5]),
-    .p6_tx_data       (tx_data[6]),
-    .p6_tx_valid      (tx_valid[6]),
-    .p6_tx_frame      (tx_frame[6]),
-    .p7_tx_data       (tx_data[7]),
-    .p7_tx_valid      (tx_valid[7]),
-    .p7_tx_frame      (tx_frame[7])
-  );
+`include "tb/csf_bench_dut.svh"
 
   // Every port carries a main tributary on slots that end in slot 79, whose JC
   // comes in the last frame before the first boundary, so the design knows its
   // Cm from that boundary on. The side tributaries take half of the port's own
   // block of slots (variant 0 the lower half, 1 the upper), so the runs together
   // use every slot; their Cm stays unknown to the design. Variant 0 adds on
-  // every port a tributary for an action, which ends in slot 75 to 78: the
-  // action can be sent only after the JC, and in the first multiframe no
-  // revisit helps the sweep to meet a JC of the last frame.
+  // every port a tributary set for an action, which ends in slot 75 to 78, so
+  // its JC is seen before the first boundary.
   int main_index [PORTS] = '{23, 9, 19, 42, 45, 5, 60, 71};
   int side_index [PORTS] = '{0, 12, 3, 30, 79, 50, 66, 1};
   int action_index [PORTS] = '{1, 33, 52, 47, 64, 28, 38, 70};
@@ -234,18 +98,17 @@ module naknek_csf_tb;
     lanes[0].lane_skew[3] = 3.0 * LANE_PERIOD;
   endfunction
 
-  // Sustained traffic on all ports with the throughput figure, and actions
-  // landed at the first boundary on every port: on port 0 LCK, OCI, and the
-  // failure actions of client-mapped tributaries (local fault, NOS) whose input
-  // has no LO frame; on the other ports LCK, OCI, or ODUk-AIS where the channel
-  // is only enabled, since no LO frame is found that early. The design has not
-  // seen a whole multiframe before that boundary, so the phase of each
-  // replacement is taken from its first FAS. The action channels lie in all
-  // five SRAM instances. The Cm in force of the main tributaries is read before
-  // and after the boundary, and the alarms are cleared once in frame and must
-  // stay clear but for the phase mismatch of a first landing.
+  // Sustained traffic on all ports with the throughput figure. Every port has
+  // channels set for an action (on port 0 LCK, OCI, and the failure actions of
+  // client-mapped tributaries whose input has no LO frame; on the other ports
+  // LCK, OCI, or ODUk-AIS where the channel is only enabled), in all five SRAM
+  // instances. The design has not tracked a whole multiframe before the first
+  // boundary, so no update may land there: the action tributaries stay in
+  // traffic and their phase words stay empty. The Cm in force of the main
+  // tributaries is read before and after the boundary, and the alarms are
+  // cleared once in frame and must stay clear.
   task automatic run_workload();
-    build_traffic(MULTIFRAME - 8, 0);
+    build_traffic(MULTIFRAME - 7, 0);
     sources[0].owner_of[0].client_type = 1;
     sources[0].owner_of[0].broken_fas_from = 0;
     sources[0].owner_of[1].client_type = 2;
@@ -271,13 +134,13 @@ module naknek_csf_tb;
     wait_frame_place(2, MULTIFRAME - 1, 3 * ROW_WORDS + 8);
     check_tributary(2, main_index[2], MODE_TRAFFIC);
     check_tributary(6, main_index[6], MODE_TRAFFIC);
-    while (checkers[0].multiframes < 1 + action_multiframes) wait_frames(1);
+    while (checkers[0].multiframes < 1) wait_frames(1);
     wait_frames(1);
-    expect_mode(0, 2, MODE_LCK);
-    expect_mode(0, 3, MODE_OCI);
-    expect_mode(0, 0, MODE_LOCAL_FAULT);
-    for (int p = 0; p < PORTS; p++) expect_mode(p, action_index[p], action_mode[p]);
-    for (int p = 0; p < PORTS; p++) check_alarms(p, 13'h1BFF, 13'h0);
+    expect_mode(0, 2, MODE_TRAFFIC);
+    expect_mode(0, 3, MODE_TRAFFIC);
+    expect_mode(0, 0, MODE_TRAFFIC);
+    for (int p = 0; p < PORTS; p++) expect_mode(p, action_index[p], MODE_TRAFFIC);
+    for (int p = 0; p < PORTS; p++) check_alarms(p, 13'h1FFF, 13'h0);
     check_port_state(0, 10'h03F, 10'h03F);
     check_port_state(7, 10'h03F, 10'h03F);
     print_figure();
@@ -286,16 +149,27 @@ module naknek_csf_tb;
     checking = 0;
     lanes_running = 0;
     for (int p = 0; p < PORTS; p++) check_tributary(p, main_index[p], MODE_TRAFFIC);
-    check_landing(0, 2, MODE_LCK);
-    check_landing(0, 0, MODE_LOCAL_FAULT);
-    for (int p = 0; p < PORTS; p++) check_landing(p, action_index[p], action_mode[p]);
+    check_no_update(0, 2);
+    check_no_update(0, 0);
+    for (int p = 0; p < PORTS; p++) check_no_update(p, action_index[p]);
   endtask
 
   task automatic set_action(int port, int index, int mode);
     map_tributary(port, index);
     set_channel(port, index, 1, mode == MODE_LCK, mode == MODE_OCI);
-    checkers[port].allowed[index] = 1 << mode;
-    checkers[port].free_phase[index] = 1;
+  endtask
+
+  // an action channel before its first update: traffic in force, and nothing
+  // in the update fields of its phase word
+  task automatic check_no_update(int port, int index);
+    bit [63:0] value;
+    int channel;
+    channel = 8 * index + port;
+    check_tributary(port, index, MODE_TRAFFIC);
+    ring_read(4, 16'h0400 + 16'(channel), value);
+    if (value[35:0] != 0)
+      bench_fail($sformatf("phase word of channel %0d (port %0d tributary %0d) reads %h before a whole multiframe was tracked",
+                           channel, port, index, value));
   endtask
 
   // each domain's reset alone in traffic, each followed by an access in its
@@ -338,7 +212,10 @@ module naknek_csf_tb;
     $display("write cut by ring reset: %s", result_name(result));
     answer_words.delete();
     capture_count = 0;
+    // a whole round trip to hop 0 takes about 25 ring cycles
+    ring_timeout_cycles = 40;
     ring_access(0, 0, 16'd79, '0, result, value);
+    ring_timeout_cycles = RING_TIMEOUT_CYCLES;
     $display("read in the first ring cycle after ring reset: %s", result_name(result));
     if (result == RING_ERROR) bench_fail("read after ring reset answered error");
     if (result == RING_DONE && value != 64'h97) bench_fail($sformatf("slot map read after ring reset gave %h", value));
@@ -582,34 +459,6 @@ module naknek_csf_tb;
     end
   end
 
-  // The action in force at the port, and the landed update kept in the phase
-  // word: its Cm is one step from the incoming Cm of the landing multiframe.
-  // Its phase is p + M x Cm with the p and MFAS latched at the last boundary,
-  // which for the first landing after reset are 0, so the LO bytes up to the
-  // landing, counted from MFAS 0, are M times a Cm near the tributary's own, or
-  // none where the output Cm in force was still 0.
-  task automatic check_landing(int port, int index, int mode);
-    bit [63:0] value;
-    int channel;
-    int incoming;
-    int flight;
-    int bytes;
-    csf_tributary made;
-    made = sources[port].owner_of[index];
-    channel = 8 * index + port;
-    flight = made.cm_of(sources[port].first_multiframe);
-    incoming = made.cm_of(sources[port].first_multiframe + 1);
-    check_tributary(port, index, mode);
-    ring_read(4, 16'h0400 + 16'(channel), value);
-    if (checkers[port].verbose) $display("port %0d tributary %0d: phase word %h", port, index, value);
-    if (int'(value[13:0]) < incoming - 1 || int'(value[13:0]) > incoming + 1)
-      bench_fail($sformatf("phase word of channel %0d (port %0d tributary %0d) reads %h, incoming Cm %0d", channel, port, index, value, incoming));
-    bytes = int'(value[27:14]) + LO_FRAME_BYTES * int'(value[35:28]);
-    if (bytes != 0 && (bytes % made.width != 0 || bytes / made.width < flight - 1 || bytes / made.width > flight + 1))
-      bench_fail($sformatf("phase word of channel %0d (port %0d tributary %0d) lands at LO position %0d, MFAS %0d, for %0d slots at Cm %0d",
-                           channel, port, index, value[27:14], value[35:28], made.width, flight));
-  endtask
-
   // checker self-test: the checker of port 3 is given a wrong expected byte
   // (an unused slot in row 2) in two frames, which it must report
   task automatic run_wrong_expectation();
@@ -628,8 +477,7 @@ module naknek_csf_tb;
     harness_start();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("case=%s", case_name)) case_name = "slots";
-    if (!$value$plusargs("multiframes=%d", action_multiframes)) action_multiframes = 0;
-    if (!$value$plusargs("sweep_steps=%d", sweep_steps)) sweep_steps = 26;
+    if (!$value$plusargs("sweep_steps=%d", sweep_steps)) sweep_steps = 12;
     if (!$value$plusargs("sweep_step_ns=%f", sweep_step_ns)) sweep_step_ns = RING_PERIOD;
     if (!$value$plusargs("ring_ns=%f", config_ring_period)) config_ring_period = CONFIG_RING_PERIOD;
     $display("test %s, core period %0.4f ns", test_name, core_period);

@@ -1,29 +1,36 @@
 #!/bin/bash
 # Top-level testbench in Verilator: one build, then every run side by side.
-# Runs are plusargs strings; with none given, the sign-off list below.
-# Usage, from anywhere: tb/run_bench.sh ["+test=resets" ...]
+# Runs are plusargs strings; with none given, the sign-off list below. --long
+# takes the long bench (naknek_csf_long_tb) and its runs instead.
+# Usage, from anywhere: tb/run_bench.sh [--long] ["+test=resets" ...]
 set -u
 cd "$(dirname "$0")/.."
 
 period=0.9771
+top=naknek_csf_tb
 runs=(
   "+test=workload"
   "+test=resets"
   "+test=ring_core"
   "+test=model +case=slots"
 )
+if [ "${1:-}" = "--long" ]; then
+  shift
+  top=naknek_csf_long_tb
+  runs=("+test=landing")
+fi
 if [ $# -gt 0 ]; then
   runs=("$@")
 fi
 
-build=build/tb/bench
+build=build/tb/$top
 mkdir -p $build
 # the build follows the sign-off bench check: C++ at -O1, four groups
-verilator --cc --main --exe --timing --timescale 1ns/1ps --top-module naknek_csf_tb --prefix Vbench -o bench \
+verilator --cc --main --exe --timing --timescale 1ns/1ps --top-module $top --prefix Vbench -o bench \
   --x-initial unique --x-assign unique \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY \
   --output-groups 4 --output-split-cfuncs 1000 --Mdir $build/obj \
-  rtl/*.sv tb/models/*.sv tb/csf_bench_pkg.sv tb/naknek_csf_tb.sv > $build/build.log 2>&1 &&
+  rtl/*.sv tb/models/*.sv tb/csf_bench_pkg.sv tb/$top.sv > $build/build.log 2>&1 &&
   make -s -C $build/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> $build/build.log 2>&1
 if [ $? -ne 0 ]; then
   grep -m 5 "%Error\|error:" $build/build.log

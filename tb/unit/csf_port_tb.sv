@@ -689,14 +689,16 @@ module csf_port_tb;
     checking = 1'b1;
     if (broken == 1) broken_frame = gen_frame + 3;
 
-    // the first JC of the ODU0 after reset announces 1,377 in increment
-    // coding from 1,376 in the C bits
+    // The first JC of the ODU0 after reset announces 1,377 in increment
+    // coding from 1,376 in the C bits. The frame was found inside the
+    // multiframe before, so status_next_seen stays low for a multiframe.
     first_mf = gen_mf + 1;
     wait_frame(20);
     if (gen_mf != first_mf || cm_of(0, gen_mf + 1) != cm_of(0, gen_mf) + 1) fail("first JC case not reached");
     read_status(0);
     if (status_cm_in_next !== 14'(cm_of(0, gen_mf + 1)))
       fail($sformatf("tributary 3: first JC, in increment coding, read as %0d", status_cm_in_next));
+    if (status_next_seen !== 1'b0) fail("tributary 3: next Cm seen before a whole multiframe in frame");
     wait_frame(10);
     reg_index = 7'(trib_number[0]);
     repeat (4) @(posedge core_clk);
@@ -717,11 +719,15 @@ module csf_port_tb;
     for (int t = 0; t < TRIBS; t++) begin
       read_status(t);
       void'(status_matches(t, 1'b1, t == 1));
-      if (t == 0 && (status_next_seen !== 1'b1 || status_cm_in_next !== 14'(cm_of(0, gen_mf + 1))))
-        fail("tributary 3: Cm announced for the next multiframe not in status");
       if (status_dropped !== 1'b0) fail("dropped set without an update");
     end
     $display("phases known in multiframe %0d", gen_mf);
+
+    // tracked over the whole multiframe before, so the next Cm is seen
+    wait_frame(40);
+    read_status(0);
+    if (status_next_seen !== 1'b1 || status_cm_in_next !== 14'(cm_of(0, gen_mf + 1)))
+      fail("tributary 3: Cm announced for the next multiframe not in status");
 
     // LF on the ODU0 and LCK on the ODU2 from the next boundary
     count_at = int'(status_mf_count);
