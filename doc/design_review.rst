@@ -172,6 +172,11 @@ says whether that cover has been run and what it gave, on the RTL of commits
 Known weaknesses
 ----------------
 
+The first landing after a port starts no longer uses LO position 0 or sets
+the phase-mismatch alarm: status_next_seen stays low until a whole
+multiframe has been tracked, and the long bench's run ``landing`` checks the
+first landings of every action at their latched positions.
+
 These were found by running the testbenches and the models, and are not
 fixed yet.
 
@@ -182,14 +187,15 @@ fixed yet.
   multiframe is an exact multiple of the sweep (a shortened bench with
   1,920-cycle multiframes), some channels never enter. Keeping a per-channel
   flag that the JC was seen would remove the window.
-- The first landing after a port starts uses LO position 0, because no
-  multiframe start has been latched yet. The engine should wait for a whole
-  multiframe in frame before it enters.
 - The reference model still lets a JC with a CRC error set
   status_next_seen, where the plan and the RTL now leave it low; no case of
   the model has such a JC yet.
 - csf_port is far larger than planned (see runs/first_synthesis.rst).
-- The first landing after a port starts sets the phase-mismatch alarm, and
-  lands at M x the incoming Cm announced for the landing multiframe from
-  position 0, where the plan names the output Cm in force (0 in the first
-  multiframe).
+- At the top, the lane data into the partitions miss hold by up to 154 ps at
+  the slow corner and 105 ps at the fast one. The top's lane budget counts
+  from the lane clock at the partition's pin, while csf_port clocks its lane
+  registers about 240 ps later through its own tree, which the top's
+  reference does not include. Either csf_port pads its lane inputs against
+  its pin, or the chip's budget counts from the lane registers.
+- The routed partition uses 55% of its core against the 58% target, because
+  the tree and repair added less area than the 16% allowed for.

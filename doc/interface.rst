@@ -160,7 +160,8 @@ below. Each is registered on both sides of the boundary.
      - incoming Cm announced for the next multiframe
    * - status_next_seen
      - 1
-     - status_cm_in_next was received in this multiframe
+     - status_cm_in_next was received in this multiframe, and the tributary
+       was tracked over the whole multiframe before it
    * - status_cm_out
      - 14
      - output Cm in force

@@ -431,7 +431,12 @@ returns; it decides again after the tributary is back in traffic.
 
 A JC with a CRC error, or with II and DI both set, leaves status_next_seen
 low and the announced Cm as it was, so the engine sends no update for that
-tributary in that multiframe. The
+tributary in that multiframe. status_next_seen also stays low until the
+tributary has been tracked over a whole multiframe with no jump of its
+position (HO frame lost, rephase, hold, LO frame found or MFAS loaded), so
+that the position and MFAS latched at the boundary are real. After a port
+starts, the first landing therefore comes one multiframe later, at the
+latched position. The
 fraction accumulator steps on every update sent and is not wound back when
 the update is dropped.
 
@@ -653,6 +658,27 @@ and one M7 track in three is blocked over the whole die for the chip buses
 above. The static IR-drop limit of 3% is shared as 1.5% to csf_port and 1.5%
 to the top, with each SRAM counted at 2 mW.
 
+Sizes
+~~~~~
+
+The partition is sized from its scan netlist, because cell area grows by
+about 16% through the clock tree and timing repair (DR-11). At 80 tributaries
+the scan netlist of csf_port holds 125,147 cells in 21,155 um2, so the placed
+cells are expected at 24,540 um2 and need a core of 42,310 um2 at 58%. The
+core is 313.2 um high, which sets the partition to 137.376 x 315.36 um
+(43,323 um2) with its 1.08 um margins, the width rounded up to the 0.432 um
+step.
+
+The height follows from the outline. Eight partitions, six 10 um channels and
+the 80 um top column in a row, with the 5 um north strip and the 15 um south
+strip, give a die of 1,249.92 x 335.616 um (419,493 um2), or 3.72:1. A lower
+partition makes the die wider than 4:1, and a taller one narrows the north and
+south edges, which carry the lane, framer and bus pins.
+
+The planned 26,000-cell partition was 68 x 144 um. The larger partition comes
+from the per-tributary state that the tributary tracker keeps, which
+runs/first_synthesis.rst breaks down.
+
 Clock structure
 ---------------
 
@@ -664,3 +690,23 @@ the top's own sinks (flops and SRAM clock pins, on the register tree) share
 the other 50 ps of the block's 100 ps at both corners. Each lane clock enters
 above its partition and goes straight down into it, with 80 ps of skew within
 the partition. ring_clk runs along the south strip to each partition.
+
+On the 1,250 um die the trunk from the core_clk pin to the partitions' pins
+takes about 306 ps at the slow corner, and csf_port's own tree about 245 ps,
+so the partitions' registers are clocked about 550 ps after the block pin.
+The top's own registers and the SRAM clock pins hang on trees beside the
+trunk, padded with delay buffers to the partitions' register arrival, which
+the partition's timing view gives. ring_clk shares the trunk's route. The
+scan clock runs up the top column to a tree in the north strip with one leaf
+for each partition's lane clock muxes. Each clock port has a buffer of its
+own.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e90e583, after the changes that the first routed
+runs called for (the tracker holds status_next_seen low until a whole
+multiframe has been tracked, and csf_gmp_sweep keeps its accumulators
+packed). A later change needs a reason from a sign-off report, a review
+finding or a failing test. The die outline at 58% partition utilization is
+1,249.92 x 335.616 um (419,493 um2), as derived under Sizes.

@@ -107,3 +107,47 @@ TNS at placement are with ideal clocks, and before timing repair up to place-2.
      - not run
      - 2,750 x 164 um, 16.7:1
      - placement.rst
+   * - place-4
+     - e90e583
+     - csf_port
+     - placement with timing repair, scan stitched
+     - -32.32
+     - -2.97
+     - +9.06 (no tree)
+     - not run
+     - not run
+     - 137.376 x 315.36 um, 52.6% placed
+     - placement.rst
+   * - place-4
+     - e90e583
+     - naknek_csf
+     - placement with timing repair, scan stitched
+     - +96.91
+     - 0
+     - +38.40 (no tree)
+     - not run
+     - not run
+     - 1,249.92 x 335.616 um, 3.72:1
+     - placement.rst
+   * - route-4
+     - e90e583
+     - csf_port
+     - routed, GDS, views
+     - +8.81
+     - 0
+     - +2.19 (FF)
+     - 5 edges at capacity, none over
+     - 0
+     - 23,210 um2, 55%
+     - csf_port_route.rst
+   * - route-1
+     - e90e583
+     - naknek_csf
+     - routed, GDS
+     - +76.89
+     - 0
+     - -153.90 (SS), -108.65 (FF)
+     - 24 edges at capacity, none over
+     - 0
+     - 353,256 um2, 85% of the core
+     - naknek_csf_route.rst

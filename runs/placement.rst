@@ -149,3 +149,46 @@ same figures.
 
 Not run: clock trees, hold repair, global routing, IR drop. The sign-off
 slack check was not run on these layouts.
+
+place-4: a taller partition for the 4:1 outline
+-----------------------------------------------
+
+place-3 kept the partition at the planned 144 um height, so the top came out
+2,750 x 164 um (16.7:1) against the target of about 4:1. The partition's
+height is now derived from the outline (doc/plan.rst, Sizes): 137.376 x
+315.36 um, with the same core area at 58%, and the top becomes 1,249.92 x
+335.616 um (3.72:1). The netlist includes the tracker change that holds
+status_next_seen low until a whole multiframe has been tracked (125,147 cells,
+21,155 um2 scan netlist).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - place-3 (144 um high)
+     - place-4 (315.36 um high)
+   * - csf_port core_clk WNS
+     - -45.86 ps
+     - -32.32 ps
+   * - csf_port core_clk TNS
+     - -1.82 ns
+     - -2.97 ns
+   * - csf_port hold, no tree
+     - +20.35 ps
+     - +9.06 ps
+   * - csf_port placed utilization
+     - 52.5%
+     - 52.6%
+   * - naknek_csf core_clk WNS
+     - +79.55 ps
+     - +96.91 ps
+   * - die
+     - 2,750 x 164 um
+     - 1,249.92 x 335.616 um
+
+The worst csf_port paths now end in the elastic buffers' fill level
+(g_lane[3].u_buffer.level, -32.32 ps), the deskew's high word and a LO frame
+hunter's history, all within 5% of the period. The top's worst path is the
+framer output (p*_tx_data, +96.91 ps). Both floorplan checks pass (csf_port:
+587 pins on their sides, four chains of 7,720 flops; naknek_csf: eight
+partitions in a row with 10.08 um channels, 6,510 of 19,530 M7 tracks held).

@@ -1,0 +1,174 @@
+csf_port from the stitched placement to GDS
+===========================================
+
+The partition of place-4 (125,147 cells from synthesis, 137.376 x 315.36 um)
+was taken through the new stages cts, route and finish of ``flow/flow.mk``,
+then to GDS and the three timing views. Figures are from each stage's report
+(``build/csf_port/STAGE/STAGE.rpt``), with 5% OCV and the specification's
+uncertainties, setup at SS and hold at FF. Clock arrival is the mean of early
+and late at each register's clock pin, with the clock gates left out.
+
+cts-1: the first trees
+----------------------
+
+clock_tree_synthesis with its own choice of buffers (RVT) built core_clk to
+360 to 384 ps and 25 ps of skew, the lane clocks to 228 to 269 ps and
+ring_clk to 182 ps. With LVT buffers and a skew limit of 30 ps, core_clk
+came to 286 ps and the gates' enables read::
+
+   u_trib.u_sweep.g_part[4].u_even_gate.u_icg/ENA   -114.78 (VIOLATED)
+   u_trib.g_static[3].u_static_gate.u_icg/ENA       -101.45 (VIOLATED)
+
+because the 91 clock gates sit 180 ps up the tree from their registers.
+Repair on placement wires ended at -33.67 ps over 1,618 endpoints, where the
+router's repair stopped with area to spare. SLVT tree buffers cut
+the insertion to 251 ps, and a lower price of area for period (tools.mk)
+let the repair go on: -9.43 ps over 121 endpoints, for 0.5% more area.
+
+In shift mode all six trees carry the one scan clock, so the lane and ring
+trees are brought to core_clk's insertion by two to four buffers at their
+pins, measured one buffer at a time (flow/csf_port/clock_tree.tcl). Without
+this the scan clock spread over 100 ps at SS.
+
+route-1: the functional mode alone
+----------------------------------
+
+Global routing left 12 gcell edges at the capacity reduced by 15% and none
+over the tracks. Setup read -60.99 ps on the global routes, mostly small
+inverters that placement repair had sized for short wires::
+
+   rebuffer5041/Y (INVx1_ASAP7_75t_SL)   fanout 13   slew 177.83 ps
+
+Repair on the global routes took it to +4.55 ps, and the detailed route ended
+with no violation after 4 iterations (43 s). On extracted wires setup was
++18.04 ps and hold +6.00 ps at FF. Timing the same layout in shift mode showed
+143 hold misses at FF, down to -35.93 ps: scan_en into the flops' SE pins, the
+lane resets into their synchronizers, and the Gray pointers between lanes and
+core, all of which the functional mode holds constant or cuts.
+
+run-2 to run-4: both modes
+--------------------------
+
+The cts, route and finish stages now load shift mode as scenes of its own at
+both corners, so the hold repair covers it (3,168 hold cells at cts against
+1,810). On run-2 the sign-off groups slack, electrical and clocks passed
+slack, 30 of 30 items, and failed electrical on ``port_buffers:
+scan_out[3]``: the stitcher connects each scan_out to its chain's last flop,
+and repair had buffered only three of the four. The stitch stage now puts a
+buffer of its own on every scan_out port (run-3). run-4 is the whole flow
+from synthesis on the RTL with the packed accumulators of csf_gmp_sweep,
+which reads -53.13 ps at the stitched placement against -2.60 ps for run-3.
+
+.. list-table:: Figures of the routed partition
+   :header-rows: 1
+
+   * - figure
+     - route-1
+     - run-2
+     - run-3
+     - run-4
+   * - setup WNS / TNS at SS
+     - +18.04 ps / 0
+     - +26.72 ps / 0
+     - +14.13 ps / 0
+     - +8.81 ps / 0
+   * - hold at FF, func / shift
+     - +6.00 / -35.93 ps
+     - +5.58 / +5.89 ps
+     - +5.88 / +5.88 ps
+     - +2.19 / +5.71 ps
+   * - global route, edges at capacity, before and after repair
+     - 12, 9
+     - 21, 10
+     - 6, 2
+     - 7, 5
+   * - router violations
+     - 0
+     - 0
+     - 0
+     - 0
+   * - cell area, utilization
+     - 23,112 um2, 55%
+     - 23,268 um2, 55%
+     - 23,244 um2, 55%
+     - 23,210 um2, 55%
+   * - core_clk skew at SS / FF
+     - 21.6 / 20.5 ps
+     - 23.9 / 19.0 ps
+     - 22.7 / 20.4 ps
+     - 24.8 / 22.1 ps
+   * - core_clk mean insertion at SS / FF
+     - 244.8 / 164.8 ps
+     - 244.8 / 164.6 ps
+     - 236.3 / 159.6 ps
+     - 242.3 / 163.1 ps
+   * - largest core_clk insertion at SS / FF
+     - 258.9 / 174.8 ps
+     - 260.3 / 173.4 ps
+     - 249.6 / 166.7 ps
+     - 256.6 / 172.7 ps
+   * - lane clock skew at SS / FF, worst lane
+     - 6.2 / 7.8 ps
+     - 5.8 / 8.1 ps
+     - 5.9 / 7.6 ps
+     - 7.9 / 8.8 ps
+   * - scan clock spread over all trees at SS / FF
+     - 21.6 / 39.2 ps
+     - 23.9 / 37.3 ps
+     - 24.8 / 34.6 ps
+     - 42.3 / 46.7 ps
+
+The +2.19 ps of run-4 is lane2_data[47] into its receiver at FF, an input
+with no minimum delay against the mean arrival of lane2_clk::
+
+   128.17  clock network delay (propagated)     lane2_data[47] (in)
+   153.83  clock network delay (propagated)     g_lane[2].u_rx.payload[47]$_DFF_P_/CLK
+     2.19  slack (MET)
+
+Inside the partition hold is +5.71 ps or more. The scan clock spread of
+run-4 comes from the balancing step: lane0_clk and lane1_clk came 12 and
+15 ps short of core_clk with two buffers of about 31 ps each, and the routed
+tree of core_clk grew by another 10 ps against them. Cells are 16.4% SLVT
+(24,064 of 146,357 without fillers and taps), against 5.8% after synthesis.
+No signal wire lies above M6.
+
+.. list-table:: Wall time and peak memory of run-4, 6 threads
+   :header-rows: 1
+
+   * - stage
+     - wall time
+     - peak memory
+   * - floorplan
+     - 0:07
+     - 0.9 GB
+   * - pdn
+     - 0:05
+     - 0.3 GB
+   * - place
+     - 1:17
+     - 1.9 GB
+   * - stitch
+     - 0:47
+     - 1.5 GB
+   * - cts
+     - 13:16
+     - 5.7 GB
+   * - route
+     - 9:11
+     - 6.9 GB
+   * - finish
+     - 1:32
+     - 4.2 GB
+   * - GDS
+     - 0:23
+     - 0.6 GB
+   * - three timing views
+     - 0:45, 0:43, 0:42
+     - 1.6 GB each
+
+In cts, about 8.5 minutes are setup repair in four scenes; in route, 4
+minutes are repair on the global routes and 1 minute the detailed route.
+
+Not run or not checked here: the whole sign-off (only slack and electrical of
+run-2 finished; clocks was cut short), IR drop, DRC of the GDS, flat timing
+with the top, and the top's own route on these views.
