@@ -28,9 +28,11 @@ proc arrival {pin side {edges {rise fall}}} {
 # matches but that reaches no first stage (a copy kept on the read side) is no pointer bit.
 set buses [dict create]
 foreach {launch_pattern capture_pattern} $patterns {
-  set captures [registers_named $capture_pattern]
+  # the data pins alone, since a scan chain can also reach a first stage from another register
+  set captures [get_pins -of_objects [registers_named $capture_pattern] -filter "direction == input"]
+  set captures [lsearch -all -inline -glob [lmap pin $captures {get_full_name $pin}] */D]
   foreach launch [registers_named $launch_pattern] {
-    set ends [find_timing_paths -path_delay max -from $launch -to $captures -group_path_count 10 -endpoint_path_count 1]
+    set ends [find_timing_paths -path_delay max -from $launch -to [get_pins $captures] -group_path_count 10 -endpoint_path_count 1]
     if {$ends eq {}} {
       continue
     }
@@ -54,7 +56,7 @@ foreach {launch_pattern capture_pattern} $patterns {
 # every elastic buffer has a bus each way
 set lane_clocks [llength [lsearch -all -regexp [lmap clock [all_clocks] {get_full_name $clock}] {lane[0-9]+_clk$}]]
 if {[dict size $buses] != 2 * $lane_clocks} {
-  error "found [dict size $buses] Gray buses for $lane_clocks lane clocks"
+  error "found [dict size $buses] Gray buses for $lane_clocks lane clocks: [dict keys $buses]"
 }
 set width {}
 dict for {bus figures} $buses {

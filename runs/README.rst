@@ -151,3 +151,25 @@ TNS at placement are with ideal clocks, and before timing repair up to place-2.
      - 0
      - 353,256 um2, 85% of the core
      - naknek_csf_route.rst
+   * - signoff-1
+     - e90e583
+     - csf_port
+     - whole sign-off, not finished (gatesim)
+     - +6.0 (func SS)
+     - 0
+     - +4.8 (func FF)
+     - see route-4
+     - lvs passes; drc not finished
+     - 124,890 cells (size fails)
+     - signoff.rst
+   * - signoff-1
+     - e90e583
+     - naknek_csf
+     - whole sign-off, not finished
+     - +107.1 (func SS)
+     - 0
+     - -150.5 (func SS)
+     - see route-1
+     - not finished
+     - size passes
+     - signoff.rst

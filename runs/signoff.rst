@@ -1,0 +1,95 @@
+signoff-1: the first whole sign-off runs
+========================================
+
+Both levels were run whole on the layouts of route-4 (csf_port) and route-1
+(naknek_csf), commit e90e583, one after the other as ``make signoff`` does:
+``signoff run signoff/csf_port.toml -j 4`` and
+``signoff run signoff/naknek_csf.toml -j 2``. Neither run reached its verdict
+within the session, so the lines below are the checks that had ended, copied
+from each run's log, and the figures of the timing reports that the runs had
+written. Nothing here is signed off.
+
+An earlier start of the csf_port run was killed by the kernel for memory
+after 26 minutes, while other work ran beside it. Its rtl check had failed
+first::
+
+   ERROR rtl   error run: read_slang: these cells are in no Liberty file and no
+               [[macro]]: $mem_v2
+
+The RTL reader had collected csf_gmp_sweep's accumulators, written on five
+gated clocks, into one memory with write ports on several clocks, which it
+cannot map (``Not mapping memory \u_trib.u_sweep.acc_out ... write clock 16
+is incompatible with other clocks``). The accumulators are now packed
+vectors (commit 1368e7d), with no change to the function (the netlist keeps
+its 125,147 cells and 30,881 registers), and the partition was laid out again
+from synthesis (route-4).
+
+csf_port
+--------
+
+::
+
+   FAIL  size         1 of 2 items passed, 98 s
+           fail cells: 1.2489e+05 cells (at most 78000), buffers and ties aside; 52000 planned
+   PASS  placement    4 of 4 items passed, 122 s
+   PASS  design       14 of 14 items passed, 126 s
+   PASS  structure    7 of 7 items passed, 162 s
+   PASS  grid         7 of 7 items passed, 331 s
+   PASS  crossings    10 of 10 items passed, 802 s
+   PASS  lvs          7 of 7 items passed, 1712 s
+   ERROR power        0 of 1 items passed, 2234 s
+           error run: the bench does not build: %Error: Verilator threw signal 9.
+   ERROR ir           0 of 1 items passed, 2234 s
+   PASS  equiv        5 of 5 items passed, 3610 s
+   PASS  bench        12 of 12 items passed, 3792 s
+           note: the runs took 41 s in all; over 40 s makes gatesim and mutants slow
+
+power and ir failed because the kernel killed the build of the activity run
+(the top bench with the routed netlist, about 9 GB) while the run's own
+process held 21 GB. gatesim runs the top bench with the routed netlists: a
+single workload run took over 15 minutes, and the check has 40 runs, so it
+had not ended when the session stopped. The timing reports of the run
+(timing/MODE/CORNER/setup.rpt and hold.rpt) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - worst setup slack
+     - worst hold slack
+   * - func, SS
+     - +6.0 ps
+     - +24.4 ps
+   * - func, TT
+     - +122.4 ps
+     - +14.9 ps
+   * - func, FF
+     - +166.7 ps
+     - +4.8 ps
+   * - shift, SS
+     - +3,862 ps
+     - +24.4 ps
+
+naknek_csf
+----------
+
+A first start was stopped to leave memory for the partition's run. The
+second start gave::
+
+   PASS  size         2 of 2 items passed, 60 s
+   PASS  structure    7 of 7 items passed, 67 s
+   PASS  design       14 of 14 items passed, 83 s
+   PASS  placement    4 of 4 items passed, 140 s
+   PASS  grid         7 of 7 items passed, 240 s
+   PASS  crossings    8 of 8 items passed, 458 s
+
+Its functional timing at SS read +107.1 ps of setup and -150.5 ps of hold,
+the lane data into the partitions (runs/naknek_csf_route.rst). A narrow run
+of the rtl check on an earlier top layout had failed on a clock buffer and
+its net with one name (``Cannot add cell `\core_clk_port' because a signal
+with the same name was already created``); the trunk, port and SRAM clock
+nets now have names of their own (``_net``).
+
+Not judged in either run by the session's end: gatesim, rtl, drc, routing,
+the timing checks' verdicts, power and ir (at the top), coverage, mutants and
+levels.
