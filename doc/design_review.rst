@@ -107,7 +107,8 @@ says whether that cover has been run and what it gave, on the RTL of commits
      - csf_port's core_clk tree is built to 50 ps and the trunk and the top's
        sinks share the other 50 ps.
      - skew script on csf_port and the flat block at both corners
-     - not built yet
+     - partly: csf_port's core_clk skew 27.7 ps at SS and 24.4 ps at FF
+       (checks/clocks.tcl on route-4); the flat block not run
    * - DR-11
      - Sizing the partition from the scan netlist at 58% leaves it at 62 to
        72% once placed and routed.
@@ -115,14 +116,17 @@ says whether that cover has been run and what it gave, on the RTL of commits
      - The partition is sized from the expected placed area (synthesized area
        x 1.16).
      - floorplan check on the placed and the routed partition
-     - open: 52.7% placed, 58.3% expected after tree and repair; not routed
+     - open: the routed partition fills 54.8% (route-4), below the 57 to 59%
+       that the check allows, because the tree and repair grew the cells by
+       less than 16%
    * - DR-12
      - Three stacks of SRAMs do not fit the top column with halos.
      - minor
      - Two rows of five, state above phase, with a pin-access gap beside each
        macro.
      - top floorplan run with legal macros and global route
-     - open: macros legal and the floorplan check passes; global route not run
+     - passes: macros legal, floorplan check passes, and the routed top has
+       no router violation (route-1)
    * - DR-13
      - The platform's fakeregfile model has one address and ORs writes, so a
        count written from 3 to 2 reads 3 and an AIS never releases.

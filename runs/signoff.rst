@@ -70,11 +70,18 @@ had not ended when the session stopped. The timing reports of the run
      - +3,862 ps
      - +24.4 ps
 
+The drc check was still running at the session's end. Its first 14 of 90
+windows held 14,059 markers, most of them V5.M6.AUX.2 (6,621), V4.M5.AUX.2
+(2,338), M4.S.5 (1,812), V2.M3.AUX.2 (1,169), LIG.S.4-5 (580), M5.S.5 (516)
+and GATE.S.1 (312). Whether these classes go beyond a stock ASAP7 block's is
+the check's verdict, which was not reached; the via enclosure classes on M5
+and M6 point at the power grid's vias and are the first to read.
+
 naknek_csf
 ----------
 
-A first start was stopped to leave memory for the partition's run. The
-second start gave::
+Two starts were stopped by a watch on free memory, to leave the partition's
+run alive. The second start gave, before it was stopped at 26 minutes::
 
    PASS  size         2 of 2 items passed, 60 s
    PASS  structure    7 of 7 items passed, 67 s
