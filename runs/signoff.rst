@@ -70,8 +70,9 @@ had not ended when the session stopped. The timing reports of the run
      - +3,862 ps
      - +24.4 ps
 
-The drc check was still running at the session's end. Its first 14 of 90
-windows held 14,059 markers, most of them V5.M6.AUX.2 (6,621), V4.M5.AUX.2
+The run was stopped after 93 minutes, with gatesim, drc, routing, mutants,
+rtl and the timing verdicts unfinished. drc had read 15 of its 90 windows
+(14,884 markers); its first 14 held 14,059, most of them V5.M6.AUX.2 (6,621), V4.M5.AUX.2
 (2,338), M4.S.5 (1,812), V2.M3.AUX.2 (1,169), LIG.S.4-5 (580), M5.S.5 (516)
 and GATE.S.1 (312). Whether these classes go beyond a stock ASAP7 block's is
 the check's verdict, which was not reached; the via enclosure classes on M5
