@@ -25,9 +25,10 @@ recorded in [runs/](runs/README.rst).
 ## Targets and results
 
 Figures come from the runs in [runs/](runs/README.rst); each names the commit
-it ran on. Nothing is signed off: the whole sign-off runs of both levels are
-on record with failures (runs/signoff.rst), and the items below marked open
-stand in `signoff/pending`.
+it ran on. Nothing is signed off: the whole sign-off runs of both levels
+(signoff-1) were stopped before their verdicts, with the checks that had
+ended and their failures in runs/signoff.rst, and the items below marked
+open stand in `signoff/pending`.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
