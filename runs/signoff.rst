@@ -98,6 +98,16 @@ its net with one name (``Cannot add cell `\core_clk_port' because a signal
 with the same name was already created``); the trunk, port and SRAM clock
 nets now have names of their own (``_net``).
 
-Not judged in either run by the session's end: gatesim, rtl, drc, routing,
+A narrow run on the same top layout afterwards
+(``--only rtl,routing,slack,clocks,electrical,sdc,constrained,exceptions``,
+its own out folder) gave, before the session's end::
+
+   PASS  rtl          6 of 6 items passed, 299 s
+   PASS  electrical   13 of 13 items passed, 406 s
+   PASS  routing      6 of 6 items passed, 488 s
+
+so the renamed nets read, and the routed top has no marker, open or short.
+
+Not judged in either whole run by the session's end: gatesim, rtl, drc, routing,
 the timing checks' verdicts, power and ir (at the top), coverage, mutants and
 levels.
