@@ -92,10 +92,3 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next"
 
-# port 0 followed over three multiframes to its first landings, then an HO rephase
-[[extra_bench]]
-top = "naknek_csf_long_tb"
-files = ["rtl/csf_clock_mux.sv", "rtl/csf_pipe.sv", "rtl/csf_sram_128x64.sv", "rtl/csf_engine_decide.sv",
-         "rtl/csf_engine_phase.sv", "rtl/csf_engine.sv", "rtl/naknek_csf.sv", "tb/csf_bench_pkg.sv",
-         "tb/naknek_csf_long_tb.sv"]
-plusargs = ["+test=landing"]

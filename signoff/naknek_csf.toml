@@ -78,8 +78,3 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next"
 
-# port 0 followed over three multiframes to its first landings, then an HO rephase
-[[extra_bench]]
-top = "naknek_csf_long_tb"
-files = ["tb/csf_bench_pkg.sv", "tb/naknek_csf_long_tb.sv"]
-plusargs = ["+test=landing"]

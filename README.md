@@ -48,7 +48,7 @@ open stand in `signoff/pending`.
 | latency, buffer read to output register | at most 10 cycles | 5 to 6 cycles on every port (monitor in the bench's workload run) | own check latency, RTL of e90e583 | met in simulation |
 | deskew range | 4 blocks at +/-100 ppm | passes | switchover bench run deskew, e90e583 | met in simulation |
 | hitless switchover, every action | into and out of AIS, OCI, LCK, LF, NOS | passes | switchover bench runs switch, e90e583 | met in simulation |
-| coverage | 90% of lines and branches | both levels pass with the long bench (own bench alone: lines 91.0%, branches 84.0% at the top) | sign-off coverage, e90e583 | met |
+| coverage | 90% of lines and branches | sign-off runs: lines 91.0%, branches 84.0% at the top; 98.1% and 94.9% with the long bench, kept out of sign-off because it made the mutant check take 2.4 h | sign-off coverage, e90e583 | open |
 | mutants | 26 of 30, 14 of 20 control | 15 of 30, 12 of 20 on the bench of 0c493cb; not measured on the current benches | mutant check, 0c493cb | open |
 | equivalence, csf_port netlist to RTL | proved | proved (exit 0) | e90e583 | met |
 | DRC, LVS, IR drop | no violation; 1.5% per level | csf_port LVS passes; DRC and IR in runs/signoff.rst | signoff-1, e90e583 | open |
