@@ -46,27 +46,27 @@ with no violation after 4 iterations (43 s). On extracted wires setup was
 lane resets into their synchronizers, and the Gray pointers between lanes and
 core, all of which the functional mode holds constant or cuts.
 
-run-2 to run-4: both modes
---------------------------
+route-2 to route-4: both modes
+------------------------------
 
 The cts, route and finish stages now load shift mode as scenes of its own at
 both corners, so the hold repair covers it (3,168 hold cells at cts against
-1,810). On run-2 the sign-off groups slack, electrical and clocks passed
+1,810). On route-2 the sign-off groups slack, electrical and clocks passed
 slack, 30 of 30 items, and failed electrical on ``port_buffers:
 scan_out[3]``: the stitcher connects each scan_out to its chain's last flop,
 and repair had buffered only three of the four. The stitch stage now puts a
-buffer of its own on every scan_out port (run-3). run-4 is the whole flow
+buffer of its own on every scan_out port (route-3). route-4 is the whole flow
 from synthesis on the RTL with the packed accumulators of csf_gmp_sweep,
-which reads -53.13 ps at the stitched placement against -2.60 ps for run-3.
+which reads -53.13 ps at the stitched placement against -2.60 ps for route-3.
 
 .. list-table:: Figures of the routed partition
    :header-rows: 1
 
    * - figure
      - route-1
-     - run-2
-     - run-3
-     - run-4
+     - route-2
+     - route-3
+     - route-4
    * - setup WNS / TNS at SS
      - +18.04 ps / 0
      - +26.72 ps / 0
@@ -118,7 +118,7 @@ which reads -53.13 ps at the stitched placement against -2.60 ps for run-3.
      - 24.8 / 34.6 ps
      - 42.3 / 46.7 ps
 
-The +2.19 ps of run-4 is lane2_data[47] into its receiver at FF, an input
+The +2.19 ps of route-4 is lane2_data[47] into its receiver at FF, an input
 with no minimum delay against the mean arrival of lane2_clk::
 
    128.17  clock network delay (propagated)     lane2_data[47] (in)
@@ -126,13 +126,13 @@ with no minimum delay against the mean arrival of lane2_clk::
      2.19  slack (MET)
 
 Inside the partition hold is +5.71 ps or more. The scan clock spread of
-run-4 comes from the balancing step: lane0_clk and lane1_clk came 12 and
+route-4 comes from the balancing step: lane0_clk and lane1_clk came 12 and
 15 ps short of core_clk with two buffers of about 31 ps each, and the routed
 tree of core_clk grew by another 10 ps against them. Cells are 16.4% SLVT
 (24,064 of 146,357 without fillers and taps), against 5.8% after synthesis.
 No signal wire lies above M6.
 
-.. list-table:: Wall time and peak memory of run-4, 6 threads
+.. list-table:: Wall time and peak memory of route-4, 6 threads
    :header-rows: 1
 
    * - stage
@@ -169,6 +169,16 @@ No signal wire lies above M6.
 In cts, about 8.5 minutes are setup repair in four scenes; in route, 4
 minutes are repair on the global routes and 1 minute the detailed route.
 
-Not run or not checked here: the whole sign-off (only slack and electrical of
-run-2 finished; clocks was cut short), IR drop, DRC of the GDS, flat timing
-with the top, and the top's own route on these views.
+The sign-off groups slack, electrical and clocks, run on route-4 alone
+(``--only slack,electrical,clocks -j 3``, 2 hours 8 minutes, mostly the
+clocks check's port audits), passed all three::
+
+   PASS  electrical   13 of 13 items passed, 1968 s
+   PASS  slack        30 of 30 items passed, 1977 s
+   PASS  clocks       25 of 25 items passed, 7655 s
+   figures: setup_slack_ns=0.006048 hold_slack_ns=0.004766 clock_skew_ns=0.04974
+            clock_slew_ps=37.052 port_skew_ns=0.034207
+
+Its clock_skew_ns is the scan clock over all six trees in shift mode. Not run
+or not checked here: the other sign-off groups (runs/signoff.rst has the
+whole run), and flat timing with the top.
