@@ -8,6 +8,9 @@ source $flow_dir/$level/clock_tree.tcl
 set ::clock_tree_built 1
 read_constraints
 read_constraints $::env(SHIFT_SDC) -mode shift
+if {[file exists $flow_dir/$level/budgets.tcl]} {
+  source $flow_dir/$level/budgets.tcl
+}
 
 # the router's own repair settings, from tools.mk
 eval $::env(REPAIR_SETTINGS)

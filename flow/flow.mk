@@ -34,8 +34,8 @@ floorplan_FILES = $($(1)_NETLIST) flow/floorplan.tcl flow/tracks.tcl flow/edge_p
 pdn_FILES = flow/pdn.tcl flow/$(1)/pdn.tcl
 place_FILES = flow/place.tcl $(wildcard flow/$(1)/pipes.tcl)
 stitch_FILES = flow/stitch.tcl flow/scan_stitch.tcl
-cts_FILES = flow/cts.tcl flow/figures.tcl flow/$(1)/clock_tree.tcl
-route_FILES = flow/route.tcl flow/figures.tcl $(wildcard flow/$(1)/route.tcl)
+cts_FILES = flow/cts.tcl flow/figures.tcl flow/$(1)/clock_tree.tcl $(wildcard flow/$(1)/budgets.tcl)
+route_FILES = flow/route.tcl flow/figures.tcl $(wildcard flow/$(1)/route.tcl flow/$(1)/budgets.tcl)
 finish_FILES = flow/finish.tcl flow/figures.tcl $(wildcard flow/$(1)/finish.tcl)
 
 .PHONY: FORCE ci csf_port-views $(FLOW_LEVELS) $(foreach level,$(FLOW_LEVELS),$(level)-check $(level)-check-faults $(level)-image \

@@ -2,6 +2,9 @@ set ::clock_tree_built 1
 set corners {slow fast}
 set modes {func shift}
 source [file dirname [info script]]/open.tcl
+if {[file exists $flow_dir/$level/budgets.tcl]} {
+  source $flow_dir/$level/budgets.tcl
+}
 
 # the router's own repair settings, from tools.mk
 eval $::env(REPAIR_SETTINGS)

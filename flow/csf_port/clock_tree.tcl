@@ -35,3 +35,43 @@ foreach clock $balanced_clocks {
   puts [format "clock tree: %s from %.1f to %.1f ps by %d buffers, %s at %.1f ps" \
     $clock $before [slow_arrival $clock] [expr {$count + 1}] $balance_clock $target]
 }
+
+# The stitch hung each lockup latch on the root net of the clock that launches into it, and the tree builder then
+# gave it a leaf of its own. Each latch is put back on the leaf that clocks the flop before it on the chain, so that
+# the two see one arrival.
+proc chain_driver {net} {
+  while {$net ne "NULL"} {
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq {} || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+set lockups 0
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match scan_lockup_* [$inst getName]]} {
+    continue
+  }
+  incr lockups
+  set flop [chain_driver [[$inst findITerm D] getNet]]
+  if {$flop eq {} || ![string match SDF* [[$flop getMaster] getName]]} {
+    error "clock tree: lockup latch [$inst getName] has no flop before it"
+  }
+  set leaf [[$flop findITerm CLK] getNet]
+  set pin [$inst findITerm CLK]
+  if {[$pin getNet] ne $leaf} {
+    $pin disconnect
+    $pin connect $leaf
+    incr moved
+  }
+}
+puts "clock tree: $moved of $lockups lockup latches moved to the leaf of the flop before them"
