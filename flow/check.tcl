@@ -625,7 +625,7 @@ proc next_on_chain {net} {
       lappend found [list flop $inst]
     } elseif {[string match DLL* $master] && $pin eq "D"} {
       lappend found [list lockup $inst]
-    } elseif {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend found {*}[next_on_chain [$output getNet]]
@@ -731,10 +731,10 @@ while {$nets ne {}} {
     set master [[$inst getMaster] getName]
     if {[[$iterm getMTerm] getName] eq "SE" && !$inverted} {
       dict set enabled [$inst getName] 1
-    } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [list [$output getNet] [expr {[string match INV* $master] ? !$inverted : $inverted}]]
+          lappend nets [list [$output getNet] [expr {[regexp {^(CK)?INV} $master] ? !$inverted : $inverted}]]
         }
       }
     }
