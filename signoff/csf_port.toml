@@ -1,5 +1,7 @@
 include = "signoff/csf_port.limits.toml"
 design = "designs/csf_port.json"
+# gate-level runs and decks on a routed netlist of 125,000 cells (or eight of them) outlast the default time-outs
+patience = 3
 
 [files]
 synth = "build/csf_port/synth/csf_port.v"

@@ -1,5 +1,7 @@
 include = "signoff/naknek_csf.limits.toml"
 design = "designs/naknek_csf.json"
+# gate-level runs and decks on a routed netlist of 125,000 cells (or eight of them) outlast the default time-outs
+patience = 3
 
 [files]
 synth = "build/naknek_csf/synth/naknek_csf.v"
