@@ -79,7 +79,9 @@ set strap_m7 {-width 0.032 -spacing 0.032 -pitch 0.768}
 # placement and repair
 set place_density 0.60
 set setup_margin 20
-set hold_margin 5
+# The detailed route took 9 ps of hold off a ring_clk path that the repair on global routes had left at
+# +5.9 ps (FF), so the repair keeps a wider margin here.
+set hold_margin 15
 
 # scan chains
 set scan_in_port scan_in
