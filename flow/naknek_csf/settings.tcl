@@ -79,10 +79,7 @@ set strap_m7 {-width 0.032 -spacing 0.032 -pitch 0.768}
 # placement and repair
 set place_density 0.60
 set setup_margin 20
-# The detailed route took 9 to 18 ps of hold off ring_clk paths that the repair on global routes had left
-# in hand, and the sign-off's timing read the worst of them 4.5 ps below the stage's own figure, so the
-# repair keeps a wider margin here.
-set hold_margin 30
+set hold_margin 15
 
 # scan chains
 set scan_in_port scan_in
