@@ -173,3 +173,58 @@ TNS at placement are with ideal clocks, and before timing repair up to place-2.
      - not finished
      - size passes
      - signoff.rst
+   * - route-5
+     - 8616e86
+     - csf_port
+     - routed, GDS, views
+     - +6.67
+     - 0
+     - +3.38 (FF, lane inputs against the pin)
+     - 6 edges at capacity after repair
+     - 0
+     - 23,474 um2, 55.4%
+     - csf_port_route.rst
+   * - route-2
+     - 8616e86
+     - naknek_csf
+     - routed, GDS
+     - +41.80
+     - 0
+     - -3.13 (FF, ring_clk)
+     - not recorded
+     - 0
+     - not recorded
+     - naknek_csf_route.rst
+   * - route-3
+     - bc72957
+     - naknek_csf
+     - routed, GDS, narrow sign-off
+     - +44.25
+     - 0
+     - +0.92 (FF); sign-off -3.55
+     - not recorded
+     - 0
+     - not recorded
+     - naknek_csf_route.rst
+   * - route-4
+     - e25f30b
+     - naknek_csf
+     - routed, GDS, narrow sign-off
+     - +13.90
+     - 0
+     - +4.70 (FF); sign-off -4.95
+     - not recorded
+     - 0
+     - not recorded
+     - naknek_csf_route.rst
+   * - route-5
+     - 4701b8e
+     - naknek_csf
+     - routed, GDS, narrow sign-off
+     - +36.67; sign-off +53.7
+     - 0
+     - +5.36 (FF); sign-off +1.3
+     - 22 edges at or over capacity after repair
+     - 0
+     - 352,639 um2, 84% of the core
+     - naknek_csf_route.rst

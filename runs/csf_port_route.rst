@@ -182,3 +182,68 @@ clocks check's port audits), passed all three::
 Its clock_skew_ns is the scan clock over all six trees in shift mode. Not run
 or not checked here: the other sign-off groups (runs/signoff.rst has the
 whole run), and flat timing with the top.
+
+route-5: lane inputs padded against the pin, lockup latches on their leaves
+---------------------------------------------------------------------------
+
+The top of route-1 missed hold by 150 ps (SS) on every lane data bit into
+the partitions. The top counts lane data from the lane clock at the
+partition's pin, while csf_port's own SDC counts them from its lane registers,
+which take that clock about 240 ps (SS) later through the lane tree and its
+balance buffers. The partition's timing view therefore carried the whole tree
+as a hold arc (+164 ps SS, +101 ps FF), which the top's channels could not pad
+for 2,112 bits.
+
+csf_port now pads these inputs itself. flow/csf_port/budgets.tcl, read behind
+the tree in the cts and route stages, adds a second hold arrival for
+lane*_data* at the lane clock's pin (``set_input_delay -min 0 -add_delay``
+without a reference pin). The SDC, the partition's sign-off budgets and the
+view scripts are unchanged. The cts stage's log shows the new arrival on
+lane0_data[0] before repair::
+
+   g_lane[0].u_rx.payload[0]$_DFF_P_/D (SDFHx1_ASAP7_75t_R)  259.79   30.72 -229.07 (VIOLATED)
+
+The same stage moves each scan lockup latch onto the clock leaf of the flop
+before it on the chain (``clock tree: 5 of 5 lockup latches moved``), which
+the floorplan check's scan_chains item asks for. That item then still failed,
+on 17,141 flops whose SE it could not trace to scan_en: the repair had put
+CKINVDC inverters on the enable tree, which the check's cell pattern did not
+accept. The pattern now takes them, and the item passes (four chains of 7,720
+and 7,721 flops).
+
+.. list-table:: route-4 against route-5 (stage figures, 8 threads)
+   :header-rows: 1
+
+   * - figure
+     - route-4
+     - route-5
+   * - setup WNS, SS
+     - +8.81 ps
+     - +6.67 ps
+   * - hold WNS, FF
+     - +2.19 ps
+     - +3.38 ps (with the pin arrival)
+   * - lane data hold arc in the view, SS / FF
+     - +164 / +101 ps
+     - -139 / -47 ps
+   * - hold buffers (cts, route)
+     - not counted
+     - 4,855 and 2,245
+   * - cell area, placed utilization
+     - 23,210 um2, 54.8%
+     - 23,474 um2, 55.4%
+   * - core_clk spread SS / FF
+     - 24.8 / 22.1 ps
+     - 25.1 / 22.3 ps
+   * - lane clock spread, worst, SS / FF
+     - not recorded
+     - 10.4 / 11.1 ps
+   * - router violations
+     - 0
+     - 0
+   * - cts, route, finish wall time
+     - 13:16, 9:11, 1:32 (6 threads)
+     - 9:37, 6:40, 1:01 (8 threads)
+
+The floorplan check on route-5 passes every item but utilization (55.4%
+against 57 to 59%).

@@ -81,3 +81,90 @@ the lane clock delay closed every slack in the stage figures (setup +43 ps,
 hold +20 / +3.5 ps, shift hold +39 / +8 ps); it is not a sign-off run. The fix
 belongs in the budgets between the levels and is open (doc/design_review.rst,
 Known weaknesses).
+
+route-2 to route-5: the hold misses closed
+------------------------------------------
+
+With the partition of route-5 (lane inputs padded inside csf_port, see
+csf_port_route.rst) the top's hold repair no longer spends its buffers on the
+lane data, and the stage figures of route-2 missed hold only on ring_clk.
+Four top layouts followed, each a whole flow of about six minutes on four to
+eight threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - hold after the global-route repair
+     - stage figures, setup SS / hold FF
+     - sign-off slack (narrow run)
+   * - route-2
+     - partition of route-5
+     - +5.86 ps
+     - +41.80 / -3.13 ps (ring_clk)
+     - not run
+   * - route-3
+     - hold margin 5 to 15 ps
+     - +19.01 ps
+     - +44.25 / +0.92 ps
+     - hold -3.55 ps, ring_in_data[1] into u_port0
+   * - route-4
+     - hold margin 30 ps
+     - +30.94 ps
+     - +13.90 / +4.70 ps
+     - hold -4.95 ps, ring_in_frame into u_port0; slew 0.324 ns on three hold buffers
+   * - route-5
+     - ring_in_* held against u_port0/ring_clk, slew worked to 280 ps, margin 15 ps
+     - +19.01 ps
+     - +36.67 / +5.36 ps
+     - setup +53.7 ps, hold +1.3 ps, slack and electrical pass
+
+The path that the margin could not reach has no hold buffer at all::
+
+   0.4322 ^ u_ring_node.request_data[51]$_DFFE_PP_/CLK   (reference of the input delay)
+   0.4653 v u_port0/ring_in_frame (csf_port)              data arrival time
+   0.4702   data required time (u_port0/ring_clk at 0.3665, hold arc 0.0957)
+  -0.0050   slack (VIOLATED)
+
+The SDC counts ring_in_* from the mean arrival of the top's ring registers,
+which lie 162 ps apart at FF (319 to 481 ps). The stage and the sign-off each
+pick the register nearest that mean as the reference, and their picks differ
+by about 10 ps, so the stage's repair saw slack where the sign-off saw none.
+flow/naknek_csf/budgets.tcl adds a hold arrival for ring_in_* against the clock
+at u_port0/ring_clk, which is earlier than any of those registers. The three
+hold buffers over the slew limit (0.3243 ns against 0.32 ns at SS) were placed
+by the repair on global routes and drove longer wires after the detailed
+route, so the repair in the top's cts and route stages works to 280 ps.
+
+.. list-table:: route-5, stage figures
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup WNS, func, SS / FF
+     - +36.67 / +193.59 ps
+   * - hold WNS, func, SS / FF
+     - +54.14 / +5.36 ps
+   * - shift mode, setup SS / hold FF
+     - +2,661.50 / +5.36 ps
+   * - hold buffers (cts, route)
+     - 1,608 and 2,378 (about 10,500 in route-1)
+   * - gcell edges at or over capacity, before and after repair
+     - 41 and 22
+   * - router violations
+     - 0
+   * - area
+     - 352,639 um2 of cells and macros, 84% of the core
+   * - wall time, floorplan to finish, 4 threads
+     - 6 minutes (cts 2:34, route 2:02)
+
+The sign-off's narrow run on route-5
+(``--only slack,electrical -j 2``)::
+
+   PASS  electrical   13 of 13 items passed, 468 s
+   FAIL  slack        36 of 37 items passed, 469 s
+           fail pending/*: nothing fails under the pending row naknek_csf:slack: remove the row
+   figures: period_ns=0.9771 setup_slack_ns=0.053652 hold_slack_ns=0.001322
+
+The row was removed. Hold at FF stands 1.3 ps inside the bar.
