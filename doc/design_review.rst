@@ -195,11 +195,11 @@ fixed yet.
   status_next_seen, where the plan and the RTL now leave it low; no case of
   the model has such a JC yet.
 - csf_port is far larger than planned (see runs/first_synthesis.rst).
-- At the top, the lane data into the partitions miss hold by up to 154 ps at
-  the slow corner and 105 ps at the fast one. The top's lane budget counts
-  from the lane clock at the partition's pin, while csf_port clocks its lane
-  registers about 240 ps later through its own tree, which the top's
-  reference does not include. Either csf_port pads its lane inputs against
-  its pin, or the chip's budget counts from the lane registers.
-- The routed partition uses 55% of its core against the 58% target, because
-  the tree and repair added less area than the 16% allowed for.
+- csf_port pads each lane's data against the lane clock at its own pin, a
+  bound that its layout adds to the SDC's (flow/csf_port/budgets.tcl), so
+  that the top can count lane data from the partition's pin. This costs
+  about 7,000 hold buffers in each partition and leaves the lane data a hold
+  arc of -139 ps at SS in the partition's view. A chip budget that counts
+  from the lane registers would make them unnecessary.
+- The routed partition uses 55.4% of its core against the 58% target,
+  because the tree and repair added less area than the 16% allowed for.

@@ -585,6 +585,13 @@ framer outputs have no register at the top, and 100 ps of their top budget
 is left to the port buffer and the wire in the top's strip. Minimum delays are
 0 ps at every port.
 
+The top has no register on the lane data and counts them from the lane clock
+at the partition's pin, while the partition's SDC counts them from its lane
+registers, about 240 ps (SS) further down its own tree. The partition's layout
+therefore also holds each lane's data against the clock at its pin, and pads
+the inputs by that tree's delay. The same holds at the top for ring_in_*,
+which the top's layout holds against u_port0's ring_clk pin.
+
 .. list-table:: csf_port port budgets
    :header-rows: 1
 
