@@ -165,7 +165,9 @@
   always @(posedge ring_clk) begin
     if (ring_words.size() > 0) {ring_in_frame, ring_in_data} <= ring_words.pop_front();
     else {ring_in_frame, ring_in_data} <= '0;
-    if (ring_out_frame === 1'b1) begin
+    // the ring's outputs mean nothing until its reset has acted
+    if (ring_rst_n !== 1'b1) capture_count = 0;
+    else if (ring_out_frame === 1'b1) begin
       if (capture_count != 0) bench_fail("ring answer cut short by a new frame bit");
       capture[0] = ring_out_data;
       capture_count = 1;
