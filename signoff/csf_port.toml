@@ -94,3 +94,27 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next"
 
+[[coverage.exclude]]
+module = "csf_trib_tracker"
+text = ["assign rx_entry = (d_omfi < 7'(SLOTS))", "assign tx_entry = (b_omfi < 7'(SLOTS))"]
+reason = "the flywheel's OMFI counts to MULTIFRAME - 1 and takes only a received OMFI below MULTIFRAME, at most 80 slots"
+
+[[coverage.exclude]]
+module = "csf_trib_tracker"
+text = ["found_slot_count = (hunt_slot[take_hunter] < 7'(SLOTS))"]
+reason = "a hunter's slot is its byte group (0 to 9) times 8 plus a lane of 0 to 7, so below 80"
+
+[[coverage.exclude]]
+module = "csf_trib_tracker"
+text = ["if (reg_index < 7'(T)) begin"]
+reason = "the register port loads a tributary index only below TRIBUTARIES, and an address above answers error"
+
+[[coverage.exclude]]
+module = "csf_slot_scan"
+text = ["assign pointer_entry = (pointer < 7'(SLOTS))"]
+reason = "the slot pointer wraps at SLOTS - 1"
+
+[[coverage.exclude]]
+module = "csf_ring_node"
+text = ["default: begin"]
+reason = "no input leads to the two unused codes of the ring side's state"

@@ -27,6 +27,8 @@
   logic [65:0] lane_data [PORTS][LANE_COUNT];
   real lane_period [PORTS][LANE_COUNT];
   real lane_phase [PORTS][LANE_COUNT];
+  // blocks still to be sent with an invalid sync header
+  int bad_headers [PORTS][LANE_COUNT];
   bit lanes_running;
   bit wait_for_clear;
   bit port_running [PORTS];
@@ -74,7 +76,15 @@
         end
       end
 
-      always @(posedge lane_clk[p][l]) lane_data[p][l] <= lane_block(p, l);
+      always @(posedge lane_clk[p][l]) begin : drive
+        bit [65:0] block;
+        block = lane_block(p, l);
+        if (bad_headers[p][l] > 0) begin
+          block[65:64] = 2'b00;
+          bad_headers[p][l]--;
+        end
+        lane_data[p][l] <= block;
+      end
     end
   end
 
@@ -243,16 +253,25 @@
   endfunction
 
   // set-up
+
+  // Port 0 has a clock of its own on every lane and carries the full range,
+  // lanes at +100 and -100 ppm. The other ports share one nominal lane clock:
+  // each clock edge at a time of its own costs the simulator a pass over the
+  // design, and in a run of some microseconds 100 ppm moves a lane by less
+  // than a block.
   function automatic void set_clocks();
     int spread;
     for (int p = 0; p < PORTS; p++) begin
       for (int l = 0; l < LANE_COUNT; l++) begin
-        spread = ((p * 4 + l) * 53 + 17) % 201 - 100;
-        lane_period[p][l] = LANE_PERIOD * (1.0 - spread * 1.0e-6);
-        lane_phase[p][l] = LANE_PERIOD * (((p * 4 + l) * 37) % 100) / 100.0;
+        lane_period[p][l] = LANE_PERIOD;
+        lane_phase[p][l] = LANE_PERIOD * 0.61;
       end
     end
-    // port 0 carries the full range: lanes at +100 and -100 ppm
+    for (int l = 0; l < LANE_COUNT; l++) begin
+      spread = (l * 53 + 17) % 201 - 100;
+      lane_period[0][l] = LANE_PERIOD * (1.0 - spread * 1.0e-6);
+      lane_phase[0][l] = LANE_PERIOD * ((l * 37) % 100) / 100.0;
+    end
     lane_period[0][1] = LANE_PERIOD * (1.0 - 100.0e-6);
     lane_period[0][2] = LANE_PERIOD * (1.0 + 100.0e-6);
   endfunction
@@ -377,7 +396,7 @@
 
   // wait for a word of the output frame with the given OMFI
   task automatic wait_frame_place(int port, int omfi, int word);
-    for (int waited = 0; waited < 3 * layout.frame_cycles; waited++) begin
+    for (int waited = 0; waited < 6 * layout.frame_cycles; waited++) begin
       if (checkers[port].frame_open && checkers[port].frame_omfi == omfi && checkers[port].word >= word) return;
       @(posedge core_clk);
     end
@@ -439,7 +458,10 @@
     wait_for_clear = 1;
     case_active = 0;
     lanes_running = 1;
-    for (int p = 0; p < PORTS; p++) port_running[p] = 1;
+    for (int p = 0; p < PORTS; p++) begin
+      port_running[p] = 1;
+      for (int l = 0; l < LANE_COUNT; l++) bad_headers[p][l] = 0;
+    end
     clocks_ready = 0;
     capture_count = 0;
     ring_tag = 0;

@@ -309,6 +309,11 @@ package csf_bench_pkg;
 
     int first_multiframe;
 
+    // HO frames, by number, whose FAS is zero, and frames whose payload
+    // carries a FAS pattern at the given byte
+    bit fas_broken[int];
+    int false_fas_at[int];
+
     function new(csf_layout layout, int first_frame);
       this.layout = layout;
       first_multiframe = first_frame / layout.multiframe;
@@ -422,6 +427,13 @@ package csf_bench_pkg;
         end
       end
 
+      if (fas_broken.exists(number)) begin
+        for (int i = 0; i < 6; i++) record.data[i] = 8'h00;
+      end
+      if (false_fas_at.exists(number)) begin
+        for (int i = 0; i < 6; i++) record.data[false_fas_at[number] + i] = (i < 3) ? 8'hF6 : 8'h28;
+      end
+
       foreach (tributaries[i]) begin
         tributary = tributaries[i];
         tributary.position = at[tributary.index];
@@ -460,6 +472,9 @@ package csf_bench_pkg;
     int frame_offset;
     int am_period;
     int slip_stripes;
+    // bytes of the first frame left out, in whole stripes
+    int skip_bytes;
+    bit inject_marker[4];
     int lane_row[4];
     real lane_skew[4];
     bit [63:0] scrambler[4];
@@ -478,7 +493,9 @@ package csf_bench_pkg;
       frame = null;
       frame_offset = 0;
       slip_stripes = 0;
+      skip_bytes = 0;
       for (int lane = 0; lane < 4; lane++) begin
+        inject_marker[lane] = 0;
         lane_row[lane] = 0;
         lane_skew[lane] = 0.0;
         scrambler[lane] = 64'h0123_4567_89AB_CDEF + 64'(lane);
@@ -511,9 +528,9 @@ package csf_bench_pkg;
           credit -= 1.0;
           kind = ROW_DATA;
           if (frame == null || frame_offset == layout.frame_bytes) begin
+            frame_offset = (frame == null) ? skip_bytes : 0;
             frame = source.make_frame();
             frame_data = frame.data;
-            frame_offset = 0;
           end
           // a slip drops whole stripes, so the frame moves against the receiver's flywheel
           if (slip_stripes > 0 && frame_offset + 64 <= layout.frame_bytes) begin
@@ -571,6 +588,12 @@ package csf_bench_pkg;
       row = lane_row[lane];
       if (now < due(lane, row)) begin
         return block_for(lane, ROW_IDLE, '0);
+      end
+      // an injected marker goes ahead of the lane's row, which then runs a
+      // block late until an idle row is dropped
+      if (inject_marker[lane]) begin
+        inject_marker[lane] = 0;
+        return block_for(lane, ROW_MARKER, '0);
       end
       while (rows_made <= row + 1) make_row();
       // a lane that has fallen a whole row behind drops an idle row

@@ -11,8 +11,8 @@ module naknek_csf_tb;
   localparam int AM_PERIOD = 4096;
   localparam int TRIBUTARIES = 80;
   localparam real WATCHDOG_US = 60.0;
-  // the ring runs at 500 MHz while a run only sets up and reads registers
-  localparam real CONFIG_RING_PERIOD = 2.0;
+  // the ring runs at 1 GHz while a run only sets up and reads registers
+  localparam real CONFIG_RING_PERIOD = 1.0;
 
   string test_name;
   string case_name;
@@ -38,13 +38,32 @@ module naknek_csf_tb;
   real main_cm [PORTS] = '{15000.5, 15100.0, 14528.0, 14650.6, 15200.0, 14900.25, 15000.0, 14528.3};
   // low rates too, so that the Cm bits at 4096 and 8192 are clear in some
   real action_cm [PORTS] = '{0.0, 14578.0, 10000.0, 14678.0, 14728.0, 3000.25, 14828.0, 14878.0};
+  // In variant 0 the main tributaries of ports 1 and 5 are wide, on 48 and 32
+  // slots, and these ports run three frames ahead of the others in the
+  // multiframe, so that an LO FAS found after their first boundary is checked
+  // at its next places before the run ends. Of their tributaries only the
+  // main one has its JC seen before that boundary.
+  int wide_first [PORTS] = '{-1, 31, -1, -1, -1, 0, -1, -1};
+  int wide_last [PORTS] = '{-1, 77, -1, -1, -1, 30, -1, -1};
+  real wide_cm [PORTS] = '{0.0, 15100.0, 0.0, 0.0, 0.0, 14900.0, 0.0, 0.0};
+  // the LO FAS missing first after the one found: the second on port 1, the
+  // first on port 5
+  int wide_missing [PORTS] = '{0, 4, 0, 0, 0, 3, 0, 0};
+  localparam int WIDE_STAT = 5;
+  // bytes of a wide tributary between the first boundary and its LO FAS,
+  // enough for a hunter to start on it
+  localparam int LO_LEAD = 1500;
 
   function automatic void build_traffic(int first_omfi, int variant);
     int slots[$];
+    int shift;
     csf_tributary made;
     layout = new(ROW_WORDS, MULTIFRAME, AM_PERIOD);
     for (int p = 0; p < PORTS; p++) begin
-      sources[p] = new(layout, first_omfi + p * MULTIFRAME * 3);
+      // in variant 0 the ports with wide tributaries start three frames later
+      // in the multiframe, in variant 1 port 7 a frame earlier
+      shift = (variant == 0 && wide_first[p] >= 0) ? 3 : ((variant == 1 && p == 7) ? -1 : 0);
+      sources[p] = new(layout, first_omfi + shift + p * MULTIFRAME * 3);
       if (p == 0) begin
         slots = '{79};
         made = tributary(sources[p], 23, slots, main_cm[0], 2000, 200);
@@ -64,10 +83,22 @@ module naknek_csf_tb;
         made = tributary(sources[p], 5, slots, 14650.6, 300, 250);
       end
       else begin
-        // port 4 puts its main tributary on two slots of byte lane 10
-        if (p == 4) slots = '{34, 74, 79};
-        else slots = '{10 * p + 6, 10 * p + 7, 79};
-        made = tributary(sources[p], main_index[p], slots, main_cm[p], 1000 * p, 7 * p);
+        if (variant == 0 && wide_first[p] >= 0) begin
+          slots.delete();
+          slot_range(slots, wide_first[p], wide_last[p]);
+          slots.push_back(79);
+          made = tributary(sources[p], main_index[p], slots, wide_cm[p], 0, 0);
+          made.stat = WIDE_STAT;
+          place_lo_fas(made, first_omfi + shift);
+          made.broken_fas_from = wide_missing[p];
+          made.broken_fas_until = wide_missing[p] + 1;
+        end
+        else begin
+          // port 4 puts its main tributary on two slots of byte lane 10
+          if (p == 4) slots = '{34, 74, 79};
+          else slots = '{10 * p + 6, 10 * p + 7, 79};
+          made = tributary(sources[p], main_index[p], slots, main_cm[p], 1000 * p, 7 * p);
+        end
         slots.delete();
         slot_range(slots, 10 * p - 2 + 4 * variant, 10 * p + 1 + 4 * variant);
         made = tributary(sources[p], side_index[p], slots, 14400.0 + 97.0 * p, 500, 11 * p);
@@ -80,10 +111,11 @@ module naknek_csf_tb;
           slots = '{5};
           made = tributary(sources[p], 6, slots, 14600.0, 1200, 9);
         end
-        // a tributary of port 3 whose JC comes in the second frame of the multiframe
+        // a tributary of port 3 whose JC comes in the second frame of the
+        // multiframe, where it announces a decrement
         if (p == 3) begin
           slots = '{1};
-          made = tributary(sources[p], 14, slots, 14528.0, 800, 5);
+          made = tributary(sources[p], 14, slots, 14528.5, 800, 5);
         end
       end
       lanes[p] = new(sources[p], LANE_PERIOD, core_period, 0.0);
@@ -96,6 +128,29 @@ module naknek_csf_tb;
     lanes[0].lane_skew[1] = 4.0 * LANE_PERIOD;
     lanes[0].lane_skew[2] = 1.0 * LANE_PERIOD;
     lanes[0].lane_skew[3] = 3.0 * LANE_PERIOD;
+    // Port 7 enters the stream 2,048 bytes before a FAS, and a FAS pattern in
+    // the payload there gives a false candidate, so its frame is found a frame
+    // after the other ports'. The FAS of its next boundary frame is missing,
+    // which must not lose the frame.
+    if (variant == 1) begin
+      lanes[7].skip_bytes = layout.frame_bytes - 2048;
+      sources[7].false_fas_at[sources[7].next_frame] = layout.frame_bytes - 1000;
+      sources[7].fas_broken[sources[7].next_frame + 5] = 1;
+    end
+  endfunction
+
+  // LO position and frame number at the first HO frame, for a tributary of
+  // integral Cm, such that the LO FAS with MFAS 2 comes LO_LEAD bytes after the
+  // first boundary
+  function automatic void place_lo_fas(csf_tributary made, int first_omfi);
+    longint data_words;
+    int cm;
+    int bytes;
+    cm = int'(made.cm_mean);
+    data_words = cm - longint'(first_omfi) * layout.passes * cm / layout.pm;
+    bytes = made.width * int'(data_words) + LO_LEAD;
+    made.position = (LO_FRAME_BYTES - bytes % LO_FRAME_BYTES) % LO_FRAME_BYTES;
+    made.lo_frame = 2 - (made.position + bytes) / LO_FRAME_BYTES;
   endfunction
 
   // Sustained traffic on all ports with the throughput figure. Every port has
@@ -117,12 +172,24 @@ module naknek_csf_tb;
     sources[6].owner_of[action_index[6]].broken_fas_from = 0;
     ring_period = config_ring_period;
     power_up();
-    // actions first, as they need the JC of slots 75 to 78
+    // Port 0's actions first, as they need the JC of slots 75 to 78, then the
+    // wide tributaries, whose frames come three frames early, and then the
+    // other actions, which need the JC of slot 78. The wide ones are
+    // configured in the SRAM but not enabled. Slot 76 of port 2 names
+    // tributary 100, at or above TRIBUTARIES, so the port must take it as
+    // unused.
     set_action(0, 2, MODE_LCK);
     set_action(0, 3, MODE_OCI);
     set_action(0, 0, MODE_LOCAL_FAULT);
-    for (int p = 0; p < PORTS; p++) set_action(p, action_index[p], action_mode[p]);
-    for (int p = 0; p < PORTS; p++) map_tributary(p, main_index[p]);
+    set_action(0, action_index[0], action_mode[0]);
+    for (int p = 0; p < PORTS; p++) begin
+      if (wide_first[p] < 0) continue;
+      map_tributary(p, main_index[p]);
+      set_channel(p, main_index[p], 0, 0, 0);
+    end
+    ring_write(hop_of(2), 16'd76, 64'h80 | 64'd100);
+    for (int p = 1; p < PORTS; p++) set_action(p, action_index[p], action_mode[p]);
+    for (int p = 0; p < PORTS; p++) if (wide_first[p] < 0) map_tributary(p, main_index[p]);
     for (int p = 1; p < PORTS; p++) map_tributary(p, side_index[p]);
     map_tributary(3, 14);
     map_tributary(6, 6);
@@ -152,6 +219,16 @@ module naknek_csf_tb;
     check_no_update(0, 2);
     check_no_update(0, 0);
     for (int p = 0; p < PORTS; p++) check_no_update(p, action_index[p]);
+    // The LO FAS of port 1's wide tributary was found after the boundary and
+    // met at its next place; one miss at the place after does not lose it.
+    // Port 5's missed the place after the found one, so it is hunted again.
+    // Both hunt only with their Cm known.
+    for (int p = 0; p < PORTS; p++) begin
+      if (wide_first[p] >= 0 && checkers[p].cm_force[main_index[p]] == 0)
+        bench_fail($sformatf("port %0d: no Cm in force for its wide tributary after the boundary", p));
+    end
+    check_lo_frame(1, main_index[1], 1);
+    check_lo_frame(5, main_index[5], 0);
   endtask
 
   task automatic set_action(int port, int index, int mode);
@@ -172,14 +249,23 @@ module naknek_csf_tb;
                            channel, port, index, value));
   endtask
 
-  // each domain's reset alone in traffic, each followed by an access in its
-  // first cycle: ring reset, one lane of every port, then the core
-  int lane_to_reset [PORTS] = '{3, 0, 2, 1, 0, 3, 1, 2};
+  // tributary register: LO in frame, and when it is, the STAT of the input
+  task automatic check_lo_frame(int port, int index, bit in_frame);
+    bit [63:0] value;
+    ring_read(hop_of(port), 16'h0200 + 16'(index), value);
+    if (value[17] != in_frame || (in_frame && int'(value[16:14]) != sources[port].owner_of[index].stat))
+      bench_fail($sformatf("port %0d tributary %0d: LO frame %0d, STAT %0d, expected LO frame %0d", port, index,
+                           value[17], value[16:14], in_frame));
+  endtask
+
+  // Each domain's reset alone in traffic, each followed by an access in its
+  // first cycle: ring reset, one lane of most ports, then the core. Ports 4
+  // and 7 (-1) meet lane faults instead of the lane reset.
+  int lane_to_reset [PORTS] = '{3, 0, 2, 1, -1, 3, 1, -1};
 
   task automatic run_resets();
     int lost_before [PORTS];
     int lost_count [PORTS];
-    int reset_lane [PORTS];
     int result;
     bit [63:0] value;
     build_traffic(MULTIFRAME - 4, 1);
@@ -231,28 +317,39 @@ module naknek_csf_tb;
     wait_normal(0, PORTS - 1, 1, 6);
     strict(0, PORTS - 1, 1);
 
-    // one lane of every port in reset, all four lane numbers among the ports:
-    // the HO overhead from the flywheel and ODUk-AIS on every tributary; the
-    // design holds the Cm in force of the first whole multiframe, so the reset
-    // comes after that boundary
+    // One lane in reset on each port but 4 and 7, all four lane numbers among
+    // the ports: the HO overhead from the flywheel and ODUk-AIS on every
+    // tributary. The design holds the Cm in force of the first whole
+    // multiframe, so the reset comes after that boundary. Meanwhile lane 2 of
+    // port 4 runs ahead of the others until its buffer overflows, and a frame
+    // later lane 0 sends invalid sync headers; port 7 gets a marker on lane 1
+    // alone.
     while (checkers[0].multiframes < 1) wait_frames(1);
+    check_port_state(7, 10'h020, 10'h020);
+    ring_write(hop_of(4), 16'h0100, 64'h1FFF);
+    ring_write(hop_of(7), 16'h0100, 64'h1FFF);
     for (int p = 0; p < PORTS; p++) begin
-      reset_lane[p] = lane_to_reset[p];
       checkers[p].allow_lost = 1;
       checkers[p].allow_mixed = 1;
       lost_before[p] = checkers[p].frames_lost;
-      lane_rst_n[p][reset_lane[p]] = 0;
+      if (lane_to_reset[p] >= 0) lane_rst_n[p][lane_to_reset[p]] = 0;
     end
-    wait_frames(2);
+    lanes[4].lane_skew[2] -= 24.0 * LANE_PERIOD;
+    lanes[7].inject_marker[1] = 1;
+    wait_frames(1);
+    // long enough for 16 invalid headers in one window of 64, however the windows fall
+    bad_headers[4][0] = 40;
+    wait_frames(1);
     @(posedge lane_clk[0][3]);
     #0.1;
-    for (int p = 0; p < PORTS; p++) lane_rst_n[p][reset_lane[p]] = 1;
+    for (int p = 0; p < PORTS; p++) if (lane_to_reset[p] >= 0) lane_rst_n[p][lane_to_reset[p]] = 1;
     ring_access(0, 0, 16'h0101, '0, result, value);
     if (result != RING_DONE) bench_fail($sformatf("state read after lane reset: %s", result_name(result)));
     for (int p = 0; p < PORTS; p++) begin
+      if (lane_to_reset[p] < 0) continue;
       if (p != 0) ring_read(hop_of(p), 16'h0101, value);
       if (value[5]) bench_fail($sformatf("port %0d still in frame after a lane reset", p));
-      if (checkers[p].frames_lost - lost_before[p] < 1) bench_fail($sformatf("port %0d: no lost-frame signal while lane %0d was in reset", p, reset_lane[p]));
+      if (checkers[p].frames_lost - lost_before[p] < 1) bench_fail($sformatf("port %0d: no lost-frame signal while lane %0d was in reset", p, lane_to_reset[p]));
       foreach (sources[p].tributaries[i]) begin
         int t;
         t = sources[p].tributaries[i].index;
@@ -261,6 +358,12 @@ module naknek_csf_tb;
       end
     end
     check_alarms(0, 13'h0200, 13'h0200);
+    // port 4: lane 0 lock lost, lane 2 overflow, HO frame lost; port 7:
+    // deskew error and HO frame lost
+    check_alarms(4, 13'h0241, 13'h0241);
+    check_alarms(7, 13'h0300, 13'h0300);
+    if (checkers[4].frames_lost == lost_before[4]) bench_fail("port 4: no lost-frame signal after the overflow");
+    if (checkers[7].frames_lost == lost_before[7]) bench_fail("port 7: no lost-frame signal after the deskew error");
 
     // core reset, then accesses in the first ring cycle after it and after the
     // SRAM clear; every port sends the lost-frame signal until the deskew meets
@@ -294,18 +397,50 @@ module naknek_csf_tb;
     end
   endtask
 
-  // core reset of eight cycles at each ring cycle of a ring write, with the
-  // lanes stopped: the write is either done and answered done, or not done
-  // and answered error, and never hangs. Then the register map of every node.
+  // Scan mode takes every clock root to scan_clk, held low here, so the
+  // output cadence stops until the mode is left. The mode changes while
+  // core_clk and ring_clk are low, and the lanes are stopped.
+  task automatic check_scan_mode();
+    bit [1:0] seen;
+    @(negedge ring_clk);
+    @(negedge core_clk);
+    #0.1;
+    scan_mode = 1;
+    seen = '0;
+    repeat (12) begin
+      @(posedge core_clk);
+      seen[tx_valid[0] === 1'b1 ? 1 : 0] = 1'b1;
+    end
+    if (seen[0] && seen[1]) bench_fail("tx_valid moved in scan mode");
+    @(negedge ring_clk);
+    @(negedge core_clk);
+    #0.1;
+    scan_mode = 0;
+    seen = '0;
+    repeat (12) begin
+      @(posedge core_clk);
+      seen[tx_valid[0] === 1'b1 ? 1 : 0] = 1'b1;
+    end
+    if (!(seen[0] && seen[1])) bench_fail("tx_valid stands still after scan mode");
+  endtask
+
+  localparam int RING_RESET_STEPS = 12;
+
+  // Scan mode first. Then, with the lanes stopped, a core reset of eight
+  // cycles at each ring cycle of a ring write: the write is either done and
+  // answered done, or not done and answered error, and never hangs. Then ring
+  // resets across a read, and the register map of every node.
   task automatic run_ring_core();
     int result;
     int done_count;
     int error_count;
+    int lost_count;
     bit [63:0] value;
     bit [63:0] written;
     lanes_running = 0;
     wait_for_clear = 0;
     power_up();
+    check_scan_mode();
     done_count = 0;
     error_count = 0;
     for (int step = 0; step < sweep_steps; step++) begin
@@ -332,6 +467,34 @@ module naknek_csf_tb;
     $display("ring writes cut by core reset: %0d done, %0d error", done_count, error_count);
     if (error_count == 0) bench_fail("no core reset met a waiting ring request");
     if (done_count == 0) bench_fail("no ring write completed ahead of the core reset");
+
+    // Ring resets at each ring cycle of a tributary read of port 0, some of
+    // them while its core side serves the read: a read that is cut is lost,
+    // and the next request must be served. The wait for an answer covers a
+    // whole round trip.
+    ring_period = config_ring_period;
+    ring_timeout_cycles = 60;
+    lost_count = 0;
+    for (int step = 0; step < RING_RESET_STEPS; step++) begin
+      fork
+        ring_access(0, 0, 16'h0200 + 16'(step), '0, result, value);
+        begin
+          while (ring_in_frame !== 1'b1) @(posedge ring_clk);
+          repeat (step) @(posedge ring_clk);
+          #(config_ring_period / 4.0);
+          ring_rst_n = 0;
+          repeat (2) @(posedge ring_clk);
+          #(config_ring_period / 4.0);
+          ring_rst_n = 1;
+        end
+      join
+      answer_words.delete();
+      capture_count = 0;
+      if (result != RING_DONE) lost_count++;
+      ring_read(0, 16'h0200 + 16'(step), value);
+    end
+    ring_timeout_cycles = RING_TIMEOUT_CYCLES;
+    if (lost_count == 0) bench_fail("no ring reset cut a tributary read");
 
     ring_period = config_ring_period;
     @(posedge ring_clk);

@@ -3,6 +3,7 @@
 # Runs are plusargs strings; with none given, the sign-off list below. --long
 # takes the long bench (naknek_csf_long_tb) and its runs instead.
 # Usage, from anywhere: tb/run_bench.sh [--long] ["+test=resets" ...]
+# BENCH_BUILD_DIR moves the builds from build/tb.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -23,7 +24,7 @@ if [ $# -gt 0 ]; then
   runs=("$@")
 fi
 
-build=build/tb/$top
+build=${BENCH_BUILD_DIR:-build/tb}/$top
 mkdir -p $build
 # the build follows the sign-off bench check: C++ at -O1, four groups
 verilator --cc --main --exe --timing --timescale 1ns/1ps --top-module $top --prefix Vbench -o bench \
