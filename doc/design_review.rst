@@ -195,6 +195,15 @@ fixed yet.
   status_next_seen, where the plan and the RTL now leave it low; no case of
   the model has such a JC yet.
 - csf_port is far larger than planned (see runs/first_synthesis.rst).
+- Each slot keeps its own copy of its tributary's LO position. A slot that
+  joins a tributary whose Cm is already known starts from a stale copy, and
+  the LO correction moves every copy by the same offset, so the copies never
+  agree and the tributary's LO frame is not found until the HO frame
+  rephases or the core is reset. The bench writes each tributary's slots
+  lowest first, which avoids it; written highest first, every port of the
+  switchover bench failed with "LO frame not found". Software that adds
+  slots to a running tributary can meet it. No bench run in CI covers this
+  order, and the RTL is unchanged.
 - csf_port pads each lane's data against the lane clock at its own pin, a
   bound that its layout adds to the SDC's (flow/csf_port/budgets.tcl), so
   that the top can count lane data from the partition's pin. This costs
