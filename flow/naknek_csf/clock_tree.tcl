@@ -536,6 +536,11 @@ foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
   $clock_pin disconnect
   $clock_pin connect [[$driver findITerm CLK] getNet]
+
+  # The stitch placed it between its two flops, which can be far from the leaf that now clocks it (62.8 ps of
+  # slew at TT on a small tree of the ring reset pipes), so it moves beside its flop.
+  set box [$driver getBBox]
+  $inst setLocation [$box xMax] [$box yMin]
 }
 
 # Each SRAM gets a buffer of its own beside its clock pins, a sibling of the leaf buffer nearest to them on
