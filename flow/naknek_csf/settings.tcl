@@ -79,7 +79,9 @@ set strap_m7 {-width 0.032 -spacing 0.032 -pitch 0.768}
 # placement and repair
 set place_density 0.60
 set setup_margin 20
-set hold_margin 15
+# The sign-off's timing reads hold into the register files a few ps below the stage's own figure (their
+# view is typical only and derated at every corner), and route-6 missed by 0.7 ps there.
+set hold_margin 30
 
 # scan chains
 set scan_in_port scan_in
