@@ -111,3 +111,71 @@ so the renamed nets read, and the routed top has no marker, open or short.
 Not judged in either whole run by the session's end: gatesim, rtl, drc, routing,
 the timing checks' verdicts, power and ir (at the top), coverage, mutants and
 levels.
+
+signoff-2: whole runs on route-5 of both levels
+===============================================
+
+The layouts of csf_port route-5 and of the top route-5 were run whole:
+``signoff run signoff/csf_port.toml -j 4`` from commit 6c3d729, and
+``signoff run signoff/naknek_csf.toml -j 8`` from commit 86ff3b7 (the same
+layout, with the bench's ring monitor fixed, see below), each from a clean
+checkout of its commit that shared the build folder. The machine has 15 cores
+and 48 GB. The partition's run holds 19 GB in its own process, and its gate
+and activity builds take 8 to 14 GB each.
+
+naknek_csf
+----------
+
+Three starts of the top's run were stopped, two by a watch on free memory
+(09:03 and 09:52, while other work ran beside the partition's run) and the
+last by hand after 50 minutes. By the DRC check's rule (a fifth of the die's
+windows of 10 um) the top's deck would run on about 850 windows, and one
+window of csf_port took 1 minute 21 seconds and 0.45 GB on its own core, so
+the run would have needed about three hours with the machine to itself, which
+the session did not have. The checks that had ended::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 72 s
+   PASS  structure    7 of 7 items passed, 79 s
+   PASS  placement    4 of 4 items passed, 81 s
+   PASS  design       14 of 14 items passed, 86 s
+   PASS  grid         7 of 7 items passed, 221 s
+   PASS  equiv        6 of 6 items passed, 299 s
+   PASS  parasitics   3 of 3 items passed, 325 s
+   PASS  electrical   13 of 13 items passed, 326 s
+   PASS  slack        36 of 36 items passed, 327 s
+   PASS  corners      11 of 11 items passed, 332 s
+   PASS  rtl          6 of 6 items passed, 348 s
+   PASS  crossings    8 of 8 items passed, 357 s
+   PASS  macros       11 of 11 items passed, 558 s
+   PASS  bench        41 of 41 items passed, 1053 s
+   PASS  gatesim      8 of 8 items passed, 1297 s
+   PASS  routing      6 of 6 items passed, 1391 s
+   OPEN  coverage     2 of 3 items passed, 1684 s
+           fail branches: 83.951 % (at least 90), 612 of 729 covered
+   ERROR ir           0 of 1 items passed, 1714 s
+   FAIL  power        35 of 36 items passed, 1714 s
+           fail period/ring_clk: the workload test=workload runs ring_clk at 2 ns, and the mode func signs it off at 10 ns
+   FAIL  clocks       8 of 10 items passed, 1996 s
+           fail slew/func/TT: 62.838 ps (at most 60), scan_lockup_33_1/CLK; 1 of 3814 pins over
+   PASS  exceptions   3 of 3 items passed, 1997 s
+   PASS  constrained  19 of 19 items passed, 1998 s
+   PASS  sdc          56 of 56 items passed, 2042 s
+
+Not reached: drc, lvs, mutants, levels, goals, faults. The first start (from
+6c3d729) had failed gatesim on every run, from all ones and from random
+starts::
+
+   fail synth/test=ring_core: fails from ones: BENCH FAIL: ring answer cut short by a new frame bit
+
+The bench's ring monitor read ring_out_frame before the ring's reset had
+acted; it now clears its capture while ring_rst_n is low (commit 86ff3b7),
+and the gate-level runs pass. The power check needs the workload to run
+ring_clk at the signed-off 10 ns, while the workload configures its ports
+over a 1 to 2 ns ring to stay short; run at 10 ns
+(``+test=workload +ring_ns=10``) it misses its own schedule and stops at its
+60 us watchdog, so power and IR drop of the top stay open. The slew at the
+lockup latch was fixed in the layout (the latch now stands beside the flop
+whose clock leaf it shares, route-6), and a hold miss of 0.67 ps at FF into a
+register file's data pin that route-6 then showed was closed by a wider hold
+margin (route-7).

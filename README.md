@@ -13,7 +13,7 @@ in ASAP7 at 1.0234 GHz: eight hardened copies of `csf_port` and the top
 
 ![naknek_csf routed](runs/naknek_csf_routed.png)
 
-naknek_csf routed (run route-1 of the top, commit e90e583): the eight csf_port
+naknek_csf routed (run route-7 of the top, commit d8c4a10): the eight csf_port
 copies in a row, the top column with the ten register files between u_port3
 and u_port4, and the south strip with the bus pipeline and the clock trunk.
 
@@ -25,33 +25,34 @@ recorded in [runs/](runs/README.rst).
 ## Targets and results
 
 Figures come from the runs in [runs/](runs/README.rst); each names the commit
-it ran on. Nothing is signed off: the whole sign-off runs of both levels
-(signoff-1) were stopped before their verdicts, with the checks that had
-ended and their failures in runs/signoff.rst, and the items below marked
-open stand in `signoff/pending`.
+it ran on. Nothing is signed off. The whole sign-off run of csf_port
+(signoff-2) and the partial ones of the top are in runs/signoff.rst, and the
+items below marked open stand in `signoff/pending`.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| throughput per port | 956 words in every 1,195-cycle frame | 956 (bench run workload) | sign-off bench, e90e583 | met in simulation |
-| core_clk setup, 977.1 ps, SS, 5% OCV | slack >= 0 | csf_port +8.81 ps, top +76.89 ps (routed, extracted, stage figures) | route-4, route-1, e90e583 | met at the flow; sign-off figures in runs/signoff.rst |
-| hold, FF (and SS) | slack >= 0 | csf_port +2.19 ps; top -153.90 ps SS, -108.65 ps FF on the lane data into the partitions, -86.81 ps in shift mode | route-4, route-1, e90e583 | open (top lane budget) |
-| csf_port size | about 26,000 cells; size bar 78,000 | 125,147 cells at synthesis, 124,890 by the sign-off count | synthesis and signoff-1, e90e583 | open |
-| naknek_csf size | about 12,000 cells and 10 SRAMs | passes the size check | signoff-1, e90e583 | met |
-| partition utilization | 58% | 55% routed (52.6% placed) | route-4, e90e583 | open |
-| outline | about 4:1 | 1,249.92 x 335.616 um, 3.72:1 | place-4, e90e583 | met |
-| channels between partitions | at most 12 um | 10.08 um | place-4, e90e583 | met |
-| SLVT share | at most 25% | csf_port 5.8% at synthesis | synthesis, e90e583 | met at synthesis; routed figure not measured |
-| core_clk skew in csf_port | 50 ps (of the block's 100 ps) | 24.8 ps SS, 22.1 ps FF | route-4, e90e583 | met in the partition; the block figure (flat) not measured |
-| lane clock skew in csf_port | 80 ps | at most 8.8 ps | route-4, e90e583 | met |
-| core_clk insertion from the block pin | at most 595 ps | about 563 ps at SS to the latest register (trunk 309 ps plus the partition's view) | route-1, e90e583 | met by the stage's own measure; flat figure not measured |
-| Gray buses | 250 ps spread, 900 ps launch to capture | not measured on the routed layout | | open |
+| throughput per port | 956 words in every 1,195-cycle frame | 956 (bench run workload) | sign-off bench, 5e445f8 | met in simulation |
+| core_clk setup, 977.1 ps, SS, 5% OCV | slack >= 0 | csf_port -0.41 ps (core_rst_n into one lane buffer register, 1 of 61,809 endpoints); top +52.6 ps | signoff-2 (csf_port, route-5, 6c3d729); narrow run on route-7 | open at csf_port |
+| hold, FF and SS, both modes | slack >= 0 | csf_port +3.5 ps; top +11.9 ps | signoff-2; narrow run on route-7 | met |
+| csf_port size | about 26,000 cells; size bar 78,000 | 124,890 cells by the sign-off count | signoff-2 | open |
+| naknek_csf size | about 12,000 cells and 10 SRAMs | passes the size check | signoff-2 (partial top run) | met |
+| partition utilization | 58% | 55.4% | route-5, 8616e86 | open |
+| outline | about 4:1 | 1,249.92 x 335.616 um, 3.72:1 | own floorplan check, route-5 | met |
+| channels between partitions | at most 12 um | 10.08 um | own floorplan check, route-5 | met |
+| SLVT share | at most 25% | csf_port 15.8%, top 7.6% | own floorplan check, route-5 | met |
+| core_clk skew in csf_port | 50 ps (of the block's 100 ps) | 27.9 ps SS, 24.6 ps FF | own clocks check, route-5 | met in the partition; the block figure (flat) not measured |
+| lane clock skew in csf_port | 80 ps | at most 11.8 ps | own clocks check, route-5 | met |
+| core_clk insertion from the block pin | at most 595 ps | about 557 ps at SS to the latest register by the stage's measure | route-5 of the top | met by the stage's own measure; flat figure not measured |
+| clock slew at registers | 60 ps at TT | csf_port 81.7 ps at two lockup latches; top passes | signoff-2; narrow run on route-7 | open at csf_port |
+| Gray buses | 250 ps spread, 900 ps launch to capture | csf_port alone: spread at most 16.6 ps, delay at most 282.3 ps (SS) | own gray check, route-5 | met in the partition; the top's 64 buses flat not measured |
 | latency, buffer read to output register | at most 10 cycles | 5 to 6 cycles on every port (monitor in the bench's workload run) | own check latency, RTL of e90e583 | met in simulation |
-| deskew range | 4 blocks at +/-100 ppm | passes | switchover bench run deskew, e90e583 | met in simulation |
-| hitless switchover, every action | into and out of AIS, OCI, LCK, LF, NOS | passes | switchover bench runs switch, e90e583 | met in simulation |
-| coverage | 90% of lines and branches | sign-off runs: lines 91.0%, branches 84.0% at the top; 98.1% and 94.9% with the long bench, kept out of sign-off because it made the mutant check take 2.4 h | sign-off coverage, e90e583 | open |
-| mutants | 26 of 30, 14 of 20 control | 15 of 30, 12 of 20 on the bench of 0c493cb; not measured on the current benches | mutant check, 0c493cb | open |
-| equivalence, csf_port netlist to RTL | proved | proved (exit 0) | e90e583 | met |
-| DRC, LVS, IR drop | no violation; 1.5% per level | csf_port LVS passes; DRC and IR in runs/signoff.rst | signoff-1, e90e583 | open |
+| deskew range | 4 blocks at +/-100 ppm | passes | switchover bench run deskew | met in simulation |
+| hitless switchover, every action | into and out of AIS, OCI, LCK, LF, NOS | passes | switchover bench runs switch | met in simulation |
+| coverage | 90% of lines and branches | top 95.8% lines, 91.7% branches; csf_port 97.5% and 93.7% | sign-off coverage check, 5e445f8 | met |
+| mutants | 26 of 30, 14 of 20 control | 15 of 30, 12 of 20 on the bench of 0c493cb; not measured on the current bench | mutant check, 0c493cb | open |
+| gate-level runs | every run passes from random and all-ones starts | top passes (8 of 8); csf_port: see runs/signoff.rst | narrow run on route-7; signoff-2 | open at csf_port |
+| equivalence and RTL match | proved | csf_port equiv and lvs pass; top equiv and rtl pass | signoff-2 | met |
+| DRC, LVS, IR drop | no violation; 1.5% per level | csf_port LVS passes, DRC in runs/signoff.rst; top not run; power and IR open at both levels | signoff-2 | open |
 
 ## Using it
 
@@ -91,17 +92,19 @@ commit message.
 ## Status
 
 Closed: the specification, review table, reference and Murphi models, the RTL
-of both levels at full size, the testbench, long bench and switchover bench
-(all runs pass, coverage above 90% at both levels), synthesis and equivalence
-of csf_port, and both levels placed, clock-tree built, routed with no router
-violation and merged to GDS.
+of both levels at full size, the testbench (coverage above 90% of lines and
+branches at both levels from the sign-off runs alone), long bench and
+switchover bench, synthesis and equivalence of csf_port, and both levels
+placed, clock-tree built, routed with no router violation and merged to GDS.
+The lane hold budget between the levels is settled: csf_port pads its lane
+inputs against its pin.
 
 Open, with their figures above, in `signoff/pending` and in
 [doc/design_review.rst](doc/design_review.rst): csf_port is about 4.8 times
 its planned size (80 tributaries were kept, runs/first_synthesis.rst gives
-why); the top misses hold on the lane data into the partitions, because the
-top's lane budget does not include the partition's own lane tree; the
-partition fills 55% of its core against 58%; the testbench catches too few
-mutants; the whole sign-off runs are not clean (runs/signoff.rst); flat
-timing, the flat skew figures and the Gray bus report have not been run on
-the routed layouts.
+why); csf_port misses setup by 0.41 ps on one port path and clock slew at two
+lockup latches in its sign-off; the partition fills 55.4% of its core against
+58%; the testbench catches too few mutants; power and IR drop have no figure
+at either level; the top has no whole sign-off run that reached its verdict
+(its DRC alone needs about three hours of the machine); flat timing over the
+hierarchy and the top's Gray bus report have no figure.
