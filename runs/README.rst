@@ -228,3 +228,25 @@ TNS at placement are with ideal clocks, and before timing repair up to place-2.
      - 0
      - 352,639 um2, 84% of the core
      - naknek_csf_route.rst
+   * - route-6
+     - 1e6c74d
+     - naknek_csf
+     - routed, GDS
+     - +45.66
+     - 0
+     - +2.86 (FF); -0.67 into a register file in the stage report
+     - not recorded
+     - 0
+     - not recorded
+     - naknek_csf_route.rst
+   * - route-7
+     - d8c4a10
+     - naknek_csf
+     - routed, GDS, narrow sign-off
+     - +39.60; sign-off +52.6
+     - 0
+     - +16.54 (FF); sign-off +11.9
+     - not recorded
+     - 0
+     - not recorded
+     - naknek_csf_route.rst

@@ -168,3 +168,37 @@ The sign-off's narrow run on route-5
    figures: period_ns=0.9771 setup_slack_ns=0.053652 hold_slack_ns=0.001322
 
 The row was removed. Hold at FF stands 1.3 ps inside the bar.
+
+route-6 and route-7: lockup latches beside their flops, hold margin 30 ps
+------------------------------------------------------------------------
+
+signoff-2's clocks check read 62.8 ps of slew at TT (limit 60 ps) on
+scan_lockup_33_1/CLK: the stitch had placed the latch between its two flops,
+far from the small ring reset tree whose leaf clocks it since the tree stage
+moved it there. flow/naknek_csf/clock_tree.tcl now also puts each latch
+beside its flop (commit 1e6c74d, route-6). route-6 then missed hold by
+0.67 ps at FF into a register file's data pin in its stage report with the
+hold margin at 15 ps; the margin went back to 30 ps (commit d8c4a10, route-7).
+
+.. list-table:: route-6 and route-7, stage figures
+   :header-rows: 1
+
+   * - figure
+     - route-6
+     - route-7
+   * - setup WNS, func, SS
+     - +45.66 ps
+     - +39.60 ps
+   * - hold WNS, func, FF
+     - +2.86 ps (-0.67 ps in the stage's report into a register file)
+     - +16.54 ps
+   * - router violations
+     - 0
+     - 0
+
+The sign-off's narrow run on route-7
+(``--only slack,electrical,gatesim``, its own out folder) gave slack 36 of
+36 items passed (setup +52.6 ps, hold +11.9 ps), electrical 13 of 13 and
+gatesim 8 of 8. The clocks check was not run on route-7 before the session's
+machine was replaced, and its build folder with it; the layouts were rebuilt
+from the committed files afterwards (route-8, below).

@@ -179,3 +179,31 @@ lockup latch was fixed in the layout (the latch now stands beside the flop
 whose clock leaf it shares, route-6), and a hold miss of 0.67 ps at FF into a
 register file's data pin that route-6 then showed was closed by a wider hold
 margin (route-7).
+
+csf_port
+--------
+
+The partition's run had gone 4 hours 15 minutes at ``-j 4`` when the
+session's machine was replaced, which ended it before its verdict. The checks
+that had ended, from its log::
+
+   PASS  lock, design, placement, structure, grid, crossings, bench, equiv,
+         lvs, electrical, parasitics, corners, sdc
+   OPEN  size         124,890 cells (at most 78,000)
+   OPEN  coverage     85.1% of branches, on the bench of 6c3d729
+   ERROR power, ir    the activity build (14 GB) was killed for memory
+   FAIL  slack        setup -0.41 ps, func SS, core_rst_n into
+                      g_lane[3].u_buffer.read_count[0], 1 of 61,809 endpoints;
+                      hold +3.5 ps at FF
+   FAIL  clocks       slew 81.7 ps at TT (at most 60) at scan_lockup_3_2/CLK,
+                      2 pins over
+
+Not ended: gatesim (29 of its 32 runs started, 16 to 32 minutes each; the
+runs of that bench would also have met the ring monitor's fault that
+86ff3b7 fixed), drc (30 of 90 windows), mutants, rtl, routing. The route
+stage had read +6.67 ps of setup at SS where the sign-off read -0.41 ps on
+the core reset, which reaches every core register from the partition's pin
+without a stage of its own. The next layout (route-6 of csf_port) holds that
+input 20 ps inside the SDC's budget in the layout's own budgets
+(flow/csf_port/budgets.tcl) and puts each lockup latch beside its flop, as
+the top's route-6 does.
