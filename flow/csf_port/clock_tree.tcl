@@ -73,5 +73,11 @@ foreach inst [[ord::get_db_block] getInsts] {
     $pin connect $leaf
     incr moved
   }
+
+  # The stitch placed the latch between its two flops, which can be far from the leaf that now clocks it: signoff-2
+  # read 81.7 ps of clock slew at TT (limit 60 ps) on scan_lockup_3_2/CLK. The latch moves beside its flop, and the
+  # repair's detailed placement legalizes it there.
+  set box [$flop getBBox]
+  $inst setLocation [$box xMax] [$box yMin]
 }
 puts "clock tree: $moved of $lockups lockup latches moved to the leaf of the flop before them"
