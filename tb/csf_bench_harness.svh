@@ -395,8 +395,8 @@
   endtask
 
   // wait for a word of the output frame with the given OMFI
-  task automatic wait_frame_place(int port, int omfi, int word);
-    for (int waited = 0; waited < 6 * layout.frame_cycles; waited++) begin
+  task automatic wait_frame_place(int port, int omfi, int word, int frames = 6);
+    for (int waited = 0; waited < frames * layout.frame_cycles; waited++) begin
       if (checkers[port].frame_open && checkers[port].frame_omfi == omfi && checkers[port].word >= word) return;
       @(posedge core_clk);
     end

@@ -19,6 +19,9 @@ module naknek_csf_tb;
   int sweep_steps;
   real sweep_step_ns;
   real config_ring_period;
+  // frames of traffic before the workload's first multiframe boundary, long
+  // enough for the configuration over the ring to end ahead of it
+  int lead_frames;
 
 `include "tb/csf_bench_harness.svh"
 
@@ -163,7 +166,7 @@ module naknek_csf_tb;
   // tributaries is read before and after the boundary, and the alarms are
   // cleared once in frame and must stay clear.
   task automatic run_workload();
-    build_traffic(MULTIFRAME - 7, 0);
+    build_traffic(MULTIFRAME - lead_frames, 0);
     sources[0].owner_of[0].client_type = 1;
     sources[0].owner_of[0].broken_fas_from = 0;
     sources[0].owner_of[1].client_type = 2;
@@ -198,9 +201,14 @@ module naknek_csf_tb;
     for (int p = 0; p < PORTS; p++) ring_write(hop_of(p), 16'h0100, 64'h1FFF);
 
     // the JC of slot 79 is decoded in rows 0 to 2; the Cm in force waits for the boundary
-    wait_frame_place(2, MULTIFRAME - 1, 3 * ROW_WORDS + 8);
-    check_tributary(2, main_index[2], MODE_TRAFFIC);
-    check_tributary(6, main_index[6], MODE_TRAFFIC);
+    wait_frame_place(2, MULTIFRAME - 1, 3 * ROW_WORDS + 8, (lead_frames > 7) ? lead_frames - 1 : 6);
+    // Two reads of the Cm in force must end before the boundary, which a ring
+    // at the signed-off 10 ns doesn't allow: the power run (lead_frames over
+    // 7, ring_ns 10) leaves them to the bench's own workload run.
+    if (lead_frames <= 7) begin
+      check_tributary(2, main_index[2], MODE_TRAFFIC);
+      check_tributary(6, main_index[6], MODE_TRAFFIC);
+    end
     while (checkers[0].multiframes < 1) wait_frames(1);
     wait_frames(1);
     expect_mode(0, 2, MODE_TRAFFIC);
@@ -643,6 +651,7 @@ module naknek_csf_tb;
     if (!$value$plusargs("sweep_steps=%d", sweep_steps)) sweep_steps = 12;
     if (!$value$plusargs("sweep_step_ns=%f", sweep_step_ns)) sweep_step_ns = RING_PERIOD;
     if (!$value$plusargs("ring_ns=%f", config_ring_period)) config_ring_period = CONFIG_RING_PERIOD;
+    if (!$value$plusargs("lead_frames=%d", lead_frames)) lead_frames = 7;
     $display("test %s, core period %0.4f ns", test_name, core_period);
     case (test_name)
       "workload": run_workload();
