@@ -32,11 +32,17 @@ set_load 5 [all_outputs]
 # port budgets, against the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 
-# engine buses and the core reset, registered on both sides: half the period each
+# engine buses, registered on both sides: half the period each
 set core [at_mean_arrival core_clk]
-set core_inputs [get_ports {param_* core_rst_n}]
+set core_inputs [get_ports param_*]
 set_input_delay {*}$core -max [expr {$core_period / 2}] $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
+
+# The core reset leaves the top's last reset stage, which stands at this pin (doc/plan.rst, Floorplan), and here
+# steers the elastic buffers' read side through several gates before their registers, so it takes most of the
+# period on this side.
+set_input_delay {*}$core -max 250 [get_ports core_rst_n]
+set_input_delay {*}$core -min 0 [get_ports core_rst_n]
 set_output_delay {*}$core -max [expr {$core_period / 2}] [get_ports status_*]
 set_output_delay {*}$core -min 0 [get_ports status_*]
 

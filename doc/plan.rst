@@ -599,10 +599,15 @@ which the top's layout holds against u_port0's ring_clk pin.
      - clock
      - csf_port budget
      - derived from
-   * - param_*, core_rst_n
+   * - param_*
      - core_clk
      - input 488.6 ps
      - half of 977.1 ps
+   * - core_rst_n
+     - core_clk
+     - input 250 ps
+     - the top's last reset stage stands at the pin; inside, the reset steers
+       the elastic buffers' read side through up to seven gates
    * - status_*
      - core_clk
      - output 488.6 ps

@@ -203,7 +203,11 @@ runs of that bench would also have met the ring monitor's fault that
 86ff3b7 fixed), drc (30 of 90 windows), mutants, rtl, routing. The route
 stage had read +6.67 ps of setup at SS where the sign-off read -0.41 ps on
 the core reset, which reaches every core register from the partition's pin
-without a stage of its own. The next layout (route-6 of csf_port) holds that
-input 20 ps inside the SDC's budget in the layout's own budgets
-(flow/csf_port/budgets.tcl) and puts each lockup latch beside its flop, as
-the top's route-6 does.
+without a stage of its own. A layout that held that input 20 ps inside the
+SDC's budget (commit 3808284) ended its route stage at -18.21 ps against the
+tighter budget, on the same register: the reset runs through up to seven
+gates of the elastic buffer's read-side control after its 488.6 ps input
+budget. Since the top's last reset stage stands at the partition's pin
+(doc/plan.rst, Floorplan), the partition's SDC now gives core_rst_n an input
+budget of 250 ps (commit after 77fff07), and the next layout also puts each
+lockup latch beside its flop, as the top's route-6 does.

@@ -21,9 +21,14 @@ sdc = ["constraints/csf_port_shift.sdc"]
 
 # port budgets, derived from the top's in doc/plan.rst
 [[timing.port]]
-name = ["param_*", "core_rst_n", "ring_in_*", "ring_rst_n"]
+name = ["param_*", "ring_in_*", "ring_rst_n"]
 modes = ["func"]
 input_pct = [0, 50]
+
+[[timing.port]]
+name = ["core_rst_n"]
+modes = ["func"]
+input_ns = [0.0, 0.25]
 
 [[timing.port]]
 name = ["status_*", "ring_out_*"]

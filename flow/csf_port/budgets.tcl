@@ -10,13 +10,5 @@ set_mode func
 foreach lane {0 1 2 3} {
   set_input_delay -clock lane${lane}_clk -min 0 -add_delay [get_ports lane${lane}_data*]
 }
-
-# signoff-2 missed setup by 0.41 ps on one endpoint, core_rst_n into g_lane[3].u_buffer.read_count[0] (SS), where
-# the route stage had read at least +6.67 ps. The core reset reaches every core register without a stage of its own
-# in the partition, so the layout holds its input to a budget 20 ps tighter than the SDC's half period, and the
-# repair keeps that much in hand against the difference between the two extractions.
-set core_reset_budget [expr {977.1 / 2 + 20}]
-set_input_delay {*}[at_mean_arrival core_clk] -max $core_reset_budget [get_ports core_rst_n]
-report_checks -path_delay max -from [get_ports core_rst_n] -format end
 report_checks -path_delay min -from [get_ports lane0_data[0]] -format end
 report_checks -path_delay max -from [get_ports lane0_data[0]] -format end
