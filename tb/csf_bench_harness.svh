@@ -326,7 +326,15 @@
   task automatic map_tributary(int port, int index);
     csf_tributary made;
     made = sources[port].owner_of[index];
-    foreach (made.slots[i]) ring_write(hop_of(port), 16'(made.slots[i]), {56'h0, 1'b1, 7'(index)});
+    // +slots_highest_first writes a tributary's slots from its highest, the
+    // order of the listed miss in doc/design_review.rst (make misses)
+    if ($test$plusargs("slots_highest_first")) begin
+      for (int i = made.slots.size() - 1; i >= 0; i--)
+        ring_write(hop_of(port), 16'(made.slots[i]), {56'h0, 1'b1, 7'(index)});
+    end
+    else begin
+      foreach (made.slots[i]) ring_write(hop_of(port), 16'(made.slots[i]), {56'h0, 1'b1, 7'(index)});
+    end
     checkers[port].map_tributary(made);
     if (checkers[port].verbose) $display("%t port %0d: tributary %0d mapped", $realtime, port, index);
   endtask
