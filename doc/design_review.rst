@@ -203,7 +203,9 @@ fixed yet.
   lowest first, which avoids it; written highest first, every port of the
   switchover bench failed with "LO frame not found". Software that adds
   slots to a running tributary can meet it. No bench run in CI covers this
-  order, and the RTL is unchanged.
+  order, and the RTL is unchanged. ``make misses`` runs it (the switchover
+  bench's round 0 with ``+slots_highest_first``), and fails: "LO frame not
+  found on every port".
 - csf_port pads each lane's data against the lane clock at its own pin, a
   bound that its layout adds to the SDC's (flow/csf_port/budgets.tcl), so
   that the top can count lane data from the partition's pin. This costs
