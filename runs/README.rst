@@ -250,3 +250,25 @@ TNS at placement are with ideal clocks, and before timing repair up to place-2.
      - 0
      - not recorded
      - naknek_csf_route.rst
+   * - route-6
+     - e775278
+     - csf_port
+     - routed, GDS, views, narrow sign-off
+     - +43.04
+     - 0
+     - +5.79 (FF)
+     - 5 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 23,261 um2, 55%
+     - csf_port_route.rst
+   * - route-8
+     - e775278
+     - naknek_csf
+     - routed, GDS, whole sign-off
+     - +45.18
+     - 0
+     - +16.75 (FF)
+     - 293 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 354,060 um2, 85% of the core
+     - naknek_csf_route.rst

@@ -247,3 +247,74 @@ and 7,721 flops).
 
 The floorplan check on route-5 passes every item but utilization (55.4%
 against 57 to 59%).
+
+route-6: core reset budget of 250 ps, lockup latches beside their flop
+----------------------------------------------------------------------
+
+signoff-2 (route-5) failed two items of csf_port: setup -0.41 ps at SS on
+core_rst_n into g_lane[3].u_buffer.read_count[0], and 81.7 ps of clock slew
+at TT on two lockup latches. A first attempt held core_rst_n 20 ps inside
+its SDC budget in the layout only (commit 3808284): the cts stage ended at
+-59.14 ps over 2,851 endpoints and the route stage at -18.21 ps over 137,
+the same register worst in both. Its path, timed on the route stage's
+database::
+
+   488.5  805.0 ^ input external delay
+     7.6  812.6 ^ core_rst_n (in)
+          ... an input buffer and six repair inverters and buffers ...
+    32.7  984.7 v _09937_/Y (OR3x1_ASAP7_75t_SL)
+    45.9 1061.5 v _10017_/Y (OA331x2_ASAP7_75t_SL)
+    33.4 1095.0 v g_lane[3].u_buffer._0736_/Y (OR3x1_ASAP7_75t_SL)
+    30.7 1125.8 v g_lane[3].u_buffer._0738_/Y (OR2x6_ASAP7_75t_SL)
+    31.8 1173.8 ^ g_lane[3].u_buffer._0741_/Y (OR2x6_ASAP7_75t_SL)   fanout 19
+    31.4 1205.7 ^ g_lane[3].u_buffer._0777_/Y (OA331x1_ASAP7_75t_SL)
+    15.3 1221.0 ^ g_lane[3].u_buffer.read_count[0]$_DFFE_PP_/D
+                -12.8   slack (VIOLATED, SDC budget, placement parasitics)
+
+After half the period as input budget, the reset passes seven gates of the
+read side's control. The top's reset pipeline ends in a stage at the
+partition's core_rst_n pin (doc/plan.rst, Floorplan), so the partition's
+SDC now gives core_rst_n 250 ps of input delay, and the sign-off's port
+entry for it reads 0 to 0.25 ns (commit e775278). The
+tree stage also moves each lockup latch beside the flop whose leaf clocks it
+(``clock tree: 5 of 5 lockup latches moved``), as the top's route-6 does.
+
+.. list-table:: route-5 against route-6 (stage figures, 8 threads)
+   :header-rows: 1
+
+   * - figure
+     - route-5
+     - route-6
+   * - setup WNS, SS, after the tree
+     - not recorded
+     - +38.00 ps
+   * - setup WNS, SS, routed
+     - +6.67 ps
+     - +43.04 ps
+   * - hold WNS, FF, routed
+     - +3.38 ps
+     - +5.79 ps
+   * - hold buffers (cts, route)
+     - 4,855 and 2,245
+     - 4,863 and 2,077
+   * - design area, utilization
+     - 23,474 um2, 55.4%
+     - 23,261 um2, 55%
+   * - core_clk spread SS / FF
+     - 25.1 / 22.3 ps
+     - 18.6 / 18.3 ps
+   * - lane clock spread, worst, SS / FF
+     - 10.4 / 11.1 ps
+     - 9.3 / 8.7 ps
+   * - gcell edges over the adjusted capacity, after repair
+     - not recorded
+     - 5, all with free tracks
+   * - router violations
+     - 0
+     - 0
+   * - cts, route, finish wall time (8 threads)
+     - 9:37, 6:40, 1:01
+     - 9:23, 4:32, 1:31
+
+The sign-off's narrow run on route-6 (``--only slack,electrical``) is in
+runs/signoff.rst.

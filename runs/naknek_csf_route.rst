@@ -202,3 +202,38 @@ The sign-off's narrow run on route-7
 gatesim 8 of 8. The clocks check was not run on route-7 before the session's
 machine was replaced, and its build folder with it; the layouts were rebuilt
 from the committed files afterwards (route-8, below).
+
+route-8: the layouts rebuilt, with csf_port's route-6
+-----------------------------------------------------
+
+Both levels were rebuilt from committed files (commit e775278 for the flow
+and constraints): csf_port to its route-6, then the top on that partition's
+abstract and views. The top's scripts are those of route-7.
+
+.. list-table:: route-8, stage figures (8 threads)
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup WNS, func, SS / FF
+     - +45.18 / +226.33 ps
+   * - hold WNS, func, SS / FF
+     - +69.23 / +16.75 ps
+   * - shift mode, setup SS / hold FF
+     - +3,588.32 / +16.75 ps
+   * - hold buffers (cts, route)
+     - 3,076 and 4,444
+   * - gcell edges over the adjusted capacity, after repair
+     - 293, all with free tracks (22 in route-5)
+   * - router violations
+     - 0
+   * - area
+     - 354,060 um2 of cells and macros, 85% of the core
+   * - core_clk arrival at the top's registers, SS
+     - 281.4 to 557.0 ps (the SRAMs' and the strips' own trees)
+   * - wall time, floorplan to finish
+     - 5 minutes (cts 2:00, route 1:54)
+
+The hold margin of 30 ps costs about twice route-5's hold buffers, and they
+crowd the south strip's gcells, which routed without a violation. The whole
+sign-off run of this layout is in runs/signoff.rst (signoff-3).

@@ -209,5 +209,5 @@ tighter budget, on the same register: the reset runs through up to seven
 gates of the elastic buffer's read-side control after its 488.6 ps input
 budget. Since the top's last reset stage stands at the partition's pin
 (doc/plan.rst, Floorplan), the partition's SDC now gives core_rst_n an input
-budget of 250 ps (commit after 77fff07), and the next layout also puts each
+budget of 250 ps (commit e775278), and the next layout also puts each
 lockup latch beside its flop, as the top's route-6 does.
