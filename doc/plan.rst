@@ -580,8 +580,12 @@ against 2,346 ps.
 
 csf_port is timed alone with port budgets derived from the top's. Each bus
 between the top and a partition is registered on both sides, so the
-partition's SDC gives each side half the period. The lane inputs and the
-framer outputs have no register at the top, and 100 ps of their top budget
+partition's SDC gives each side half the period. The core reset is the
+exception: its last stage at the top stands at the partition's pin, while
+inside the partition it steers the elastic buffers' read side through up to
+seven gates, so the partition takes all but 250 ps of the period (runs of
+csf_port, route-6). The lane inputs and the framer outputs have no register
+at the top, and 100 ps of their top budget
 is left to the port buffer and the wire in the top's strip. Minimum delays are
 0 ps at every port.
 

@@ -13,7 +13,7 @@ in ASAP7 at 1.0234 GHz: eight hardened copies of `csf_port` and the top
 
 ![naknek_csf routed](runs/naknek_csf_routed.png)
 
-naknek_csf routed (run route-7 of the top, commit d8c4a10): the eight csf_port
+naknek_csf routed (run route-8 of the top, commit e775278): the eight csf_port
 copies in a row, the top column with the ten register files between u_port3
 and u_port4, and the south strip with the bus pipeline and the clock trunk.
 
@@ -64,8 +64,12 @@ It runs the sign-off command's lock, design, bench and coverage checks at
 both levels, the mutant check of the top, the unit benches, the model's unit
 tests, the switchover bench, csf_port from synthesis through placement with
 its floorplan and scan check, the equivalence of that netlist with the RTL,
-and the early sign-off of both levels. `make model` runs the two Murphi
-models (outside CI; it needs the Debian package rumur).
+and the early sign-off of both levels. The mutant check's synthesis of the
+top holds about 39 GB for a few minutes, so the test command needs a machine
+of 48 GB with nothing large beside it. `make model` runs the two Murphi
+models (outside CI; it needs the Debian package rumur). `make misses` runs
+the listed misses, runs that fail on the frozen RTL (doc/design_review.rst,
+Weaknesses); it fails while they do.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS
 (`make csf_port-finish`, then `make naknek_csf-finish`), runs the whole
