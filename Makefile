@@ -71,15 +71,17 @@ scan-check: csf_port naknek_csf
 	bash tests/scan/run.sh csf_port build/csf_port/stitch/csf_port.v
 	bash tests/scan/run.sh naknek_csf build/naknek_csf/stitch/naknek_csf.v
 
-# Whole sign-off, one level at a time and on two cores, because a run of csf_port takes up to 45 GB. Every step runs
-# on what the steps before it gave, and the target fails at the end when any of them failed.
+# Whole sign-off, one level at a time and on two cores, because a run of csf_port takes up to 45 GB and the top's
+# mutant check alone up to 39 GB. Every step runs on what the steps before it gave, and the target fails at the end
+# when any of them failed. Each run records its main figures in runs/signoff.csv, which its record check compares
+# with the committed copy; commit the file after a run whose figures moved.
 SIGNOFF_CORES := 2
 
 signoff:
 	@mkdir -p build/signoff; status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	  $(MAKE) --no-print-directory $$level-finish || status=1; \
-	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) > build/signoff/$$level.log 2>&1 || status=1; \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) --record > build/signoff/$$level.log 2>&1 || status=1; \
 	  tail -4 build/signoff/$$level.log; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
