@@ -228,6 +228,7 @@ set scan_net [port_buffer $scan_clock]
 foreach clock $trunk_clocks {
   dict set trunk_cells $clock {}
   set mux [clock_mux $clock]
+  dict set trunk_muxes $clock $mux
   place_near $mux $middle [expr {$trunk_y + round($trunk_mux_rise * $dbu)}]
 
   # the port's buffer, and from a port away from the centre a run of trunk buffers to the mux
@@ -522,6 +523,98 @@ dict for {key net} $register_nets {
   puts [format "clock tree: %s tree of %d registers %+.1f from the partition registers after %d delay buffers" \
     [lrange $key 0 1] [llength $sinks] [expr {-$short}] $added]
 }
+detailed_placement
+
+# Shift mode. Each partition's shift SDC puts the one scan_clk on all its clock pins at once, and its trees are
+# balanced to that, so the top must bring scan_clk to a partition's core_clk and ring_clk pins when it brings it
+# to its lane clock pins. The lane muxes take scan_clk over the run to the north strip, while the core_clk and
+# ring_clk muxes took it straight from the port's buffer: route-8 had the lane pins about 111 ps (FF) after the
+# core_clk pins, which flat timing read as -91.6 ps of shift-mode hold on the Gray pointers into the lane-side
+# synchronizers. Delay buffers go in ahead of those two muxes' scan inputs, which only shift mode uses, until the
+# mean arrival at the core_clk and ring_clk pins meets the lane pins' at the slow and the fast corner together.
+set shift_scenes [lmap scene [sta::scenes] {expr {[string match shift_* [$scene name]] ? [$scene name] : [continue]}}]
+if {$shift_scenes eq {}} {
+  error "clock tree: no shift-mode scene to balance scan_clk in"
+}
+set lane_pins {}
+set trunk_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] ne $partition_master} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set name [[$iterm getMTerm] getName]
+    if {[regexp {^lane[0-9]+_clk$} $name]} {
+      lappend lane_pins "[$inst getName]/$name"
+    } elseif {$name in $trunk_clocks} {
+      lappend trunk_pins "[$inst getName]/$name"
+    }
+  }
+}
+proc shift_shortfall {} {
+  global shift_scenes lane_pins trunk_pins scan_clock
+  set sum 0.0
+  foreach scene $shift_scenes {
+    set sum [expr {$sum + [late_arrival $scan_clock $lane_pins $scene] - [late_arrival $scan_clock $trunk_pins $scene]}]
+  }
+  return [expr {$sum / [llength $shift_scenes]}]
+}
+set mux_scan_pins {}
+set mux_scan_nets {}
+foreach clock $trunk_clocks {
+  foreach iterm [[dict get $trunk_muxes $clock] getITerms] {
+    if {[$iterm isInputSignal] && [driven_from [$iterm getNet] $scan_clock]} {
+      lappend mux_scan_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      lappend mux_scan_nets [[$iterm getNet] getName]
+    }
+  }
+}
+set mux_scan_nets [lsort -unique $mux_scan_nets]
+if {[llength $mux_scan_pins] < [llength $trunk_clocks] || [llength $mux_scan_nets] != 1} {
+  error "clock tree: found the scan inputs $mux_scan_pins on the nets $mux_scan_nets of the [llength $trunk_clocks] trunk muxes"
+}
+estimate_parasitics -placement
+set short [shift_shortfall]
+set first_short $short
+set added 0
+set shift_net {}
+while {$short > 0 && $added < $clock_delay_limit} {
+  set box [[dict get $trunk_muxes [lindex $trunk_clocks 0]] getBBox]
+  set location [list [microns [$box xMin]] [microns [$box yMin]]]
+  if {$shift_net eq {}} {
+    set inserted [insert_buffer -net [lindex $mux_scan_nets 0] -load_pins [get_pins $mux_scan_pins] \
+      -buffer_cell $clock_delay_buffer -location $location -buffer_name scan_shift_delay -net_name scan_shift_delay]
+  } else {
+    set inserted [insert_buffer -net $shift_net -buffer_cell $clock_delay_buffer -location $location \
+      -buffer_name scan_shift_delay -net_name scan_shift_delay]
+  }
+  set inserted [$block findInst [get_full_name $inserted]]
+  set shift_net [[[output_of $inserted] getNet] getName]
+  [[output_of $inserted] getNet] setSigType CLOCK
+  estimate_parasitics -placement
+  set before $short
+  set short [shift_shortfall]
+  incr added
+}
+# the last buffer goes again where it overshoots by more than the pins fell short without it; the first one,
+# whose input net also feeds the north run, stays
+if {$added > 1 && -$short > $before} {
+  set driver_net [[input_of $inserted] getNet]
+  set load_net [[output_of $inserted] getNet]
+  foreach iterm [$driver_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm disconnect
+      $iterm connect $load_net
+    }
+  }
+  odb::dbInst_destroy $inserted
+  odb::dbNet_destroy $driver_net
+  estimate_parasitics -placement
+  set short [shift_shortfall]
+  incr added -1
+}
+puts [format "clock tree: scan_clk at the partitions' trunk clock pins %+.1f ps from their lane pins after %d delay buffers (%+.1f before)" \
+  [expr {-$short}] $added [expr {-$first_short}]]
 detailed_placement
 
 # A lockup latch takes its clock from the net of the flop that it follows on its chain, as the scan check asks.
