@@ -272,3 +272,14 @@ TNS at placement are with ideal clocks, and before timing repair up to place-2.
      - 0
      - 354,060 um2, 85% of the core
      - naknek_csf_route.rst
+   * - route-9
+     - 9f77297
+     - naknek_csf
+     - routed, GDS, narrow sign-off, own flat checks in shift mode
+     - +52.71
+     - 0
+     - +17.03 (FF); flat shift mode -37.2 (FF)
+     - not recorded
+     - 0
+     - not recorded
+     - naknek_csf_route.rst

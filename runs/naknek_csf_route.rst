@@ -237,3 +237,57 @@ abstract and views. The top's scripts are those of route-7.
 The hold margin of 30 ps costs about twice route-5's hold buffers, and they
 crowd the south strip's gcells, which routed without a violation. The whole
 sign-off run of this layout is in runs/signoff.rst (signoff-3).
+
+route-9: scan_clk balanced at the partitions' pins in shift mode
+----------------------------------------------------------------
+
+The project's flat timing of route-8 (runs/signoff.rst, own checks) failed
+shift-mode hold inside every partition, -91.6 ps at FF and -126.3 ps at SS,
+all on the Gray pointers and the clear flag into the lane-side
+synchronizers, for example::
+
+   197.5 ^ u_port6/clkbuf_0_core_clk/Y      scan_clk through the core_clk mux and trunk
+   335.9 ^ u_port6/g_lane[3].u_buffer.read_gray[2]$_DFFE_PP_/CLK
+   378.9 v u_port6/g_lane[3].u_buffer.u_read_sync.meta[2]$_DFF_P_/D
+   308.6 ^ _3208_/Y                          scan_clk through the north run and lane mux
+   463.1 ^ u_port6/g_lane[3].u_buffer.u_read_sync.meta[2]$_DFF_P_/CLK
+   -91.6   slack (VIOLATED)
+
+csf_port's shift SDC puts one scan_clk on all its clock pins, and its lane
+trees are balanced to its core_clk tree, but the top fed the core_clk and
+ring_clk muxes from the scan port's buffer and the lane muxes over the run to
+the north strip. The top's tree stage now puts delay buffers ahead of the two
+trunk muxes' scan inputs, which only shift mode uses, until the partitions'
+trunk clock pins meet their lane pins (``clock tree: scan_clk at the
+partitions' trunk clock pins -1.5 ps from their lane pins after 4 delay
+buffers (-71.0 before)``, on placement wires). route-9 was built in a
+checkout of its own from route-8's partition, and the functional mode is
+unchanged.
+
+.. list-table:: route-8 against route-9
+   :header-rows: 1
+
+   * - figure
+     - route-8
+     - route-9
+   * - setup WNS, func, SS (stage)
+     - +45.18 ps
+     - +52.71 ps
+   * - hold WNS, func, FF (stage)
+     - +16.75 ps
+     - +17.03 ps
+   * - flat shift-mode hold, FF / SS (own check)
+     - -91.6 / -126.3 ps
+     - -37.2 / -44.1 ps
+   * - router violations
+     - 0
+     - 0
+
+At FF the partitions' lane pins still see scan_clk some 26 ps after their
+core_clk pins (late 305.7 against 276.7 ps), and the two clock paths, which
+part at the scan port's buffer, take the 5% derate apart, so the crossing
+still misses hold by 37.2 ps. The functional mode's crossings are cut by the
+constraints; in shift mode the flops take scan_in, so these D paths matter
+only to a capture cycle, which the project does not time as a mode of its
+own. No proof or constraint covers them, and the miss stays listed
+(``flat_timing`` in signoff/pending).
