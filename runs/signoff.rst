@@ -211,3 +211,125 @@ budget. Since the top's last reset stage stands at the partition's pin
 (doc/plan.rst, Floorplan), the partition's SDC now gives core_rst_n an input
 budget of 250 ps (commit e775278), and the next layout also puts each
 lockup latch beside its flop, as the top's route-6 does.
+
+signoff-3: whole run of the top on route-8
+==========================================
+
+Both levels were laid out again from committed files on a new machine
+(csf_port route-6, the top route-8, commit e775278 for the flow and the
+constraints), and the top was run whole from a clean checkout of commit
+9172bdc: ``signoff run signoff/naknek_csf.toml -j 8``, its own out folder.
+Other work ran beside it: a narrow run of csf_port, the project's own checks
+and a layout in a second checkout.
+
+naknek_csf
+----------
+
+The checks, from the run's log::
+
+   PASS  lock         2 of 2 items passed
+   PASS  size         2 of 2 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  placement    4 of 4 items passed
+   PASS  design       14 of 14 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  bench        41 of 41 items passed
+   PASS  gatesim      8 of 8 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  macros       11 of 11 items passed
+   PASS  coverage     11 of 11 items passed
+   PASS  power        36 of 36 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  clocks       10 of 10 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  sdc          56 of 56 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          7 of 7 items passed
+   OPEN  mutants      0 of 2 items passed
+           fail all: 43.333 % (at least 85), 13 of 30 caught
+           fail control: 50 % (at least 70), 10 of 20 caught
+   N/A   rebuilt, frozen, antenna
+
+The power run is the workload with ring_clk at its signed-off 10 ns (commit
+77fff07), which the check now accepts; the drop is 1.15% on VSS and 1.11% on
+VDD (static, fed over the 1,630 pin shapes of each net on M7). The check
+counts csf_port at zero, since the partition has no power of its own whole
+run, so power and drop cover the top's own cells and the register files only.
+The mutant check's two synthesis steps were killed by the kernel for memory
+(18 GB and 37 GB beside the run's own 9.5 GB), so survivors were not tried
+for equivalence; the counts equal those of ``make mutants`` alone on commit
+f1f5413. The LVS check traces the GDS's metal to the cells' pins; ASAP7 has
+no LVS deck.
+
+csf_port, route-6
+-----------------
+
+``signoff run signoff/csf_port.toml --only slack,electrical -j 2`` ran 47
+minutes beside the top's run and was then ended by the kernel for memory in
+its shift-mode sessions at TT and FF, so neither check reached its verdict::
+
+   ERROR slack        error run: openroad exited with -9
+   ERROR electrical   error run: openroad exited with -9
+
+The timing reports that it had written (timing/MODE/CORNER/setup.rpt and
+hold.rpt) give, worst first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - worst setup slack, core_clk
+     - worst hold slack
+   * - func, SS
+     - +51.8 ps
+     - +24.2 ps
+   * - func, FF
+     - +206.3 ps
+     - +4.9 ps
+   * - shift, SS
+     - +4,135.5 ps
+     - +24.2 ps
+
+so the core reset's miss of signoff-2 (-0.41 ps) is gone under the new
+budget. A run of its clocks check was stopped at its start to leave memory to
+the top's mutant check. csf_port has no whole run on route-6.
+
+Own checks on route-6 and route-8
+---------------------------------
+
+``checks/`` on the finished layouts (the targets of ``make own-checks``, run
+one by one at three threads): 621 items passed and 20 failed. The failures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - limit
+   * - flat_hold/shift/fast/scan_clk, and inside every partition
+     - -91.6 ps (u_port6), -87.8 to -91.6 ps
+     - >= 0
+   * - flat_hold/shift/slow/scan_clk, and inside every partition
+     - -126.3 ps (u_port6), -121.8 to -126.3 ps
+     - >= 0
+   * - insertion/slow/core_clk, flat
+     - 596.6 ps
+     - <= 595 ps
+   * - utilization of csf_port
+     - 54.8%
+     - 57 to 59%
+
+Flat in the functional mode every clock passes at both corners (core_clk
+setup +41.3 ps at SS, hold +5.8 ps at FF, the same inside each partition as
+alone). The shift-mode misses are diagnosed and halved in route-9
+(runs/naknek_csf_route.rst): -37.2 ps at FF and -44.1 ps at SS. The Gray
+bus report is runs/gray_buses.rst. The scan shift through every chain of both
+netlists and the four-state run of the top pass; latency is 6 cycles on
+every port.

@@ -25,34 +25,36 @@ recorded in [runs/](runs/README.rst).
 ## Targets and results
 
 Figures come from the runs in [runs/](runs/README.rst); each names the commit
-it ran on. Nothing is signed off. The whole sign-off run of csf_port
-(signoff-2) and the partial ones of the top are in runs/signoff.rst, and the
-items below marked open stand in `signoff/pending`.
+it ran on. Nothing is signed off. The whole sign-off run of the top
+(signoff-3), the partial ones of csf_port and the project's own checks are in
+runs/signoff.rst, and the items below marked open stand in `signoff/pending`.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| throughput per port | 956 words in every 1,195-cycle frame | 956 (bench run workload) | sign-off bench, 5e445f8 | met in simulation |
-| core_clk setup, 977.1 ps, SS, 5% OCV | slack >= 0 | csf_port -0.41 ps (core_rst_n into one lane buffer register, 1 of 61,809 endpoints); top +52.6 ps | signoff-2 (csf_port, route-5, 6c3d729); narrow run on route-7 | open at csf_port |
-| hold, FF and SS, both modes | slack >= 0 | csf_port +3.5 ps; top +11.9 ps | signoff-2; narrow run on route-7 | met |
+| throughput per port | 956 words in every 1,195-cycle frame | 956 (bench run workload) | signoff-3 goals and bench, 9172bdc | met in simulation |
+| core_clk setup, 977.1 ps, SS, 5% OCV | slack >= 0 | csf_port +51.8 ps (sign-off's timing report; the run was killed for memory before its verdict); top: slack check passes; flat over both levels +41.3 ps | narrow run on csf_port route-6; signoff-3 (top route-8); own flat check on route-8, e775278 | met; csf_port's slack check not judged on route-6 |
+| hold, FF and SS, functional mode | slack >= 0 | csf_port +4.9 ps at FF (timing report as above); top passes; flat +5.8 ps at FF | as above | met |
+| hold, shift mode, flat | slack >= 0 | -37.2 ps at FF, -44.1 ps at SS on the lane-side synchronizers (-91.6 and -126.3 ps on route-8) | own flat check on route-9, 9f77297 | open |
 | csf_port size | about 26,000 cells; size bar 78,000 | 124,890 cells by the sign-off count | signoff-2 | open |
-| naknek_csf size | about 12,000 cells and 10 SRAMs | passes the size check | signoff-2 (partial top run) | met |
-| partition utilization | 58% | 55.4% | route-5, 8616e86 | open |
-| outline | about 4:1 | 1,249.92 x 335.616 um, 3.72:1 | own floorplan check, route-5 | met |
-| channels between partitions | at most 12 um | 10.08 um | own floorplan check, route-5 | met |
-| SLVT share | at most 25% | csf_port 15.8%, top 7.6% | own floorplan check, route-5 | met |
-| core_clk skew in csf_port | 50 ps (of the block's 100 ps) | 27.9 ps SS, 24.6 ps FF | own clocks check, route-5 | met in the partition; the block figure (flat) not measured |
-| lane clock skew in csf_port | 80 ps | at most 11.8 ps | own clocks check, route-5 | met |
-| core_clk insertion from the block pin | at most 595 ps | about 557 ps at SS to the latest register by the stage's measure | route-5 of the top | met by the stage's own measure; flat figure not measured |
-| clock slew at registers | 60 ps at TT | csf_port 81.7 ps at two lockup latches; top passes | signoff-2; narrow run on route-7 | open at csf_port |
-| Gray buses | 250 ps spread, 900 ps launch to capture | csf_port alone: spread at most 16.6 ps, delay at most 282.3 ps (SS) | own gray check, route-5 | met in the partition; the top's 64 buses flat not measured |
-| latency, buffer read to output register | at most 10 cycles | 5 to 6 cycles on every port (monitor in the bench's workload run) | own check latency, RTL of e90e583 | met in simulation |
+| naknek_csf size | about 12,000 cells and 10 SRAMs | passes the size check | signoff-3 | met |
+| partition utilization | 58% | 54.8% | own floorplan check, route-6, e775278 | open |
+| outline | about 4:1 | 1,252.99 x 335.62 um, 3.73:1 | own floorplan check, route-8 | met |
+| channels between partitions | at most 12 um | 10.03 um | own floorplan check, route-8 | met |
+| SLVT share | at most 25% | csf_port 9.4%, top 4.5% | own floorplan check, route-6 and route-8 | met |
+| core_clk skew | 50 ps in csf_port, 100 ps over the block | csf_port 22.0 ps SS, 20.4 ps FF; block 56.8 ps SS, 51.1 ps FF | own clocks check, route-6 and route-8 flat | met |
+| lane clock skew in csf_port | 80 ps | at most 9.3 ps | own clocks check, route-6 | met |
+| insertion from the block pin | at most 595 ps | core_clk 596.6 ps at SS, lane clocks at most 347.9 ps | own clocks check, route-8 flat | open for core_clk by 1.6 ps |
+| clock slew, skew and pulse checks of sign-off | the locked limits | top passes; csf_port not judged on route-6 (81.7 ps at two lockup latches on route-5, which route-6 moved) | signoff-3; signoff-2 | met at the top |
+| Gray buses | 250 ps spread, 900 ps launch to capture | all 64 buses flat: spread at most 21.6 ps, delay at most 273.3 ps (SS) | own gray check, route-8 flat; runs/gray_buses.rst | met |
+| latency, buffer read to output register | at most 10 cycles | 6 cycles on every port | own latency check, RTL of e90e583 | met in simulation |
 | deskew range | 4 blocks at +/-100 ppm | passes | switchover bench run deskew | met in simulation |
 | hitless switchover, every action | into and out of AIS, OCI, LCK, LF, NOS | passes | switchover bench runs switch | met in simulation |
-| coverage | 90% of lines and branches | top 95.8% lines, 91.7% branches; csf_port 97.5% and 93.7% | sign-off coverage check, 5e445f8 | met |
-| mutants | 26 of 30, 14 of 20 control | 15 of 30, 12 of 20 on the bench of 0c493cb; not measured on the current bench | mutant check, 0c493cb | open |
-| gate-level runs | every run passes from random and all-ones starts | top passes (8 of 8); csf_port: see runs/signoff.rst | narrow run on route-7; signoff-2 | open at csf_port |
-| equivalence and RTL match | proved | csf_port equiv and lvs pass; top equiv and rtl pass | signoff-2 | met |
-| DRC, LVS, IR drop | no violation; 1.5% per level | csf_port LVS passes, DRC in runs/signoff.rst; top not run; power and IR open at both levels | signoff-2 | open |
+| coverage | 90% of lines and branches | both levels pass the coverage check (csf_port 9 of 9 items, top 11 of 11) | make bench-checks on 1c6bd58; signoff-3 | met |
+| mutants | 26 of 30, 14 of 20 control | 13 of 30, 10 of 20 | signoff-3; make mutants on f1f5413 | open |
+| gate-level runs | every run passes from random and all-ones starts | top 8 of 8; csf_port no verdict | signoff-3; signoff-2 | open at csf_port |
+| equivalence, RTL match, LVS | proved, traced | top equiv, rtl and lvs pass; csf_port equiv and lvs pass | signoff-3; signoff-2 | met |
+| power and IR drop | measured; drop at most 1.5% | top passes (1.15% drop, static); the partitions' power is not in the top's figure, since csf_port has no power of its own run | signoff-3 | met at the top without the partitions; open at csf_port |
+| DRC | no violation | see runs/signoff.rst | signoff-3 | see runs/signoff.rst |
 
 ## Using it
 
