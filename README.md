@@ -102,15 +102,19 @@ of both levels at full size, the testbench (coverage above 90% of lines and
 branches at both levels from the sign-off runs alone), long bench and
 switchover bench, synthesis and equivalence of csf_port, and both levels
 placed, clock-tree built, routed with no router violation and merged to GDS.
-The lane hold budget between the levels is settled: csf_port pads its lane
-inputs against its pin.
+The top's whole sign-off run (signoff-3) passes every check that it judged
+but mutants, drc and the project-level checks that follow in
+runs/signoff.rst. The functional mode meets timing flat over both levels, and
+the Gray bus report of all 64 buses is within its limits.
 
 Open, with their figures above, in `signoff/pending` and in
 [doc/design_review.rst](doc/design_review.rst): csf_port is about 4.8 times
 its planned size (80 tributaries were kept, runs/first_synthesis.rst gives
-why); csf_port misses setup by 0.41 ps on one port path and clock slew at two
-lockup latches in its sign-off; the partition fills 55.4% of its core against
-58%; the testbench catches too few mutants; power and IR drop have no figure
-at either level; the top has no whole sign-off run that reached its verdict
-(its DRC alone needs about three hours of the machine); flat timing over the
-hierarchy and the top's Gray bus report have no figure.
+why) and has no whole sign-off run of its current layout (a whole run takes
+over four and a half hours and up to 45 GB); its power and IR drop have no
+figure, so the top's power leaves the partitions out; the partition fills
+54.8% of its core against 58%; shift-mode hold flat over both levels misses
+by 37.2 ps at FF on the lane-side synchronizers; core_clk insertion from the
+block pin is 1.6 ps over 595 ps at SS; the testbench catches too few mutants;
+and a slot written into a running tributary highest first is not tracked
+(`make misses`).
