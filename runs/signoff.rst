@@ -333,3 +333,21 @@ alone). The shift-mode misses are diagnosed and halved in route-9
 bus report is runs/gray_buses.rst. The scan shift through every chain of both
 netlists and the four-state run of the top pass; latency is 6 cycles on
 every port.
+
+Each own check seen to fail
+---------------------------
+
+``make checks-faults`` on the same layouts (route-6 and route-8, commit
+867d537), each check given one bad input, caught all eleven::
+
+   fault hold_margin: check flat_hold_inside/func/fast/u_port0 -486.2 >=0 FAIL
+   fault slow_partition: check skew/slow/core_clk 274.6 <=100 FAIL
+   fault late_bit: check gray_spread/slow/g_lane[0].u_buffer.write_gray 3416.1 <=250 FAIL
+   fault late_output: check latency/u_port0 11 <=10 FAIL
+   fault scan_enable: check scan/csf_port 1 <=0 FAIL
+   fault unknown_output: check fourstate/naknek_csf 16 <=0 FAIL
+   fault slvt: check slvt_share 42.7 <=25.0 FAIL
+   fault utilization: check utilization 64.8 57.0..59.0 FAIL
+   fault outline: check outline_ratio 1.87 3.6..4.4 FAIL
+   fault channel: check partitions 13.03 <=12.0 FAIL
+   fault m7_wire: check m7_tracks 1 <=0 FAIL
