@@ -291,3 +291,13 @@ constraints; in shift mode the flops take scan_in, so these D paths matter
 only to a capture cycle, which the project does not time as a mode of its
 own. No proof or constraint covers them, and the miss stays listed
 (``flat_timing`` in signoff/pending).
+
+The sign-off's narrow run on route-9
+(``--only slack,electrical,clocks -j 3``, its own out folder)::
+
+   PASS  electrical   13 of 13 items passed, 336 s
+   PASS  slack        36 of 36 items passed, 336 s
+   PASS  clocks       10 of 10 items passed, 2952 s
+   figures: period_ns=0.9771 setup_slack_ns=0.079806 hold_slack_ns=0.011551
+
+The other checks were not run on route-9; signoff-3 is of route-8.
