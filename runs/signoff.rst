@@ -255,7 +255,26 @@ The checks, from the run's log::
    OPEN  mutants      0 of 2 items passed
            fail all: 43.333 % (at least 85), 13 of 30 caught
            fail control: 50 % (at least 70), 10 of 20 caught
-   N/A   rebuilt, frozen, antenna
+   PASS  drc          3 of 3 items passed, 11336 s
+           note: the deck ran on 857 of the die's 4284 windows
+           note: 365273 markers lie in 13 rules that stock blocks break too, and are not judged
+   OPEN  levels       0 of 1 items passed
+           fail csf_port: no run of its own has judged this GDS
+   PASS  goals        2 of 2 items passed
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for naknek_csf: run once with --record, and commit it
+   N/A   rebuilt, frozen, antenna, faults
+   figures: bench_port_words_per_frame=956 synth_cells=10704 die_area_um2=4.2052e+05
+            core_area_um2=4.1879e+05 cell_area_um2=3433.1 wire_length_um=5.531e+05
+            power_mw=86.207 period_ns=0.9771 setup_slack_ns=0.066495
+            hold_slack_ns=0.011398 timed_endpoints=29179 exceptions=20
+   SIGNOFF FAIL naknek_csf (not signed off): 27 passed; failed: record; open: mutants, levels
+
+The run took 3 hours 9 minutes, 3 hours of it the DRC deck on 857 windows.
+It is the first whole run of the top to reach its verdict. The verdict fails
+on record alone, since the project had no runs/signoff.csv; open are mutants
+(listed in signoff/pending) and levels, because csf_port has no whole run of
+its current GDS. power_mw (86.2 mW at TT) leaves csf_port out, as said below.
 
 The power run is the workload with ring_clk at its signed-off 10 ns (commit
 77fff07), which the check now accepts; the drop is 1.15% on VSS and 1.11% on

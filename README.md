@@ -54,7 +54,7 @@ runs/signoff.rst, and the items below marked open stand in `signoff/pending`.
 | gate-level runs | every run passes from random and all-ones starts | top 8 of 8; csf_port no verdict | signoff-3; signoff-2 | open at csf_port |
 | equivalence, RTL match, LVS | proved, traced | top equiv, rtl and lvs pass; csf_port equiv and lvs pass | signoff-3; signoff-2 | met |
 | power and IR drop | measured; drop at most 1.5% | top passes (1.15% drop, static); the partitions' power is not in the top's figure, since csf_port has no power of its own run | signoff-3 | met at the top without the partitions; open at csf_port |
-| DRC | no violation | see runs/signoff.rst | signoff-3 | see runs/signoff.rst |
+| DRC | no violation | top passes (857 windows; 13 rule classes that stock blocks break too are not judged); csf_port not judged on route-6 | signoff-3 | met at the top |
 
 ## Using it
 
@@ -102,9 +102,9 @@ of both levels at full size, the testbench (coverage above 90% of lines and
 branches at both levels from the sign-off runs alone), long bench and
 switchover bench, synthesis and equivalence of csf_port, and both levels
 placed, clock-tree built, routed with no router violation and merged to GDS.
-The top's whole sign-off run (signoff-3) passes every check that it judged
-but mutants, drc and the project-level checks that follow in
-runs/signoff.rst. The functional mode meets timing flat over both levels, and
+The top's whole sign-off run (signoff-3, route-8) reached its verdict,
+SIGNOFF FAIL: 27 checks pass, DRC and LVS among them; record failed for want
+of runs/signoff.csv, and mutants and levels are open. The functional mode meets timing flat over both levels, and
 the Gray bus report of all 64 buses is within its limits.
 
 Open, with their figures above, in `signoff/pending` and in
