@@ -270,7 +270,8 @@ The checks, from the run's log::
             hold_slack_ns=0.011398 timed_endpoints=29179 exceptions=20
    SIGNOFF FAIL naknek_csf (not signed off): 27 passed; failed: record; open: mutants, levels
 
-The run took 3 hours 9 minutes, 3 hours of it the DRC deck on 857 windows.
+The run took about 3 hours 11 minutes; its DRC check, the last to end,
+ran its deck on 857 windows for about 2 hours 20 minutes of that.
 It is the first whole run of the top to reach its verdict. The verdict fails
 on record alone, since the project had no runs/signoff.csv; open are mutants
 (listed in signoff/pending) and levels, because csf_port has no whole run of
