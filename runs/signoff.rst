@@ -371,3 +371,14 @@ Each own check seen to fail
    fault outline: check outline_ratio 1.87 3.6..4.4 FAIL
    fault channel: check partitions 13.03 <=12.0 FAIL
    fault m7_wire: check m7_tracks 1 <=0 FAIL
+
+runs/signoff.csv
+----------------
+
+The record check compares a whole run's main figures with runs/signoff.csv,
+which the sign-off command writes when run with ``--record``. The committed
+file was written by ``signoff run signoff/naknek_csf.toml --only
+size,routing,slack,power,sdc,bench,constrained,exceptions -j 6 --record`` on
+the top's route-9 (commit 9f77297), which passed all eight checks: setup
++79.8 ps, hold +11.6 ps, 86.19 mW, 549,385 um of wire. csf_port has no row
+yet; ``make signoff`` records both levels.
