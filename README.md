@@ -104,7 +104,10 @@ switchover bench, synthesis and equivalence of csf_port, and both levels
 placed, clock-tree built, routed with no router violation and merged to GDS.
 The top's whole sign-off run (signoff-3, route-8) reached its verdict,
 SIGNOFF FAIL: 27 checks pass, DRC and LVS among them; record failed for want
-of runs/signoff.csv, and mutants and levels are open. The functional mode meets timing flat over both levels, and
+of runs/signoff.csv (now committed), and mutants and levels are open. The
+committed flow builds route-9 of the top, which adds four delay buffers to
+the shift-mode clock and passes the sign-off's slack, electrical and clocks
+checks; its other checks were not run. The functional mode meets timing flat over both levels, and
 the Gray bus report of all 64 buses is within its limits.
 
 Open, with their figures above, in `signoff/pending` and in
