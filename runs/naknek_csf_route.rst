@@ -199,7 +199,7 @@ hold margin at 15 ps; the margin went back to 30 ps (commit d8c4a10, route-7).
 The sign-off's narrow run on route-7
 (``--only slack,electrical,gatesim``, its own out folder) gave slack 36 of
 36 items passed (setup +52.6 ps, hold +11.9 ps), electrical 13 of 13 and
-gatesim 8 of 8. The clocks check was not run on route-7 before the session's
+gatesim 8 of 8. The clocks check was not run on route-7 before the
 machine was replaced, and its build folder with it; the layouts were rebuilt
 from the committed files afterwards (route-8, below).
 

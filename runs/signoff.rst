@@ -184,7 +184,7 @@ csf_port
 --------
 
 The partition's run had gone 4 hours 15 minutes at ``-j 4`` when the
-session's machine was replaced, which ended it before its verdict. The checks
+machine was replaced, which ended it before its verdict. The checks
 that had ended, from its log::
 
    PASS  lock, design, placement, structure, grid, crossings, bench, equiv,
