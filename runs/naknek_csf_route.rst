@@ -301,3 +301,56 @@ The sign-off's narrow run on route-9
    figures: period_ns=0.9771 setup_slack_ns=0.079806 hold_slack_ns=0.011551
 
 The other checks were not run on route-9; signoff-3 is of route-8.
+
+route-9: shift-mode crossings by direction
+------------------------------------------
+
+To see whether the top alone can close the shift-mode miss, the flat session
+of the own timing check (checks/design.tcl, route-9 with csf_port route-6)
+was asked for the worst hold slack into the functional D pin of each
+crossing's first register, in shift mode at both corners.
+
+.. list-table:: worst hold slack on the D pins, flat, shift mode, route-9
+   :header-rows: 1
+
+   * - crossing inside each partition
+     - FF (ps)
+     - SS (ps)
+   * - read Gray pointer, core_clk to lane clock
+     - -37.2
+     - -44.1
+   * - clear flag, core_clk to lane clock
+     - -36.2
+     - -43.8
+   * - write Gray pointer, lane clock to core_clk
+     - +26.7
+     - +114.5
+   * - overflow toggle, lane clock to core_clk
+     - +30.8
+     - +128.0
+   * - lock flag, lane clock to core_clk
+     - +30.3
+     - +124.5
+   * - ring request and its words, ring_clk to core_clk
+     - -3.7
+     - +68.0
+   * - acknowledge, in-reset flag and read data, core_clk to ring_clk
+     - +10.8
+     - +25.9
+   * - lane reset input into its synchronizer (top port)
+     - -32.5
+     - -18.3
+
+Moving scan_clk at the partitions' core_clk pins against their lane pins
+shifts the two directions' slack by equal and opposite amounts. At FF the
+worst pair sums to -10.5 ps (-37.2 and +26.7), so no balance at the top
+passes both. The two clock paths part at the scan port's buffer and run
+about 240 ps (core_clk mux and trunk) and 300 ps (north run and lane mux)
+apart at FF, so the 5% derate alone takes some 27 ps from each direction,
+which the partition's own run, with one ideal scan_clk on all its pins,
+never sees. The fix needs a hold allowance on the partition's crossing
+paths in shift mode, so that its hold repair pads them, or a common scan
+clock point nearer the partitions. Both change csf_port or the top's clock
+plan, and neither was made here. The ring request words (-3.7 ps at FF) and
+the lane reset inputs (-32.5 ps at FF) were not named in the earlier
+listing, and are now.
