@@ -382,3 +382,78 @@ size,routing,slack,power,sdc,bench,constrained,exceptions -j 6 --record`` on
 the top's route-9 (commit 9f77297), which passed all eight checks: setup
 +79.8 ps, hold +11.6 ps, 86.19 mW, 549,385 um of wire. csf_port has no row
 yet; ``make signoff`` records both levels.
+
+signoff-4: whole run of csf_port on route-6
+===========================================
+
+csf_port's routed layout of commit e775278 (route-6, rebuilt from committed
+files on this machine) was run whole from commit 18d789d:
+``signoff run signoff/csf_port.toml -j 4 --record``, its own out folder. It
+took 4 hours 14 minutes and reached its verdict. Layouts of the top in a
+second checkout, the project's own checks and testbench work ran beside it.
+
+The checks, from the run's log::
+
+   PASS  lock         2 of 2 items passed
+   PASS  design       14 of 14 items passed
+   OPEN  size         1 of 2 items passed
+           fail cells: 1.2508e+05 cells (at most 78000), buffers and ties aside; 52000 planned
+   PASS  placement    4 of 4 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  coverage     9 of 9 items passed
+   PASS  crossings    10 of 10 items passed
+   PASS  equiv        5 of 5 items passed
+   PASS  bench        12 of 12 items passed
+   OPEN  gatesim      0 of 2 items passed
+           error synth/build: the bench does not build: %Error: Verilator threw signal 15.
+           error final/build: the bench does not build: %Error: Verilator threw signal 9.
+   PASS  electrical   13 of 13 items passed
+   PASS  parasitics   3 of 3 items passed
+   PASS  slack        30 of 30 items passed
+   PASS  corners      11 of 11 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  rtl          6 of 6 items passed
+   PASS  exceptions   3 of 3 items passed
+   PASS  constrained  19 of 19 items passed
+   PASS  clocks       25 of 25 items passed
+   PASS  sdc          27 of 27 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  drc          3 of 3 items passed, 12888 s
+           note: the deck ran on 90 of the die's 448 windows; --seed draws others
+           note: 54288 markers lie in 11 rules that stock blocks break too, and are not judged
+   OPEN  power        0 of 1 items passed
+           error run: the workload test=workload +ring_ns=10 +lead_frames=50 +limit_us=150 fails
+                      on the final netlist: no verdict after 40 minutes
+   OPEN  ir           0 of 1 items passed (same)
+   FAIL  mutants      0 of 2 items passed, 15220 s
+           fail all: 40 % (at least 85), 12 of 30 caught (1 others proved equivalent)
+           fail control: 50 % (at least 70), 10 of 20 caught (6 others proved equivalent)
+   figures: synth_cells=1.2524e+05 die_area_um2=43459 core_area_um2=42485 cell_area_um2=23108
+            wire_length_um=1.2906e+06 period_ns=0.9771 setup_slack_ns=0.051819
+            hold_slack_ns=0.004861 timed_endpoints=1.5505e+05
+   SIGNOFF FAIL csf_port (not signed off): 21 passed; failed: mutants; open: gatesim, size, power, ir
+
+It is the first whole run of csf_port to reach its verdict, and the first to
+judge route-6. Slack, clocks, DRC and LVS pass: setup +51.8 ps at SS and
+hold +4.9 ps at FF, and the clock slew that signoff-2 failed at two lockup
+latches is gone. The figures went to runs/signoff.csv.
+
+Memory decided three checks. The run's own process held 19.5 GB, the
+activity build 14.4 GB and the gate-level build of the synthesized netlist
+7.9 GB, and the machine's 48 GB ran out. The gate-level build of the
+synthesized netlist was stopped by hand (signal 15) so that the activity
+build and the run could go on, and the kernel then killed the build of the
+final netlist (signal 9). gatesim therefore ran no gate-level simulation.
+The activity run, the top bench with the routed partition as u_port0 and
+ring_clk at 10 ns, had not ended after the 40 minutes that patience = 3
+allows, so power and ir measured nothing. A bench run of 50 lead frames at
+gate level takes longer than that, and csf_port's power needs a shorter
+workload or a longer time-out.
+
+The mutant check draws from csf_port's RTL and runs csf_port's bench (the
+top bench's four runs). Its 18 survivors lie mostly in the tributary
+tracker's slot state, lane tags and LO hunters, the lane receiver's lock and
+the deskew's flush; none has a better test yet. The top's bench gained two
+runs after this run (short_multiframes and lo_frames), which csf_port's run
+list does not carry.
