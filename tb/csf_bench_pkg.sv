@@ -799,6 +799,7 @@ package csf_bench_pkg;
     endfunction
 
     function void word_in(bit frame_flag, bit [127:0] data);
+      if (!frame_flag) check_unmarked(data);
       if (frame_flag) begin
         if (frame_open) close_frame(word != layout.frame_words);
         open_frame(data);
@@ -814,6 +815,17 @@ package csf_bench_pkg;
       end
       check_word(data);
       word++;
+    endfunction
+
+    // The FAS word of an input frame goes out only as a frame's first word:
+    // words in flight when the frame is found at a new phase go out as lost.
+    function void check_unmarked(bit [127:0] data);
+      csf_frame_record input_frame;
+      if (data[47:0] != 48'h282828F6F6F6) return;
+      input_frame = source.find(int'(data[55:48]));
+      if (input_frame == null) return;
+      for (int i = 0; i < 16; i++) if (data[8 * i +: 8] != input_frame.data[i]) return;
+      fail($sformatf("the FAS word of input frame MFAS %02x went out without tx_frame", data[55:48]));
     endfunction
 
     function void open_frame(bit [127:0] data);

@@ -432,6 +432,47 @@ module naknek_csf_tb;
     if (!(seen[0] && seen[1])) bench_fail("tx_valid stands still after scan mode");
   endtask
 
+  // Five short core resets, each asserted one cycle later after the end of
+  // the one before, so that together they meet every phase of the output
+  // cadence. After each, every port starts with the first word of a frame and
+  // keeps the schedule of four words and one idle cycle.
+  localparam int RESTART_GAP = 40;
+
+  task automatic check_reset_starts();
+    for (int phase = 0; phase < 5; phase++) begin
+      @(negedge core_clk);
+      core_rst_n = 0;
+      repeat (6) @(negedge core_clk);
+      core_rst_n = 1;
+      watch_output_start(RESTART_GAP + phase);
+    end
+    repeat (10) @(posedge ring_clk);
+  endtask
+
+  task automatic watch_output_start(int cycles);
+    int first [PORTS];
+    int step;
+    for (int p = 0; p < PORTS; p++) first[p] = -1;
+    for (int cycle = 0; cycle < cycles; cycle++) begin
+      @(negedge core_clk);
+      for (int p = 0; p < PORTS; p++) begin
+        if (first[p] < 0) begin
+          if (tx_valid[p] !== 1'b1) continue;
+          first[p] = cycle;
+          if (tx_frame[p] !== 1'b1) bench_fail($sformatf("port %0d: first word after core reset without tx_frame", p));
+          continue;
+        end
+        step = cycle - first[p];
+        if (tx_valid[p] !== 1'(step % 5 != 4) || tx_frame[p] !== 1'b0)
+          bench_fail($sformatf("port %0d: tx_valid %b, tx_frame %b in cycle %0d after the first word after core reset",
+                               p, tx_valid[p], tx_frame[p], step));
+      end
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      if (first[p] < 0) bench_fail($sformatf("port %0d: no word within %0d cycles of core reset", p, cycles));
+    end
+  endtask
+
   localparam int RING_RESET_STEPS = 12;
 
   // Scan mode first. Then, with the lanes stopped, a core reset of eight
@@ -449,6 +490,7 @@ module naknek_csf_tb;
     wait_for_clear = 0;
     power_up();
     check_scan_mode();
+    check_reset_starts();
     done_count = 0;
     error_count = 0;
     for (int step = 0; step < sweep_steps; step++) begin
