@@ -313,6 +313,9 @@ package csf_bench_pkg;
     // carries a FAS pattern at the given byte
     bit fas_broken[int];
     int false_fas_at[int];
+    // frame numbers after which the input goes on at another frame number,
+    // so that its MFAS and OMFI jump
+    int jump_after[int];
 
     function new(csf_layout layout, int first_frame);
       this.layout = layout;
@@ -360,6 +363,7 @@ package csf_bench_pkg;
       record = new();
       number = next_frame;
       next_frame++;
+      if (jump_after.exists(number)) next_frame = jump_after[number];
       record.number = number;
       record.mfas = number % 256;
       record.omfi = number % layout.multiframe;

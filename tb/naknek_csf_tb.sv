@@ -34,24 +34,25 @@ module naknek_csf_tb;
   // use every slot; their Cm stays unknown to the design. Variant 0 adds on
   // every port a tributary set for an action, which ends in slot 75 to 78, so
   // its JC is seen before the first boundary.
-  int main_index [PORTS] = '{23, 9, 19, 42, 45, 5, 60, 71};
+  int main_index [PORTS] = '{23, 25, 19, 34, 45, 5, 60, 71};
   int side_index [PORTS] = '{0, 12, 3, 30, 79, 50, 66, 1};
   int action_index [PORTS] = '{1, 33, 52, 47, 64, 28, 38, 70};
   int action_mode [PORTS] = '{MODE_NOS, MODE_AIS, MODE_LCK, MODE_OCI, MODE_LCK, MODE_AIS, MODE_NOS, MODE_LCK};
   real main_cm [PORTS] = '{15000.5, 15100.0, 14528.0, 14650.6, 15200.0, 14900.25, 15000.0, 14528.3};
   // low rates too, so that the Cm bits at 4096 and 8192 are clear in some
   real action_cm [PORTS] = '{0.0, 14578.0, 10000.0, 14678.0, 14728.0, 3000.25, 14828.0, 14878.0};
-  // In variant 0 the main tributaries of ports 1 and 5 are wide, on 48 and 32
-  // slots, and these ports run three frames ahead of the others in the
+  // In variant 0 the main tributaries of ports 1, 3 and 5 are wide, on 48, 31
+  // and 32 slots, and these ports run three frames ahead of the others in the
   // multiframe, so that an LO FAS found after their first boundary is checked
   // at its next places before the run ends. Of their tributaries only the
-  // main one has its JC seen before that boundary.
-  int wide_first [PORTS] = '{-1, 31, -1, -1, -1, 0, -1, -1};
-  int wide_last [PORTS] = '{-1, 77, -1, -1, -1, 30, -1, -1};
-  real wide_cm [PORTS] = '{0.0, 15100.0, 0.0, 0.0, 0.0, 14900.0, 0.0, 0.0};
+  // main one has its JC seen before that boundary. Port 3's has an odd Cm, so
+  // that its GMP words fall at every low bit of the count.
+  int wide_first [PORTS] = '{-1, 31, -1, 48, -1, 0, -1, -1};
+  int wide_last [PORTS] = '{-1, 77, -1, 77, -1, 30, -1, -1};
+  real wide_cm [PORTS] = '{0.0, 15100.0, 0.0, 14951.0, 0.0, 14900.0, 0.0, 0.0};
   // the LO FAS missing first after the one found: the second on port 1, the
-  // first on port 5
-  int wide_missing [PORTS] = '{0, 4, 0, 0, 0, 3, 0, 0};
+  // first on port 5, none on port 3
+  int wide_missing [PORTS] = '{0, 4, 0, -1, 0, 3, 0, 0};
   localparam int WIDE_STAT = 5;
   // bytes of a wide tributary between the first boundary and its LO FAS,
   // enough for a hunter to start on it
@@ -93,8 +94,10 @@ module naknek_csf_tb;
           made = tributary(sources[p], main_index[p], slots, wide_cm[p], 0, 0);
           made.stat = WIDE_STAT;
           place_lo_fas(made, first_omfi + shift);
-          made.broken_fas_from = wide_missing[p];
-          made.broken_fas_until = wide_missing[p] + 1;
+          if (wide_missing[p] >= 0) begin
+            made.broken_fas_from = wide_missing[p];
+            made.broken_fas_until = wide_missing[p] + 1;
+          end
         end
         else begin
           // port 4 puts its main tributary on two slots of byte lane 10
@@ -185,6 +188,14 @@ module naknek_csf_tb;
     set_action(0, 3, MODE_OCI);
     set_action(0, 0, MODE_LOCAL_FAULT);
     set_action(0, action_index[0], action_mode[0]);
+    // A JC is taken for a tributary once its highest slot is mapped, so slot
+    // 79 of every wide tributary goes ahead of the rest. Until the rest are
+    // mapped they carry the input as the tributary would in traffic.
+    for (int p = 0; p < PORTS; p++) begin
+      if (wide_first[p] < 0) continue;
+      ring_write(hop_of(p), 16'd79, {56'h0, 1'b1, 7'(main_index[p])});
+      checkers[p].map_tributary(sources[p].owner_of[main_index[p]]);
+    end
     for (int p = 0; p < PORTS; p++) begin
       if (wide_first[p] < 0) continue;
       map_tributary(p, main_index[p]);
@@ -229,13 +240,14 @@ module naknek_csf_tb;
     for (int p = 0; p < PORTS; p++) check_no_update(p, action_index[p]);
     // The LO FAS of port 1's wide tributary was found after the boundary and
     // met at its next place; one miss at the place after does not lose it.
-    // Port 5's missed the place after the found one, so it is hunted again.
-    // Both hunt only with their Cm known.
+    // Port 3's is met at every place. Port 5's missed the place after the
+    // found one, so it is hunted again. All hunt only with their Cm known.
     for (int p = 0; p < PORTS; p++) begin
       if (wide_first[p] >= 0 && checkers[p].cm_force[main_index[p]] == 0)
         bench_fail($sformatf("port %0d: no Cm in force for its wide tributary after the boundary", p));
     end
     check_lo_frame(1, main_index[1], 1);
+    check_lo_frame(3, main_index[3], 1);
     check_lo_frame(5, main_index[5], 0);
   endtask
 
@@ -686,6 +698,8 @@ module naknek_csf_tb;
     end
   endtask
 
+`include "tb/csf_bench_short_multiframes.svh"
+
   initial begin
     harness_start();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -701,6 +715,7 @@ module naknek_csf_tb;
       "resets": run_resets();
       "ring_core": run_ring_core();
       "model": run_model();
+      "short_multiframes": run_short_multiframes();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -1,0 +1,82 @@
+  // Every port carries one tributary on slot 0 at the full rate (Cm = Pm),
+  // set for an ODUk action: LCK, OCI, or ODUk-AIS where the channel is only
+  // enabled, as its input has no LO frame. After the first boundary the
+  // input's OMFI jumps twice from 0 to 78, so its next two multiframes are
+  // three frames long. The design follows the OMFI it receives, tracks the
+  // tributary over the second multiframe, decodes its JC in frame 0 of the
+  // third, and the update lands at the fourth boundary. At the full rate every
+  // GMP word carries data, whatever OMFI the design counts.
+  localparam int SHORT_FIRST_OMFI = MULTIFRAME - 4;
+  localparam int SHORT_JUMP = 78;
+  localparam int SHORT_BOUNDARIES = 3;
+  int short_index [PORTS] = '{3, 17, 29, 44, 52, 61, 70, 79};
+
+  function automatic int short_mode(int port);
+    case (port % 3)
+      0: return MODE_LCK;
+      1: return MODE_OCI;
+      default: return MODE_AIS;
+    endcase
+  endfunction
+
+  function automatic void build_short_multiframes();
+    int slots[$];
+    int first;
+    int boundary;
+    csf_tributary made;
+    layout = new(ROW_WORDS, MULTIFRAME, AM_PERIOD);
+    for (int p = 0; p < PORTS; p++) begin
+      first = SHORT_FIRST_OMFI + p * MULTIFRAME * 3;
+      sources[p] = new(layout, first);
+      boundary = first + MULTIFRAME - SHORT_FIRST_OMFI;
+      sources[p].jump_after[boundary] = boundary + SHORT_JUMP;
+      boundary += MULTIFRAME;
+      sources[p].jump_after[boundary] = boundary + SHORT_JUMP;
+      slots = '{0};
+      made = tributary(sources[p], short_index[p], slots, real'(layout.pm), 0, 0);
+      made.broken_fas_from = 0;
+      lanes[p] = new(sources[p], LANE_PERIOD, core_period, 0.0);
+      for (int l = 0; l < LANE_COUNT; l++) lanes[p].lane_skew[l] = LANE_PERIOD * ((p + 3 * l) % 5);
+      checkers[p] = new($sformatf("port %0d", p), sources[p]);
+      checkers[p].verbose = $test$plusargs("verbose");
+    end
+  endfunction
+
+  task automatic run_short_multiframes();
+    int mode;
+    int index;
+    build_short_multiframes();
+    ring_period = config_ring_period;
+    power_up();
+    for (int p = 0; p < PORTS; p++) begin
+      index = short_index[p];
+      mode = short_mode(p);
+      map_tributary(p, index);
+      set_channel(p, index, 1, mode == MODE_LCK, mode == MODE_OCI);
+      checkers[p].allowed[index] = 1 << mode;
+      // the replacement's LO phase is the engine's, so it is followed from its FAS
+      checkers[p].free_phase[index] = 1;
+    end
+    wait_normal(0, PORTS - 1, 1, 4);
+    strict(0, PORTS - 1, 1);
+
+    // traffic through the short multiframes
+    for (int waited = 0; waited < 10 * layout.frame_cycles && checkers[0].multiframes < SHORT_BOUNDARIES; waited++)
+      @(posedge core_clk);
+    for (int p = 0; p < PORTS; p++) begin
+      if (checkers[p].multiframes != SHORT_BOUNDARIES)
+        bench_fail($sformatf("port %0d: %0d boundaries seen, %0d expected", p, checkers[p].multiframes, SHORT_BOUNDARIES));
+    end
+
+    // the replacement in the first words after the landing
+    for (int p = 0; p < PORTS; p++) wait_frame_place(p, 0, layout.row_words, 1);
+    for (int p = 0; p < PORTS; p++) begin
+      index = short_index[p];
+      mode = short_mode(p);
+      if (checkers[p].miss_normal[index][MODE_TRAFFIC] == 0)
+        bench_fail($sformatf("port %0d tributary %0d: still in traffic after the landing", p, index));
+      if (checkers[p].miss_normal[index][mode])
+        bench_fail($sformatf("port %0d tributary %0d: not carrying %s after the landing", p, index, mode_name(mode)));
+      check_tributary(p, index, mode);
+    end
+  endtask
