@@ -704,6 +704,8 @@ package csf_bench_pkg;
     bit synced[SLOTS];
     bit [47:0] recent[SLOTS];
     int strays[SLOTS][MODES];
+    // data bytes of a free-phase ODUk replacement off its pattern, this frame
+    int off_pattern[SLOTS][MODES];
 
     int byte_slot[];
     int byte_pass[];
@@ -852,6 +854,7 @@ package csf_bench_pkg;
       for (int t = 0; t < SLOTS; t++) begin
         miss_normal[t] = 0;
         miss_lost[t] = 0;
+        for (int m = 0; m < MODES; m++) off_pattern[t][m] = 0;
       end
       if (frame_omfi == 0) boundary();
     endfunction
@@ -968,6 +971,12 @@ package csf_bench_pkg;
                 if (strays[owner][m] > 2) miss_normal[owner] |= 1 << m;
               end
               else if (!data_word && got != 0) miss_normal[owner] |= 1 << m;
+              // an ODUk replacement leaves its pattern only in 14 bytes of
+              // row 0 of each LO frame, and a frame meets at most two of them
+              if (data_word && m <= MODE_LCK && got != pattern_byte(m)) begin
+                off_pattern[owner][m]++;
+                if (off_pattern[owner][m] > 28) miss_normal[owner] |= 1 << m;
+              end
               continue;
             end
             else if (data_word) expected = replacement_byte(m, position[owner], lo_mfas[owner]);
@@ -1010,6 +1019,12 @@ package csf_bench_pkg;
           end
         end
       end
+    endfunction
+
+    function int pattern_byte(int mode);
+      if (mode == MODE_OCI) return 8'h66;
+      if (mode == MODE_LCK) return 8'h55;
+      return 8'hFF;
     endfunction
 
     function bit in_alphabet(int mode, int value);

@@ -1,13 +1,14 @@
-  // Every port carries one tributary on slot 0 at the full rate (Cm = Pm),
-  // set for an ODUk action: LCK, OCI, or ODUk-AIS where the channel is only
-  // enabled, as its input has no LO frame. After the first boundary the
-  // input's OMFI jumps twice from 0 to 78, so its next two multiframes are
-  // three frames long. The design follows the OMFI it receives, tracks the
-  // tributary over the second multiframe, decodes its JC in frame 0 of the
-  // third, and the update lands at the fourth boundary. At the full rate every
-  // GMP word carries data, whatever OMFI the design counts.
+  // Every port carries one tributary on slots 71 to 78, one in each byte lane,
+  // at the full rate (Cm = Pm), set for an ODUk action: LCK, OCI, or ODUk-AIS
+  // where the channel is only enabled, as its input has no LO frame. After the
+  // first boundary the input's OMFI jumps from 0 to 78, and after the second
+  // from 0 to 76, so the next two multiframes are three and five frames long.
+  // The design takes up the received OMFI within two frames of a jump, tracks
+  // the tributary over the second multiframe, decodes its JC in frame 78 of
+  // the third, and the update lands at the fourth boundary. At the full rate
+  // every GMP word carries data, whatever OMFI the design counts meanwhile.
   localparam int SHORT_FIRST_OMFI = MULTIFRAME - 4;
-  localparam int SHORT_JUMP = 78;
+  int short_jump [2] = '{78, 76};
   localparam int SHORT_BOUNDARIES = 3;
   int short_index [PORTS] = '{3, 17, 29, 44, 52, 61, 70, 79};
 
@@ -29,10 +30,12 @@
       first = SHORT_FIRST_OMFI + p * MULTIFRAME * 3;
       sources[p] = new(layout, first);
       boundary = first + MULTIFRAME - SHORT_FIRST_OMFI;
-      sources[p].jump_after[boundary] = boundary + SHORT_JUMP;
-      boundary += MULTIFRAME;
-      sources[p].jump_after[boundary] = boundary + SHORT_JUMP;
-      slots = '{0};
+      foreach (short_jump[i]) begin
+        sources[p].jump_after[boundary] = boundary + short_jump[i];
+        boundary += MULTIFRAME;
+      end
+      slots.delete();
+      slot_range(slots, 71, 78);
       made = tributary(sources[p], short_index[p], slots, real'(layout.pm), 0, 0);
       made.broken_fas_from = 0;
       lanes[p] = new(sources[p], LANE_PERIOD, core_period, 0.0);
@@ -61,7 +64,7 @@
     strict(0, PORTS - 1, 1);
 
     // traffic through the short multiframes
-    for (int waited = 0; waited < 10 * layout.frame_cycles && checkers[0].multiframes < SHORT_BOUNDARIES; waited++)
+    for (int waited = 0; waited < 12 * layout.frame_cycles && checkers[0].multiframes < SHORT_BOUNDARIES; waited++)
       @(posedge core_clk);
     for (int p = 0; p < PORTS; p++) begin
       if (checkers[p].multiframes != SHORT_BOUNDARIES)
@@ -69,7 +72,7 @@
     end
 
     // the replacement in the first words after the landing
-    for (int p = 0; p < PORTS; p++) wait_frame_place(p, 0, layout.row_words, 1);
+    for (int p = 0; p < PORTS; p++) wait_frame_place(p, 0, 2 * layout.row_words, 1);
     for (int p = 0; p < PORTS; p++) begin
       index = short_index[p];
       mode = short_mode(p);

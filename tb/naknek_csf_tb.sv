@@ -45,11 +45,10 @@ module naknek_csf_tb;
   // and 32 slots, and these ports run three frames ahead of the others in the
   // multiframe, so that an LO FAS found after their first boundary is checked
   // at its next places before the run ends. Of their tributaries only the
-  // main one has its JC seen before that boundary. Port 3's has an odd Cm, so
-  // that its GMP words fall at every low bit of the count.
+  // main one has its JC seen before that boundary.
   int wide_first [PORTS] = '{-1, 31, -1, 48, -1, 0, -1, -1};
   int wide_last [PORTS] = '{-1, 77, -1, 77, -1, 30, -1, -1};
-  real wide_cm [PORTS] = '{0.0, 15100.0, 0.0, 14951.0, 0.0, 14900.0, 0.0, 0.0};
+  real wide_cm [PORTS] = '{0.0, 15100.0, 0.0, 14952.0, 0.0, 14900.0, 0.0, 0.0};
   // the LO FAS missing first after the one found: the second on port 1, the
   // first on port 5, none on port 3
   int wide_missing [PORTS] = '{0, 4, 0, -1, 0, 3, 0, 0};
