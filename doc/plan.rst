@@ -249,8 +249,11 @@ The frame tracker searches FAS at all 16 byte offsets of the 128-bit stream.
 Two FAS at the same offset one frame apart declare in-frame; five missing FAS
 in a row declare out-of-frame. In frame, the stream is rotated so that the
 FAS starts in byte lane 0 of word 0, and a flywheel keeps the row, word,
-MFAS and OMFI counts. OMFI is taken from row 3, column 16 of every in-frame
-frame and counted on from there. The first frame after the frame is found has
+MFAS and OMFI counts. The flywheel takes a received MFAS (row 0) or OMFI
+(row 3, column 16) of an in-frame frame only when it differs from its own
+count and follows on from the value received one frame before. A single
+corrupted byte therefore never moves it, and a jump is taken up in the
+second frame of the new sequence. Otherwise the flywheel counts on. The first frame after the frame is found has
 no boundary and no JC decode, while GMP tracking and insertion run on the
 flywheel's OMFI. The flywheel starts at MFAS 0 and OMFI 0 after a core reset,
 so the first frame after reset is a multiframe boundary. The multiframe boundary is word 0 of the frame
