@@ -280,9 +280,11 @@ module naknek_csf_tb;
     ring_period = config_ring_period;
     power_up();
     // main tributaries last, so that a write that also lands in another slot
-    // gives it a tributary whose ODUk-AIS is seen while the frame is lost
+    // gives it a tributary whose ODUk-AIS is seen while the frame is lost;
+    // port 0 adds its tributary on slots 28 and 78
     for (int p = 1; p < PORTS; p++) map_tributary(p, side_index[p]);
     map_tributary(3, 14);
+    map_tributary(0, 0);
     for (int p = 0; p < PORTS; p++) map_tributary(p, main_index[p]);
     set_channel(0, 23, 0, 0, 0);
     ring_period = RING_PERIOD;
@@ -644,6 +646,8 @@ module naknek_csf_tb;
     end
   endtask
 
+`include "tb/csf_bench_lo_frames.svh"
+
   initial begin
     harness_start();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
@@ -659,6 +663,7 @@ module naknek_csf_tb;
       "resets": run_resets();
       "ring_core": run_ring_core();
       "model": run_model();
+      "lo_frames": run_lo_frames();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
