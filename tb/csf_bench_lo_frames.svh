@@ -101,8 +101,8 @@
   endtask
 
   // LO frame search on the wide tributaries after the first boundary: the LO
-  // frame is declared at the LO FAS after the first one found, and held. Then
-  // a core reset clears the tributary state of every port.
+  // frame is declared at the LO FAS after the first one found. Then the HO
+  // frame is lost, and a core reset clears the tributary state of every port.
   task automatic run_lo_frames();
     int fas_word;
     int frame;
@@ -110,11 +110,12 @@
     int third_frame;
     int third_word;
     longint fas_end;
+    int lost_before [WIDE_PORTS];
     bit [63:0] value;
-    lanes_running = 0;
     build_wide(fas_word);
     ring_period = config_ring_period;
     power_up();
+    lanes_running = 0;
     foreach (wide_port[i]) begin
       if (i == 1) start_wide_lanes();
       map_tributary(wide_port[i], wide_index[i]);
@@ -145,6 +146,24 @@
                              wide_port[i], wide_index[i]));
     end
     foreach (wide_port[i]) check_tributary(wide_port[i], wide_index[i], MODE_TRAFFIC);
+
+    // A lane reset loses the HO frame. The frame that carries the third LO
+    // FAS is ODUk-AIS, whose LO FAS and MFAS keep the input's place.
+    foreach (wide_port[i]) begin
+      checkers[wide_port[i]].allow_lost = 1;
+      checkers[wide_port[i]].allow_mixed = 1;
+      lane_rst_n[wide_port[i]][1] = 0;
+    end
+    wait_frame_place(wide_port[0], third_frame, 0, third_frame - frame + 1);
+    wait_cycles(20);
+    foreach (wide_port[i]) lost_before[i] = checkers[wide_port[i]].frames_lost;
+    wait_frame_place(wide_port[0], third_frame + 1, 0, 2);
+    wait_cycles(20);
+    foreach (wide_port[i]) begin
+      if (checkers[wide_port[i]].frames_lost == lost_before[i])
+        bench_fail($sformatf("port %0d: frame with OMFI %0d, which carries the third LO FAS, is not the lost-frame signal",
+                             wide_port[i], third_frame));
+    end
 
     // core reset: no tributary is in LO frame or has a Cm in force
     @(negedge core_clk);
