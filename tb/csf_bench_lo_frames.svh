@@ -1,9 +1,10 @@
   // Ports 0, 2 and 3 carry one wide tributary each, on slots 0 to 28 and 79,
   // so that an LO frame lasts under three HO frames; the other ports stay
-  // idle. Each is the only tributary of its LO hunter on its port, and
-  // tributary 42 is unused. The first LO FAS after the first boundary starts
-  // in byte 3 of a GMP word in row 0, where slots 0 to 15 share one output
-  // word, so its sixth byte is the ninth byte of the tributary in that word.
+  // idle. Each is the only tributary of its LO hunter on its port, and every
+  // other tributary is unused, so its LO state stays at hunting. The first LO
+  // FAS after the first boundary starts in byte 3 of a GMP word in row 0,
+  // where slots 0 to 15 share one output word, so its sixth byte is the ninth
+  // byte of the tributary in that word.
   localparam int WIDE_PORTS = 3;
   localparam int WIDE_LOW_SLOTS = 29;
   localparam int WIDE_CM = 15000;
@@ -102,7 +103,8 @@
 
   // LO frame search on the wide tributaries after the first boundary: the LO
   // frame is declared at the LO FAS after the first one found. Then the HO
-  // frame is lost, and a core reset clears the tributary state of every port.
+  // frame is lost, or found again at another phase, and a core reset clears
+  // the tributary state of every port.
   task automatic run_lo_frames();
     int fas_word;
     int frame;
@@ -147,23 +149,37 @@
     end
     foreach (wide_port[i]) check_tributary(wide_port[i], wide_index[i], MODE_TRAFFIC);
 
-    // A lane reset loses the HO frame. The frame that carries the third LO
-    // FAS is ODUk-AIS, whose LO FAS and MFAS keep the input's place.
+    // A lane reset loses the HO frame of ports 0 and 3, and the frame that
+    // carries the third LO FAS is ODUk-AIS, whose LO FAS and MFAS keep the
+    // input's place. Port 2 drops a stripe of its stream and gets a marker on
+    // one lane, then on all four, so that its HO frame is found again two
+    // words earlier, where its LO frame is searched again.
     foreach (wide_port[i]) begin
       checkers[wide_port[i]].allow_lost = 1;
       checkers[wide_port[i]].allow_mixed = 1;
-      lane_rst_n[wide_port[i]][1] = 0;
+      if (wide_port[i] == 2) begin
+        lanes[2].slip_stripes = 1;
+        lanes[2].inject_marker[1] = 1;
+      end
+      else begin
+        lane_rst_n[wide_port[i]][1] = 0;
+      end
     end
+    wait_cycles(200);
+    for (int l = 0; l < LANE_COUNT; l++) lanes[2].inject_marker[l] = 1;
     wait_frame_place(wide_port[0], third_frame, 0, third_frame - frame + 1);
     wait_cycles(20);
     foreach (wide_port[i]) lost_before[i] = checkers[wide_port[i]].frames_lost;
     wait_frame_place(wide_port[0], third_frame + 1, 0, 2);
     wait_cycles(20);
     foreach (wide_port[i]) begin
-      if (checkers[wide_port[i]].frames_lost == lost_before[i])
+      if (wide_port[i] != 2 && checkers[wide_port[i]].frames_lost == lost_before[i])
         bench_fail($sformatf("port %0d: frame with OMFI %0d, which carries the third LO FAS, is not the lost-frame signal",
                              wide_port[i], third_frame));
     end
+    check_port_state(2, 10'h020, 10'h020);
+    ring_read(hop_of(2), 16'h0200 + 16'(wide_index[1]), value);
+    if (value[17]) bench_fail($sformatf("port 2 tributary %0d: LO frame kept when the HO frame moved", wide_index[1]));
 
     // core reset: no tributary is in LO frame or has a Cm in force
     @(negedge core_clk);

@@ -280,11 +280,9 @@ module naknek_csf_tb;
     ring_period = config_ring_period;
     power_up();
     // main tributaries last, so that a write that also lands in another slot
-    // gives it a tributary whose ODUk-AIS is seen while the frame is lost;
-    // port 0 adds its tributary on slots 28 and 78
+    // gives it a tributary whose ODUk-AIS is seen while the frame is lost
     for (int p = 1; p < PORTS; p++) map_tributary(p, side_index[p]);
     map_tributary(3, 14);
-    map_tributary(0, 0);
     for (int p = 0; p < PORTS; p++) map_tributary(p, main_index[p]);
     set_channel(0, 23, 0, 0, 0);
     ring_period = RING_PERIOD;
