@@ -698,6 +698,7 @@ module naknek_csf_tb;
   endtask
 
 `include "tb/csf_bench_short_multiframes.svh"
+`include "tb/csf_bench_lo_frames.svh"
 
   initial begin
     harness_start();
@@ -715,6 +716,7 @@ module naknek_csf_tb;
       "ring_core": run_ring_core();
       "model": run_model();
       "short_multiframes": run_short_multiframes();
+      "lo_frames": run_lo_frames();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
