@@ -373,6 +373,11 @@ module naknek_csf_tb;
     if (checkers[4].frames_lost == lost_before[4]) bench_fail("port 4: no lost-frame signal after the overflow");
     if (checkers[7].frames_lost == lost_before[7]) bench_fail("port 7: no lost-frame signal after the deskew error");
 
+    // every port whose lane left reset realigns on the next common marker
+    for (int p = 0; p < PORTS; p++) begin
+      if (lane_to_reset[p] >= 0) wait_deskewed(p, lane_to_reset[p]);
+    end
+
     // core reset, then accesses in the first ring cycle after it and after the
     // SRAM clear; every port sends the lost-frame signal until the deskew meets
     // the next marker
@@ -403,6 +408,19 @@ module naknek_csf_tb;
     for (int p = 0; p < PORTS; p++) begin
       if (checkers[p].frames_lost - lost_count[p] < 1) bench_fail($sformatf("port %0d: no lost-frame signal after core reset", p));
     end
+  endtask
+
+  // poll the port's state register until the deskew is aligned, for up to a
+  // marker period and a little more
+  task automatic wait_deskewed(int port, int lane);
+    bit [63:0] value;
+    real limit;
+    limit = $realtime + (AM_PERIOD + 200) * LANE_PERIOD;
+    while ($realtime < limit) begin
+      ring_read(hop_of(port), 16'h0101, value);
+      if (value[4]) return;
+    end
+    bench_fail($sformatf("port %0d: deskew not aligned a marker period after lane %0d left reset", port, lane));
   endtask
 
   // Scan mode takes every clock root to scan_clk, held low here, so the
@@ -516,9 +534,11 @@ module naknek_csf_tb;
 
   // Slot map words at addresses 0, 48 and 79, which between them set every
   // address bit, written with a value of their own in every port and read
-  // back. Then the tributary registers, an unlisted address, a write to a
-  // read-only register, and at the top a state and a phase word in every SRAM
-  // instance.
+  // back. Then every slot address on one port, slot s on port s mod 8, all
+  // written before any is read, so that a word that answers for another
+  // address shows. Then the tributary registers, an unlisted address, a write
+  // to a read-only register, and at the top a state and a phase word in every
+  // SRAM instance.
   localparam int MAP_PROBES = 3;
   int map_probe [MAP_PROBES] = '{0, 48, 79};
 
@@ -536,6 +556,12 @@ module naknek_csf_tb;
       end
       ring_read(hop_of(p), 16'd1, value);
       if (value != 0) bench_fail($sformatf("port %0d: slot 1 reads %h, never written", p, value));
+    end
+    for (int slot = 0; slot < SLOTS; slot++) ring_write(hop_of(slot % PORTS), 16'(slot), 64'(8'h80 | 8'(slot)));
+    for (int slot = 0; slot < SLOTS; slot++) begin
+      ring_read(hop_of(slot % PORTS), 16'(slot), value);
+      if (value != 64'(8'h80 | 8'(slot)))
+        bench_fail($sformatf("port %0d: slot %0d reads %h after its write", slot % PORTS, slot, value));
     end
     ring_read(hop_of(5), 16'h0200 + 16'(TRIBUTARIES - 1), value);
     if (value[20:18] != 0 || value[17]) bench_fail($sformatf("port 5: tributary %0d reads %h with the lanes stopped", TRIBUTARIES - 1, value));
