@@ -26,10 +26,18 @@ module naknek_csf_long_tb;
   // healthy tributaries have hunters of their own. Tributary 6 is healthy and
   // locked: its LO frame is found in the first whole multiframe, which moves
   // its position, so it is tracked only from the third boundary.
-  localparam int ACTIONS = 5;
-  int action_index [ACTIONS] = '{0, 16, 32, 48, 64};
-  int action_mode [ACTIONS] = '{MODE_LOCAL_FAULT, MODE_NOS, MODE_AIS, MODE_LCK, MODE_OCI};
-  int healthy_index [4] = '{23, 5, 6, 2};
+  //
+  // Tributary 44 owns slot 79, so its JC comes in the last frame. Its channel
+  // number puts one sweep visit just ahead of that JC and the next inside the
+  // NEAR window, so only the engine's revisit can enter its action at the
+  // third boundary. Tributary 48 spans twelve slots. Tributary 64 is
+  // configured with a nominal Cm 40 below its incoming rate, so its
+  // replacement steps down in every multiframe.
+  localparam int ACTIONS = 6;
+  int action_index [ACTIONS] = '{0, 16, 32, 48, 64, 44};
+  int action_mode [ACTIONS] = '{MODE_LOCAL_FAULT, MODE_NOS, MODE_AIS, MODE_LCK, MODE_OCI, MODE_AIS};
+  int healthy_index [3] = '{5, 6, 2};
+  localparam int NOMINAL_BELOW = 40;
 
   function automatic void build_port0(int first_omfi);
     int slots[$];
@@ -37,7 +45,7 @@ module naknek_csf_long_tb;
     layout = new(ROW_WORDS, MULTIFRAME, AM_PERIOD);
     sources[0] = new(layout, first_omfi);
     slots = '{79};
-    made = tributary(sources[0], 23, slots, 15000.5, 2000, 200);
+    made = tributary(sources[0], 44, slots, 15000.5, 2000, 200);
     slots.delete();
     slot_range(slots, 0, 7);
     made = tributary(sources[0], 5, slots, 14650.6, 300, 250);
@@ -54,10 +62,14 @@ module naknek_csf_long_tb;
     made.client_type = 2;
     slots = '{9};
     made = tributary(sources[0], 32, slots, 14528.0, 500, 8);
-    slots = '{50, 51, 77};
+    slots.delete();
+    slot_range(slots, 41, 51);
+    slots.push_back(77);
     made = tributary(sources[0], 48, slots, 15190.0, 4000, 40);
     slots = '{76};
     made = tributary(sources[0], 64, slots, 14528.0 * (1.0 - 20.0e-6), 1200, 60);
+    made.nominal_integer -= NOMINAL_BELOW;
+    made.nominal_fraction = 0;
     foreach (action_index[i]) sources[0].owner_of[action_index[i]].broken_fas_from = 0;
     lanes[0] = new(sources[0], LANE_PERIOD, core_period, 0.0);
     lanes[0].lane_skew[0] = 0.0;
@@ -99,6 +111,7 @@ module naknek_csf_long_tb;
   // and MFAS latched at the second plus M times the Cm in force since.
   task automatic run_landing();
     int bytes [ACTIONS];
+    int landed_cm [ACTIONS];
     int mf_count;
     bit [63:0] value;
     build_port0(MULTIFRAME - 10);
@@ -127,12 +140,24 @@ module naknek_csf_long_tb;
       checkers[0].landing_position[action_index[i]] = bytes[i] % LO_FRAME_BYTES;
       checkers[0].landing_mfas[action_index[i]] = (bytes[i] / LO_FRAME_BYTES) % 256;
     end
-    foreach (action_index[i]) check_landing(action_index[i], bytes[i], mf_count);
+    foreach (action_index[i]) begin
+      if (sources[0].owner_of[action_index[i]].highest != MULTIFRAME - 1)
+        check_landing(action_index[i], bytes[i], mf_count, landed_cm[i]);
+    end
     stop_on_failure();
 
-    // long enough for the replacement FAS of every action tributary
+    // the update that only a revisit can send, once the boundary has passed
     wait_boundary(3);
+    foreach (action_index[i]) begin
+      if (sources[0].owner_of[action_index[i]].highest == MULTIFRAME - 1)
+        check_landing(action_index[i], bytes[i], mf_count, landed_cm[i]);
+    end
+
+    // long enough for the replacement FAS of every action tributary
     wait_frames(10);
+    foreach (action_index[i]) begin
+      if (action_index[i] == 64) check_step(action_index[i], landed_cm[i], mf_count);
+    end
     foreach (action_index[i]) expect_mode(0, action_index[i], action_mode[i]);
     expect_mode(0, 6, MODE_TRAFFIC);
     check_alarms(0, 13'h1FFF, 13'h0);
@@ -152,7 +177,7 @@ module naknek_csf_long_tb;
     lanes[0].slip_stripes = 1;
     wait_in_frame(0, 0);
     wait_in_frame(0, 1);
-    for (int i = 1; i < 3; i++) begin
+    for (int i = 0; i < 2; i++) begin
       ring_read(0, 16'h0200 + 16'(healthy_index[i]), value);
       if (value[17]) bench_fail($sformatf("tributary %0d: LO frame kept through an HO rephase", healthy_index[i]));
     end
@@ -164,7 +189,7 @@ module naknek_csf_long_tb;
   // multiframe. A port that has already landed it has sent the next, for the
   // boundary after, whose phase is a multiframe further at that incoming Cm,
   // and whose Cm is one step further.
-  task automatic check_landing(int index, int bytes, int mf_count);
+  task automatic check_landing(input int index, input int bytes, input int mf_count, output int cm);
     bit [63:0] value;
     int incoming;
     int landing;
@@ -181,6 +206,19 @@ module naknek_csf_long_tb;
     if (int'(value[27:14]) != bytes % LO_FRAME_BYTES || int'(value[35:28]) != (bytes / LO_FRAME_BYTES) % 256)
       bench_fail($sformatf("tributary %0d lands at LO position %0d, MFAS %0d, after %0d bytes counted",
                            index, value[27:14], value[35:28], bytes));
+    cm = int'(value[13:0]);
+  endtask
+
+  // A multiframe after the landing, the update for the boundary after the
+  // next announces one step further toward the nominal Cm.
+  task automatic check_step(int index, int landed_cm, int mf_count);
+    bit [63:0] value;
+    int expected;
+    ring_read(4, 16'h0400 + 16'(8 * index), value);
+    expected = landed_cm - 1;
+    if (int'(value[40:37]) != (mf_count + 2) % 16 || int'(value[13:0]) != expected)
+      bench_fail($sformatf("tributary %0d: phase word %h a multiframe after its landing, expected Cm %0d for multiframe count %0d",
+                           index, value, expected, (mf_count + 2) % 16));
   endtask
 
   // poll the port's state register until HO in frame has the given value
