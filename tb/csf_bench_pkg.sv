@@ -226,6 +226,8 @@ package csf_bench_pkg;
     int stat;
     int broken_fas_from;
     int broken_fas_until;
+    // multiframe whose JC goes out with a CRC error, -1 for none
+    int jc_error_multiframe;
     int position;
     int lo_frame;
 
@@ -243,6 +245,7 @@ package csf_bench_pkg;
       stat = 1;
       broken_fas_from = 1 << 30;
       broken_fas_until = 1 << 30;
+      jc_error_multiframe = -1;
       this.position = position;
       this.lo_frame = lo_frame;
     endfunction
@@ -389,6 +392,7 @@ package csf_bench_pkg;
           // the first JC that a port sees after it starts is sent in full
           if (number / layout.multiframe == first_multiframe) jc = jc_encode(-2, record.cm_next[tributary.index]);
           else jc = jc_encode(record.cm[tributary.index], record.cm_next[tributary.index]);
+          if (record.multiframe_number == tributary.jc_error_multiframe) jc[23:16] = ~jc[23:16];
           record.data[15] = jc[7:0];
           record.data[layout.row_words * 16 + 15] = jc[15:8];
           record.data[2 * layout.row_words * 16 + 15] = jc[23:16];

@@ -9,7 +9,7 @@ module naknek_csf_long_tb;
   localparam int ROW_WORDS = 239;
   localparam int MULTIFRAME = 80;
   localparam int AM_PERIOD = 4096;
-  localparam real WATCHDOG_US = 300.0;
+  localparam real WATCHDOG_US = 400.0;
   localparam real CONFIG_RING_PERIOD = 2.0;
 
   string test_name;
@@ -32,10 +32,12 @@ module naknek_csf_long_tb;
   // NEAR window, so only the engine's revisit can enter its action at the
   // third boundary. Tributary 48 spans twelve slots. Tributary 64 is
   // configured with a nominal Cm 40 below its incoming rate, so its
-  // replacement steps down in every multiframe.
-  localparam int ACTIONS = 6;
-  int action_index [ACTIONS] = '{0, 16, 32, 48, 64, 44};
-  int action_mode [ACTIONS] = '{MODE_LOCAL_FAULT, MODE_NOS, MODE_AIS, MODE_LCK, MODE_OCI, MODE_AIS};
+  // replacement steps down in every multiframe. Tributary 52 runs at a Cm of
+  // 10,000 and is released before its LCK lands; its incoming JC after the
+  // third boundary carries a CRC error.
+  localparam int ACTIONS = 7;
+  int action_index [ACTIONS] = '{0, 16, 32, 48, 64, 44, 52};
+  int action_mode [ACTIONS] = '{MODE_LOCAL_FAULT, MODE_NOS, MODE_AIS, MODE_LCK, MODE_OCI, MODE_AIS, MODE_LCK};
   int healthy_index [3] = '{5, 6, 2};
   localparam int NOMINAL_BELOW = 40;
 
@@ -70,6 +72,9 @@ module naknek_csf_long_tb;
     made = tributary(sources[0], 64, slots, 14528.0 * (1.0 - 20.0e-6), 1200, 60);
     made.nominal_integer -= NOMINAL_BELOW;
     made.nominal_fraction = 0;
+    slots = '{14};
+    made = tributary(sources[0], 52, slots, 10000.0, 700, 30);
+    made.jc_error_multiframe = sources[0].first_multiframe + 3;
     foreach (action_index[i]) sources[0].owner_of[action_index[i]].broken_fas_from = 0;
     lanes[0] = new(sources[0], LANE_PERIOD, core_period, 0.0);
     lanes[0].lane_skew[0] = 0.0;
@@ -144,6 +149,7 @@ module naknek_csf_long_tb;
       if (sources[0].owner_of[action_index[i]].highest != MULTIFRAME - 1)
         check_landing(action_index[i], bytes[i], mf_count, landed_cm[i]);
     end
+    set_channel(0, 52, 0, 0, 0);
     stop_on_failure();
 
     // the update that only a revisit can send, once the boundary has passed
@@ -167,6 +173,17 @@ module naknek_csf_long_tb;
     check_lo_frame(0, 5);
     check_lo_frame(0, 6);
     stop_on_failure();
+
+    // Locked tributary 6 enters its LCK at the fourth boundary, at the phase
+    // of its incoming LO frame. Released tributary 52 keeps its LCK through
+    // that boundary, since no JC came in for the engine to switch back on.
+    // Once the next JC is in, its output Cm in force equals the incoming Cm,
+    // so the update passes the incoming JC through.
+    checkers[0].allowed[6] = 1 << MODE_LCK;
+    wait_boundary(4);
+    wait_frame_place(0, 16, 0, 20);
+    expect_mode(0, 6, MODE_LCK);
+    check_release(52, 10000, (mf_count + 3) % 16);
 
     // An HO rephase: one stripe of 32 bytes dropped from the stream brings the
     // FAS two words early, so the frame is lost after five missing FAS and
@@ -219,6 +236,17 @@ module naknek_csf_long_tb;
     if (int'(value[40:37]) != (mf_count + 2) % 16 || int'(value[13:0]) != expected)
       bench_fail($sformatf("tributary %0d: phase word %h a multiframe after its landing, expected Cm %0d for multiframe count %0d",
                            index, value, expected, (mf_count + 2) % 16));
+  endtask
+
+  // phase word of a released tributary: an update for the given boundary that
+  // keeps the action in force, announces the incoming Cm and passes the
+  // incoming JC through
+  task automatic check_release(int index, int cm, int landing);
+    bit [63:0] value;
+    ring_read(4, 16'h0400 + 16'(8 * index), value);
+    if (!value[36] || int'(value[40:37]) != landing || !value[44] || int'(value[13:0]) != cm)
+      bench_fail($sformatf("tributary %0d: phase word %h after its release, expected Cm %0d passed through at multiframe count %0d",
+                           index, value, cm, landing));
   endtask
 
   // poll the port's state register until HO in frame has the given value
