@@ -9,7 +9,7 @@ module naknek_csf_long_tb;
   localparam int ROW_WORDS = 239;
   localparam int MULTIFRAME = 80;
   localparam int AM_PERIOD = 4096;
-  localparam real WATCHDOG_US = 300.0;
+  localparam real WATCHDOG_US = 400.0;
   localparam real CONFIG_RING_PERIOD = 2.0;
 
   string test_name;
@@ -26,10 +26,20 @@ module naknek_csf_long_tb;
   // healthy tributaries have hunters of their own. Tributary 6 is healthy and
   // locked: its LO frame is found in the first whole multiframe, which moves
   // its position, so it is tracked only from the third boundary.
-  localparam int ACTIONS = 5;
-  int action_index [ACTIONS] = '{0, 16, 32, 48, 64};
-  int action_mode [ACTIONS] = '{MODE_LOCAL_FAULT, MODE_NOS, MODE_AIS, MODE_LCK, MODE_OCI};
-  int healthy_index [4] = '{23, 5, 6, 2};
+  //
+  // Tributary 44 owns slot 79, so its JC comes in the last frame. Its channel
+  // number puts one sweep visit just ahead of that JC and the next inside the
+  // NEAR window, so only the engine's revisit can enter its action at the
+  // third boundary. Tributary 48 spans twelve slots. Tributary 64 is
+  // configured with a nominal Cm 40 below its incoming rate, so its
+  // replacement steps down in every multiframe. Tributary 52 runs at a Cm of
+  // 10,000 and is released before its LCK lands; its incoming JC after the
+  // third boundary carries a CRC error.
+  localparam int ACTIONS = 7;
+  int action_index [ACTIONS] = '{0, 16, 32, 48, 64, 44, 52};
+  int action_mode [ACTIONS] = '{MODE_LOCAL_FAULT, MODE_NOS, MODE_AIS, MODE_LCK, MODE_OCI, MODE_AIS, MODE_LCK};
+  int healthy_index [3] = '{5, 6, 2};
+  localparam int NOMINAL_BELOW = 40;
 
   function automatic void build_port0(int first_omfi);
     int slots[$];
@@ -37,7 +47,7 @@ module naknek_csf_long_tb;
     layout = new(ROW_WORDS, MULTIFRAME, AM_PERIOD);
     sources[0] = new(layout, first_omfi);
     slots = '{79};
-    made = tributary(sources[0], 23, slots, 15000.5, 2000, 200);
+    made = tributary(sources[0], 44, slots, 15000.5, 2000, 200);
     slots.delete();
     slot_range(slots, 0, 7);
     made = tributary(sources[0], 5, slots, 14650.6, 300, 250);
@@ -54,10 +64,17 @@ module naknek_csf_long_tb;
     made.client_type = 2;
     slots = '{9};
     made = tributary(sources[0], 32, slots, 14528.0, 500, 8);
-    slots = '{50, 51, 77};
+    slots.delete();
+    slot_range(slots, 41, 51);
+    slots.push_back(77);
     made = tributary(sources[0], 48, slots, 15190.0, 4000, 40);
     slots = '{76};
     made = tributary(sources[0], 64, slots, 14528.0 * (1.0 - 20.0e-6), 1200, 60);
+    made.nominal_integer -= NOMINAL_BELOW;
+    made.nominal_fraction = 0;
+    slots = '{14};
+    made = tributary(sources[0], 52, slots, 10000.0, 700, 30);
+    made.jc_error_multiframe = sources[0].first_multiframe + 3;
     foreach (action_index[i]) sources[0].owner_of[action_index[i]].broken_fas_from = 0;
     lanes[0] = new(sources[0], LANE_PERIOD, core_period, 0.0);
     lanes[0].lane_skew[0] = 0.0;
@@ -99,6 +116,7 @@ module naknek_csf_long_tb;
   // and MFAS latched at the second plus M times the Cm in force since.
   task automatic run_landing();
     int bytes [ACTIONS];
+    int landed_cm [ACTIONS];
     int mf_count;
     bit [63:0] value;
     build_port0(MULTIFRAME - 10);
@@ -127,12 +145,25 @@ module naknek_csf_long_tb;
       checkers[0].landing_position[action_index[i]] = bytes[i] % LO_FRAME_BYTES;
       checkers[0].landing_mfas[action_index[i]] = (bytes[i] / LO_FRAME_BYTES) % 256;
     end
-    foreach (action_index[i]) check_landing(action_index[i], bytes[i], mf_count);
+    foreach (action_index[i]) begin
+      if (sources[0].owner_of[action_index[i]].highest != MULTIFRAME - 1)
+        check_landing(action_index[i], bytes[i], mf_count, landed_cm[i]);
+    end
+    set_channel(0, 52, 0, 0, 0);
     stop_on_failure();
 
-    // long enough for the replacement FAS of every action tributary
+    // the update that only a revisit can send, once the boundary has passed
     wait_boundary(3);
+    foreach (action_index[i]) begin
+      if (sources[0].owner_of[action_index[i]].highest == MULTIFRAME - 1)
+        check_landing(action_index[i], bytes[i], mf_count, landed_cm[i]);
+    end
+
+    // long enough for the replacement FAS of every action tributary
     wait_frames(10);
+    foreach (action_index[i]) begin
+      if (action_index[i] == 64) check_step(action_index[i], landed_cm[i], mf_count);
+    end
     foreach (action_index[i]) expect_mode(0, action_index[i], action_mode[i]);
     expect_mode(0, 6, MODE_TRAFFIC);
     check_alarms(0, 13'h1FFF, 13'h0);
@@ -143,6 +174,17 @@ module naknek_csf_long_tb;
     check_lo_frame(0, 6);
     stop_on_failure();
 
+    // Locked tributary 6 enters its LCK at the fourth boundary, at the phase
+    // of its incoming LO frame. Released tributary 52 keeps its LCK through
+    // that boundary, since no JC came in for the engine to switch back on.
+    // Once the next JC is in, its output Cm in force equals the incoming Cm,
+    // so the update passes the incoming JC through.
+    checkers[0].allowed[6] = 1 << MODE_LCK;
+    wait_boundary(4);
+    wait_frame_place(0, 16, 0, 20);
+    expect_mode(0, 6, MODE_LCK);
+    check_release(52, 10000, (mf_count + 3) % 16);
+
     // An HO rephase: one stripe of 32 bytes dropped from the stream brings the
     // FAS two words early, so the frame is lost after five missing FAS and
     // found again at the new phase, where every LO frame is searched again.
@@ -152,7 +194,7 @@ module naknek_csf_long_tb;
     lanes[0].slip_stripes = 1;
     wait_in_frame(0, 0);
     wait_in_frame(0, 1);
-    for (int i = 1; i < 3; i++) begin
+    for (int i = 0; i < 2; i++) begin
       ring_read(0, 16'h0200 + 16'(healthy_index[i]), value);
       if (value[17]) bench_fail($sformatf("tributary %0d: LO frame kept through an HO rephase", healthy_index[i]));
     end
@@ -164,7 +206,7 @@ module naknek_csf_long_tb;
   // multiframe. A port that has already landed it has sent the next, for the
   // boundary after, whose phase is a multiframe further at that incoming Cm,
   // and whose Cm is one step further.
-  task automatic check_landing(int index, int bytes, int mf_count);
+  task automatic check_landing(input int index, input int bytes, input int mf_count, output int cm);
     bit [63:0] value;
     int incoming;
     int landing;
@@ -181,6 +223,30 @@ module naknek_csf_long_tb;
     if (int'(value[27:14]) != bytes % LO_FRAME_BYTES || int'(value[35:28]) != (bytes / LO_FRAME_BYTES) % 256)
       bench_fail($sformatf("tributary %0d lands at LO position %0d, MFAS %0d, after %0d bytes counted",
                            index, value[27:14], value[35:28], bytes));
+    cm = int'(value[13:0]);
+  endtask
+
+  // A multiframe after the landing, the update for the boundary after the
+  // next announces one step further toward the nominal Cm.
+  task automatic check_step(int index, int landed_cm, int mf_count);
+    bit [63:0] value;
+    int expected;
+    ring_read(4, 16'h0400 + 16'(8 * index), value);
+    expected = landed_cm - 1;
+    if (int'(value[40:37]) != (mf_count + 2) % 16 || int'(value[13:0]) != expected)
+      bench_fail($sformatf("tributary %0d: phase word %h a multiframe after its landing, expected Cm %0d for multiframe count %0d",
+                           index, value, expected, (mf_count + 2) % 16));
+  endtask
+
+  // phase word of a released tributary: an update for the given boundary that
+  // keeps the action in force, announces the incoming Cm and passes the
+  // incoming JC through
+  task automatic check_release(int index, int cm, int landing);
+    bit [63:0] value;
+    ring_read(4, 16'h0400 + 16'(8 * index), value);
+    if (!value[36] || int'(value[40:37]) != landing || !value[44] || int'(value[13:0]) != cm)
+      bench_fail($sformatf("tributary %0d: phase word %h after its release, expected Cm %0d passed through at multiframe count %0d",
+                           index, value, cm, landing));
   endtask
 
   // poll the port's state register until HO in frame has the given value
