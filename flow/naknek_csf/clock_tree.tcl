@@ -69,6 +69,18 @@ proc clock_mux {port} {
   return [lindex $cells 0]
 }
 
+# A clock mux is synthesized from the kit's first flavor. On the clock path it takes the fastest one, as the
+# trunk buffers do: the RVT gate alone cost 59 ps of core_clk insertion at SS.
+proc fastest_flavor {inst} {
+  set name [[$inst getMaster] getName]
+  if {[regsub {_ASAP7_75t_[RL]$} $name _ASAP7_75t_SL fast]} {
+    set master [[ord::get_db] findMaster $fast]
+    if {$master eq "NULL" || ![$inst swapMaster $master]} {
+      error "clock tree: [$inst getName] has no $fast to take"
+    }
+  }
+}
+
 proc trunk_cell {inst} {
   global trunk_clocks scan_clock
   return [regexp "^([join [concat $trunk_clocks $scan_clock] |])_trunk_\[0-9\]+\$" [$inst getName]]
@@ -228,6 +240,7 @@ set scan_net [port_buffer $scan_clock]
 foreach clock $trunk_clocks {
   dict set trunk_cells $clock {}
   set mux [clock_mux $clock]
+  fastest_flavor $mux
   dict set trunk_muxes $clock $mux
   place_near $mux $middle [expr {$trunk_y + round($trunk_mux_rise * $dbu)}]
 
@@ -307,6 +320,7 @@ foreach port [lsort [lmap bterm [$block getBTerms] {$bterm getName}]] {
     continue
   }
   set mux [clock_mux $port]
+  fastest_flavor $mux
   lassign [clock_loads [[output_of $mux] getNet]] pins macros registers
   if {[llength $pins] != 1 || [llength $macros] + [llength $registers] != 0} {
     error "clock tree: $port reaches [llength $pins] partition pins and [expr {[llength $macros] + [llength $registers]}] other loads"
