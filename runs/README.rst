@@ -283,3 +283,14 @@ TNS at placement are with ideal clocks, and before timing repair up to place-2.
      - 0
      - not recorded
      - naknek_csf_route.rst
+   * - route-10
+     - 8de6108
+     - naknek_csf
+     - routed, GDS, own flat checks
+     - +43.79
+     - 0
+     - +18.53 (FF); flat shift mode -37.3 (FF)
+     - not recorded
+     - 0
+     - not recorded
+     - naknek_csf_route.rst

@@ -354,3 +354,50 @@ clock point nearer the partitions. Both change csf_port or the top's clock
 plan, and neither was made here. The ring request words (-3.7 ps at FF) and
 the lane reset inputs (-32.5 ps at FF) were not named in the earlier
 listing, and are now.
+
+route-10: clock muxes in SLVT
+-----------------------------
+
+route-8's flat clocks check read core_clk at 596.6 ps from the block pin to
+the latest register at SS, 1.6 ps over the 595 ps budget. Its path went
+through the root clock mux, which synthesis had mapped to the first flavor::
+
+   0.0801 ^ _2800_/Y (OA222x2_ASAP7_75t_R)      58.8 ps, late, SS
+
+The tree stage now swaps every clock mux (core_clk, ring_clk and the 32 lane
+clocks) to its SLVT twin, as the trunk buffers are. route-10 was laid out
+from the tree stage on in a checkout of its own, from route-6 of csf_port,
+and the own checks of the top were run on it flat.
+
+.. list-table:: route-9 against route-10
+   :header-rows: 1
+
+   * - figure
+     - route-9
+     - route-10
+   * - setup WNS, func, SS (stage)
+     - +52.71 ps
+     - +43.79 ps
+   * - hold WNS, func, FF (stage)
+     - +17.03 ps
+     - +18.53 ps
+   * - core_clk insertion, flat, SS / FF (own check)
+     - 596.6 ps (route-8)
+     - 563.1 / 384.0 ps
+   * - core_clk skew over the block, SS / FF
+     - 56.8 / 51.1 ps (route-8)
+     - 49.9 / 53.4 ps
+   * - flat func setup SS / hold FF
+     - +41.3 / +5.8 ps (route-8)
+     - +40.8 / +5.8 ps
+   * - flat shift hold FF / SS
+     - -37.2 / -44.1 ps
+     - -37.3 / -40.5 ps
+   * - router violations
+     - 0
+     - 0
+
+The lane clocks now reach the partitions 20 to 25 ps sooner (at most
+325.4 ps at SS). The Gray bus and floorplan checks of the top pass as
+before. The shift-mode miss is unchanged in kind (see route-9 above). The
+sign-off command was not run on route-10.
