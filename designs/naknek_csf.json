@@ -388,7 +388,9 @@
       "+test=workload",
       "+test=resets",
       "+test=ring_core",
-      "+test=model +case=slots"
+      "+test=model +case=slots",
+      "+test=short_multiframes",
+      "+test=lo_frames"
     ],
     "data": [
       "tests/cases"

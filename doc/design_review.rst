@@ -212,5 +212,20 @@ fixed yet.
   about 7,000 hold buffers in each partition and leaves the lane data a hold
   arc of -139 ps at SS in the partition's view. A chip budget that counts
   from the lane registers would make them unnecessary.
-- The routed partition uses 55.4% of its core against the 58% target,
-  because the tree and repair added less area than the 16% allowed for.
+- The routed partition uses 54.8% of its core against the 58% target
+  (route-6), because the tree and repair added less area than the 16%
+  allowed for.
+- The engine's landing, drop, stepping and phase paths are reached only
+  after a port has tracked a whole multiframe, about 93 us of simulation,
+  so only the long bench's run ``landing`` checks them, at about three
+  minutes a run on the RTL. The sign-off's bench and mutant check do not
+  run the long bench, and the engine's mutants survive there.
+- The bench checker's own check of the Cm stepping toward nominal
+  (check_toward_nominal) never runs, because no run marks a tributary for
+  it. The stepping is checked only through the phase words in the long
+  bench's run ``landing``.
+- In the bench the HO frame is declared at the third FAS after the lane
+  streams start, not at the second as the frame tracker's rule states,
+  even with 2,048 bytes of lead ahead of the first. The cause was not
+  traced. Runs place their first JC three frames after the start to allow
+  for it.

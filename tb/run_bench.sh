@@ -14,6 +14,8 @@ runs=(
   "+test=resets"
   "+test=ring_core"
   "+test=model +case=slots"
+  "+test=short_multiframes"
+  "+test=lo_frames"
 )
 if [ "${1:-}" = "--long" ]; then
   shift
