@@ -229,3 +229,33 @@ fixed yet.
   even with 2,048 bytes of lead ahead of the first. The cause was not
   traced. Runs place their first JC three frames after the start to allow
   for it.
+
+Surviving mutants
+-----------------
+
+The sign-off's mutant draw of the top leaves mutants that no short run
+can catch. Six of them change no output, by the reasoning below, though the
+check's own proof did not finish on a design of this size:
+
+- In csf_slot_scan, the compare of a map entry against TRIBUTARIES with one
+  input bit stuck differs only for an entry naming tributary 80 to 95, and
+  for such an entry the stage's sum of used slots is already 0, which is
+  all that the compare feeds.
+- In csf_trib_tracker, three mutants change the enable of a write of a
+  constant (a tributary's LO error flag cleared, its LO state set to hunt)
+  only in a rephase cycle, in which the RTL writes that same constant
+  anyway.
+- In csf_trib_tracker, the JC output registers loaded in every cycle
+  instead of after tx_frame_c: their inputs change only in that cycle, so
+  reloading them from unchanged inputs gives the same values.
+- In csf_ring_node, the receive state holding ring_out_frame instead of
+  assigning 0: the state is entered only from the branch that writes 0 in
+  the same cycle.
+
+The others are real. The engine's landing, drop, stepping and phase
+mutants are caught by the long bench's run ``landing`` alone. Two mutants
+of the pending-update and drop logic in the partitions and one of its
+status latch need engine updates as well. One mutant of the frame tracker
+shows only at a second rephase without a core reset between, about 10 us
+into a run. One holds a clock gate's test pin low, which shows only while
+scan_en is high.
