@@ -253,8 +253,8 @@ check's own proof did not finish on a design of this size:
   the same cycle.
 
 The others are real. The engine's landing, drop, stepping and phase
-mutants are caught by the long bench's run ``landing`` alone. Two mutants
-of the pending-update and drop logic in the partitions and one of its
+mutants are caught by the long bench's run ``landing`` alone. Three
+mutants of the partitions' pending-update and drop logic and one of their
 status latch need engine updates as well. One mutant of the frame tracker
 shows only at a second rephase without a core reset between, about 10 us
 into a run. One holds a clock gate's test pin low, which shows only while
