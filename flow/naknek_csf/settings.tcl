@@ -80,8 +80,10 @@ set strap_m7 {-width 0.032 -spacing 0.032 -pitch 0.768}
 set place_density 0.60
 set setup_margin 20
 # The sign-off's timing reads hold into the register files a few ps below the stage's own figure (their
-# view is typical only and derated at every corner), and route-6 missed by 0.7 ps there.
-set hold_margin 30
+# view is typical only and derated at every corner), and route-6 missed by 0.7 ps there. Its extraction also
+# puts some strip trees later than the stage's does: route-10 missed by 0.8 ps on a parameter pipe register
+# that the stage held at +24 ps.
+set hold_margin 45
 
 # scan chains
 set scan_in_port scan_in
