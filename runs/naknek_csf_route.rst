@@ -401,3 +401,46 @@ The lane clocks now reach the partitions 20 to 25 ps sooner (at most
 325.4 ps at SS). The Gray bus and floorplan checks of the top pass as
 before. The shift-mode miss is unchanged in kind (see route-9 above). The
 sign-off command was not run on route-10.
+
+route-11: hold margin at the top
+--------------------------------
+
+The sign-off's narrow run on route-10 (``--only slack,electrical,clocks``,
+its own out folder) failed slack on one endpoint::
+
+   FAIL  slack        34 of 36 items passed
+         fail hold/func/FF: -0.000834 ns (at least 0), u_param_pipe_shared.stage[0][52]$_DFF_P_/QN
+              to u_param_pipe_port4.stage[0][52]$_DFF_P_/D; 1 of 11560 endpoints miss
+
+The stage's own report held that endpoint at +23.96 ps at FF. The data
+arrival agrees (381.2 against 381.1 ps); the difference is the capture
+clock, which reaches the strip tree behind the trunk's far leaf about 24 ps
+later in the sign-off's extraction than in the stage's. The top's hold
+margin went from 30 to 45 ps, and the top was laid out again from the
+floorplan (route-11). The clock tree stage printed the same trees and delay
+buffers as route-10.
+
+.. list-table:: route-10 against route-11
+   :header-rows: 1
+
+   * - figure
+     - route-10
+     - route-11
+   * - hold buffers, tree and route stages
+     - not recorded (route-9: 3,047 and 4,128)
+     - 4,639 and 5,240
+   * - setup WNS, func, SS (stage)
+     - +43.79 ps
+     - +53.25 ps
+   * - hold WNS, func, FF (stage)
+     - +18.53 ps
+     - +29.38 ps
+   * - sign-off slack check
+     - FAIL, hold -0.8 ps at FF
+     - PASS, setup +83.7 ps, hold +20.8 ps
+   * - sign-off electrical check
+     - PASS
+     - PASS
+   * - cell area (stage)
+     - 354,022 um2 (route-9)
+     - 354,247 um2
