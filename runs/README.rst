@@ -286,11 +286,22 @@ TNS at placement are with ideal clocks, and before timing repair up to place-2.
    * - route-10
      - 8de6108
      - naknek_csf
-     - routed, GDS, own flat checks
+     - routed, GDS, own flat checks, narrow sign-off (hold -0.8 ps at FF)
      - +43.79
      - 0
      - +18.53 (FF); flat shift mode -37.3 (FF)
      - not recorded
      - 0
      - not recorded
+     - naknek_csf_route.rst
+   * - route-11
+     - 6f5983b
+     - naknek_csf
+     - routed, GDS, narrow sign-off
+     - +53.25
+     - 0
+     - +29.38 (FF); sign-off +20.8 (FF)
+     - not recorded
+     - 0
+     - 354,247 um2, 85% of the core
      - naknek_csf_route.rst
