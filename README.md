@@ -13,7 +13,7 @@ in ASAP7 at 1.0234 GHz: eight hardened copies of `csf_port` and the top
 
 ![naknek_csf routed](runs/naknek_csf_routed.png)
 
-naknek_csf routed (run route-10 of the top, commit 8de6108, drawn by flow/image.tcl): the eight csf_port
+naknek_csf routed (run route-11 of the top, commit 6f5983b, drawn by flow/image.tcl): the eight csf_port
 copies in a row, the top column with the ten register files between u_port3
 and u_port4, and the south strip with the bus pipeline and the clock trunk.
 
