@@ -226,6 +226,8 @@ package csf_bench_pkg;
     int stat;
     int broken_fas_from;
     int broken_fas_until;
+    // multiframe whose JC goes out with a CRC error, -1 for none
+    int jc_error_multiframe;
     int position;
     int lo_frame;
 
@@ -243,6 +245,7 @@ package csf_bench_pkg;
       stat = 1;
       broken_fas_from = 1 << 30;
       broken_fas_until = 1 << 30;
+      jc_error_multiframe = -1;
       this.position = position;
       this.lo_frame = lo_frame;
     endfunction
@@ -313,6 +316,9 @@ package csf_bench_pkg;
     // carries a FAS pattern at the given byte
     bit fas_broken[int];
     int false_fas_at[int];
+    // frame numbers after which the input goes on at another frame number,
+    // so that its MFAS and OMFI jump
+    int jump_after[int];
 
     function new(csf_layout layout, int first_frame);
       this.layout = layout;
@@ -360,6 +366,7 @@ package csf_bench_pkg;
       record = new();
       number = next_frame;
       next_frame++;
+      if (jump_after.exists(number)) next_frame = jump_after[number];
       record.number = number;
       record.mfas = number % 256;
       record.omfi = number % layout.multiframe;
@@ -389,6 +396,7 @@ package csf_bench_pkg;
           // the first JC that a port sees after it starts is sent in full
           if (number / layout.multiframe == first_multiframe) jc = jc_encode(-2, record.cm_next[tributary.index]);
           else jc = jc_encode(record.cm[tributary.index], record.cm_next[tributary.index]);
+          if (record.multiframe_number == tributary.jc_error_multiframe) jc[23:16] = ~jc[23:16];
           record.data[15] = jc[7:0];
           record.data[layout.row_words * 16 + 15] = jc[15:8];
           record.data[2 * layout.row_words * 16 + 15] = jc[23:16];
@@ -700,6 +708,8 @@ package csf_bench_pkg;
     bit synced[SLOTS];
     bit [47:0] recent[SLOTS];
     int strays[SLOTS][MODES];
+    // data bytes of a free-phase ODUk replacement off its pattern, this frame
+    int off_pattern[SLOTS][MODES];
 
     int byte_slot[];
     int byte_pass[];
@@ -799,6 +809,7 @@ package csf_bench_pkg;
     endfunction
 
     function void word_in(bit frame_flag, bit [127:0] data);
+      if (!frame_flag) check_unmarked(data);
       if (frame_flag) begin
         if (frame_open) close_frame(word != layout.frame_words);
         open_frame(data);
@@ -814,6 +825,17 @@ package csf_bench_pkg;
       end
       check_word(data);
       word++;
+    endfunction
+
+    // The FAS word of an input frame goes out only as a frame's first word:
+    // words in flight when the frame is found at a new phase go out as lost.
+    function void check_unmarked(bit [127:0] data);
+      csf_frame_record input_frame;
+      if (data[47:0] != 48'h282828F6F6F6) return;
+      input_frame = source.find(int'(data[55:48]));
+      if (input_frame == null) return;
+      for (int i = 0; i < 16; i++) if (data[8 * i +: 8] != input_frame.data[i]) return;
+      fail($sformatf("the FAS word of input frame MFAS %02x went out without tx_frame", data[55:48]));
     endfunction
 
     function void open_frame(bit [127:0] data);
@@ -836,6 +858,7 @@ package csf_bench_pkg;
       for (int t = 0; t < SLOTS; t++) begin
         miss_normal[t] = 0;
         miss_lost[t] = 0;
+        for (int m = 0; m < MODES; m++) off_pattern[t][m] = 0;
       end
       if (frame_omfi == 0) boundary();
     endfunction
@@ -952,6 +975,12 @@ package csf_bench_pkg;
                 if (strays[owner][m] > 2) miss_normal[owner] |= 1 << m;
               end
               else if (!data_word && got != 0) miss_normal[owner] |= 1 << m;
+              // an ODUk replacement leaves its pattern only in 14 bytes of
+              // row 0 of each LO frame, and a frame meets at most two of them
+              if (data_word && m <= MODE_LCK && got != pattern_byte(m)) begin
+                off_pattern[owner][m]++;
+                if (off_pattern[owner][m] > 28) miss_normal[owner] |= 1 << m;
+              end
               continue;
             end
             else if (data_word) expected = replacement_byte(m, position[owner], lo_mfas[owner]);
@@ -994,6 +1023,12 @@ package csf_bench_pkg;
           end
         end
       end
+    endfunction
+
+    function int pattern_byte(int mode);
+      if (mode == MODE_OCI) return 8'h66;
+      if (mode == MODE_LCK) return 8'h55;
+      return 8'hFF;
     endfunction
 
     function bit in_alphabet(int mode, int value);
