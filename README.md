@@ -25,36 +25,37 @@ recorded in [runs/](runs/README.rst).
 ## Targets and results
 
 Figures come from the runs in [runs/](runs/README.rst); each names the commit
-it ran on. Nothing is signed off. The whole sign-off run of the top
-(signoff-3), the partial ones of csf_port and the project's own checks are in
-runs/signoff.rst, and the items below marked open stand in `signoff/pending`.
+it ran on. Nothing is signed off. The whole sign-off runs of the top
+(signoff-3) and of csf_port (signoff-4), the narrow ones and the project's
+own checks are in runs/signoff.rst and the route records, and the items
+below marked open stand in `signoff/pending`.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
 | throughput per port | 956 words in every 1,195-cycle frame | 956 (bench run workload) | signoff-3 goals and bench, 9172bdc | met in simulation |
-| core_clk setup, 977.1 ps, SS, 5% OCV | slack >= 0 | csf_port +51.8 ps (sign-off's timing report; the run was killed for memory before its verdict); top: slack check passes; flat over both levels +41.3 ps | narrow run on csf_port route-6; signoff-3 (top route-8); own flat check on route-8, e775278 | met; csf_port's slack check not judged on route-6 |
-| hold, FF and SS, functional mode | slack >= 0 | csf_port +4.9 ps at FF (timing report as above); top passes; flat +5.8 ps at FF | as above | met |
-| hold, shift mode, flat | slack >= 0 | -37.2 ps at FF, -44.1 ps at SS on the lane-side synchronizers (-91.6 and -126.3 ps on route-8) | own flat check on route-9, 9f77297 | open |
-| csf_port size | about 26,000 cells; size bar 78,000 | 124,890 cells by the sign-off count | signoff-2 | open |
+| core_clk setup, 977.1 ps, SS, 5% OCV | slack >= 0 | csf_port +51.8 ps; top +83.7 ps (slack check, partitions by their views); flat over both levels +40.8 ps | signoff-4 (csf_port route-6, 18d789d); narrow run on the top's route-11, 6f5983b; own flat check on route-10, 8de6108 | met |
+| hold, FF and SS, functional mode | slack >= 0 | csf_port +4.9 ps at FF; top +20.8 ps; flat +5.8 ps at FF | as above | met |
+| hold, shift mode, flat | slack >= 0 | -37.3 ps at FF, -40.5 ps at SS on the lane-side synchronizers (-91.6 and -126.3 ps on route-8); the top alone cannot close it (runs/naknek_csf_route.rst, route-9) | own flat check on route-10, 8de6108 | open |
+| csf_port size | about 26,000 cells; size bar 78,000 | 125,080 cells by the sign-off count | signoff-4 | open |
 | naknek_csf size | about 12,000 cells and 10 SRAMs | passes the size check | signoff-3 | met |
 | partition utilization | 58% | 54.8% | own floorplan check, route-6, e775278 | open |
 | outline | about 4:1 | 1,252.99 x 335.62 um, 3.73:1 | own floorplan check, route-8 | met |
 | channels between partitions | at most 12 um | 10.03 um | own floorplan check, route-8 | met |
 | SLVT share | at most 25% | csf_port 9.4%, top 4.5% | own floorplan check, route-6 and route-8 | met |
-| core_clk skew | 50 ps in csf_port, 100 ps over the block | csf_port 22.0 ps SS, 20.4 ps FF; block 56.8 ps SS, 51.1 ps FF | own clocks check, route-6 and route-8 flat | met |
+| core_clk skew | 50 ps in csf_port, 100 ps over the block | csf_port 22.0 ps SS, 20.4 ps FF; block 49.9 ps SS, 53.4 ps FF | own clocks check, route-6 and route-10 flat | met |
 | lane clock skew in csf_port | 80 ps | at most 9.3 ps | own clocks check, route-6 | met |
-| insertion from the block pin | at most 595 ps | core_clk 596.6 ps at SS, lane clocks at most 347.9 ps | own clocks check, route-8 flat | open for core_clk by 1.6 ps |
-| clock slew, skew and pulse checks of sign-off | the locked limits | top passes; csf_port not judged on route-6 (81.7 ps at two lockup latches on route-5, which route-6 moved) | signoff-3; signoff-2 | met at the top |
+| insertion from the block pin | at most 595 ps | core_clk 563.1 ps at SS, lane clocks at most 325.4 ps (596.6 ps on route-8) | own clocks check, route-10 flat, 8de6108 | met |
+| clock slew, skew and pulse checks of sign-off | the locked limits | csf_port passes (25 of 25); top passes on route-8 and route-9 | signoff-4; signoff-3; narrow run on route-9 | met |
 | Gray buses | 250 ps spread, 900 ps launch to capture | all 64 buses flat: spread at most 21.6 ps, delay at most 273.3 ps (SS) | own gray check, route-8 flat; runs/gray_buses.rst | met |
 | latency, buffer read to output register | at most 10 cycles | 6 cycles on every port | own latency check, RTL of e90e583 | met in simulation |
 | deskew range | 4 blocks at +/-100 ppm | passes | switchover bench run deskew | met in simulation |
 | hitless switchover, every action | into and out of AIS, OCI, LCK, LF, NOS | passes | switchover bench runs switch | met in simulation |
 | coverage | 90% of lines and branches | both levels pass the coverage check (csf_port 9 of 9 items, top 11 of 11) | make bench-checks on 1c6bd58; signoff-3 | met |
-| mutants | 26 of 30, 14 of 20 control | 13 of 30, 10 of 20 | signoff-3; make mutants on f1f5413 | open |
-| gate-level runs | every run passes from random and all-ones starts | top 8 of 8; csf_port no verdict | signoff-3; signoff-2 | open at csf_port |
-| equivalence, RTL match, LVS | proved, traced | top equiv, rtl and lvs pass; csf_port equiv and lvs pass | signoff-3; signoff-2 | met |
-| power and IR drop | measured; drop at most 1.5% | top passes (1.15% drop, static); the partitions' power is not in the top's figure, since csf_port has no power of its own run | signoff-3 | met at the top without the partitions; open at csf_port |
-| DRC | no violation | top passes (857 windows; 13 rule classes that stock blocks break too are not judged); csf_port not judged on route-6 | signoff-3 | met at the top |
+| mutants | 26 of 30, 14 of 20 control | top 13 of 30, 10 of 20 (20 of 30 and 13 of 20 with the bench of cdf2c7a, mutants run one at a time); csf_port 12 of 30, 10 of 20 | signoff-3; make mutants on f1f5413; signoff-4 | open |
+| gate-level runs | every run passes from random and all-ones starts | top 8 of 8; csf_port none ran (both builds stopped for memory) | signoff-3; signoff-4 | open at csf_port |
+| equivalence, RTL match, LVS | proved, traced | equiv, rtl and lvs pass at both levels | signoff-3; signoff-4 | met |
+| power and IR drop | measured; drop at most 1.5% | top passes (1.15% drop, static); csf_port not measured (its gate-level activity run outlasted the 40-minute time-out), so the top's figure leaves the partitions out | signoff-3; signoff-4 | met at the top without the partitions; open at csf_port |
+| DRC | no violation | top passes (857 windows; 13 rule classes that stock blocks break too are not judged); csf_port passes (90 windows, 11 such classes) | signoff-3; signoff-4 | met |
 
 ## Using it
 
@@ -104,20 +105,24 @@ switchover bench, synthesis and equivalence of csf_port, and both levels
 placed, clock-tree built, routed with no router violation and merged to GDS.
 The top's whole sign-off run (signoff-3, route-8) reached its verdict,
 SIGNOFF FAIL: 27 checks pass, DRC and LVS among them; record failed for want
-of runs/signoff.csv (now committed), and mutants and levels are open. The
-committed flow builds route-9 of the top, which adds four delay buffers to
-the shift-mode clock and passes the sign-off's slack, electrical and clocks
-checks; its other checks were not run. The functional mode meets timing flat over both levels, and
-the Gray bus report of all 64 buses is within its limits.
+of runs/signoff.csv (now committed), and mutants and levels are open.
+csf_port's first whole run to a verdict (signoff-4, route-6) ended SIGNOFF
+FAIL: 21 checks pass, slack, clocks, DRC and LVS among them; mutants fails,
+and gatesim, size, power and IR are open. The committed flow builds route-11
+of the top: SLVT clock muxes, which bring core_clk insertion within 595 ps,
+and a 45 ps hold margin, with which it passes the sign-off's slack and
+electrical checks; its other sign-off checks were not run. The functional
+mode meets timing flat over both levels, and the Gray bus report of all 64
+buses is within its limits.
 
 Open, with their figures above, in `signoff/pending` and in
 [doc/design_review.rst](doc/design_review.rst): csf_port is about 4.8 times
 its planned size (80 tributaries were kept, runs/first_synthesis.rst gives
-why) and has no whole sign-off run of its current layout (a whole run takes
-over four and a half hours and up to 45 GB); its power and IR drop have no
-figure, so the top's power leaves the partitions out; the partition fills
-54.8% of its core against 58%; shift-mode hold flat over both levels misses
-by 37.2 ps at FF on the lane-side synchronizers; core_clk insertion from the
-block pin is 1.6 ps over 595 ps at SS; the testbench catches too few mutants;
-and a slot written into a running tributary highest first is not tracked
+why, although the sizing rule asks for 40); its gate-level runs, power and
+IR drop have no figure, for want of memory and time in a whole run, so the
+top's power leaves the partitions out; the partition fills 54.8% of its
+core against 58%; shift-mode hold flat over both levels misses by 37.3 ps
+at FF on the lane-side synchronizers, which needs a hold allowance in the
+partition; the testbenches catch too few mutants at both levels; and a slot
+written into a running tributary highest first is not tracked
 (`make misses`).
