@@ -444,3 +444,8 @@ buffers as route-10.
    * - cell area (stage)
      - 354,022 um2 (route-9)
      - 354,247 um2
+
+The project's own flat checks were run again on route-11 for the two figures
+that the margin could move: core_clk insertion 565.2 ps at SS with 49.9 ps of
+skew (clocks check), and functional hold +5.8 ps at FF (timing check), both
+passing. The other own checks stand on route-10.

@@ -42,9 +42,9 @@ below marked open stand in `signoff/pending`.
 | outline | about 4:1 | 1,252.99 x 335.62 um, 3.73:1 | own floorplan check, route-8 | met |
 | channels between partitions | at most 12 um | 10.03 um | own floorplan check, route-8 | met |
 | SLVT share | at most 25% | csf_port 9.4%, top 4.5% | own floorplan check, route-6 and route-8 | met |
-| core_clk skew | 50 ps in csf_port, 100 ps over the block | csf_port 22.0 ps SS, 20.4 ps FF; block 49.9 ps SS, 53.4 ps FF | own clocks check, route-6 and route-10 flat | met |
+| core_clk skew | 50 ps in csf_port, 100 ps over the block | csf_port 22.0 ps SS, 20.4 ps FF; block 49.9 ps SS (route-11), 53.4 ps FF (route-10) | own clocks check, route-6, route-10 and route-11 flat | met |
 | lane clock skew in csf_port | 80 ps | at most 9.3 ps | own clocks check, route-6 | met |
-| insertion from the block pin | at most 595 ps | core_clk 563.1 ps at SS, lane clocks at most 325.4 ps (596.6 ps on route-8) | own clocks check, route-10 flat, 8de6108 | met |
+| insertion from the block pin | at most 595 ps | core_clk 565.2 ps at SS, lane clocks at most 326.0 ps (596.6 ps on route-8) | own clocks check, route-11 flat, 6f5983b | met |
 | clock slew, skew and pulse checks of sign-off | the locked limits | csf_port passes (25 of 25); top passes on route-8 and route-9 | signoff-4; signoff-3; narrow run on route-9 | met |
 | Gray buses | 250 ps spread, 900 ps launch to capture | all 64 buses flat: spread at most 21.6 ps, delay at most 273.3 ps (SS) | own gray check, route-8 flat; runs/gray_buses.rst | met |
 | latency, buffer read to output register | at most 10 cycles | 6 cycles on every port | own latency check, RTL of e90e583 | met in simulation |
