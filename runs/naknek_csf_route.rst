@@ -449,3 +449,8 @@ The project's own flat checks were run again on route-11 for the two figures
 that the margin could move: core_clk insertion 565.2 ps at SS with 49.9 ps of
 skew (clocks check), and functional hold +5.8 ps at FF (timing check), both
 passing. The other own checks stand on route-10.
+
+The sign-off's clocks check on route-11 (``--only clocks -j 2``, its own out
+folder)::
+
+   PASS  clocks       10 of 10 items passed, 2852 s

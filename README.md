@@ -45,7 +45,7 @@ below marked open stand in `signoff/pending`.
 | core_clk skew | 50 ps in csf_port, 100 ps over the block | csf_port 22.0 ps SS, 20.4 ps FF; block 49.9 ps SS (route-11), 53.4 ps FF (route-10) | own clocks check, route-6, route-10 and route-11 flat | met |
 | lane clock skew in csf_port | 80 ps | at most 9.3 ps | own clocks check, route-6 | met |
 | insertion from the block pin | at most 595 ps | core_clk 565.2 ps at SS, lane clocks at most 326.0 ps (596.6 ps on route-8) | own clocks check, route-11 flat, 6f5983b | met |
-| clock slew, skew and pulse checks of sign-off | the locked limits | csf_port passes (25 of 25); top passes on route-8 and route-9 | signoff-4; signoff-3; narrow run on route-9 | met |
+| clock slew, skew and pulse checks of sign-off | the locked limits | csf_port passes (25 of 25); top passes (10 of 10) | signoff-4; narrow run on the top's route-11, 6f5983b | met |
 | Gray buses | 250 ps spread, 900 ps launch to capture | all 64 buses flat: spread at most 21.6 ps, delay at most 273.3 ps (SS) | own gray check, route-8 flat; runs/gray_buses.rst | met |
 | latency, buffer read to output register | at most 10 cycles | 6 cycles on every port | own latency check, RTL of e90e583 | met in simulation |
 | deskew range | 4 blocks at +/-100 ppm | passes | switchover bench run deskew | met in simulation |
@@ -110,8 +110,8 @@ csf_port's first whole run to a verdict (signoff-4, route-6) ended SIGNOFF
 FAIL: 21 checks pass, slack, clocks, DRC and LVS among them; mutants fails,
 and gatesim, size, power and IR are open. The committed flow builds route-11
 of the top: SLVT clock muxes, which bring core_clk insertion within 595 ps,
-and a 45 ps hold margin, with which it passes the sign-off's slack and
-electrical checks; its other sign-off checks were not run. The functional
+and a 45 ps hold margin, with which it passes the sign-off's slack,
+electrical and clocks checks; its other sign-off checks were not run. The functional
 mode meets timing flat over both levels, and the Gray bus report of all 64
 buses is within its limits.
 
