@@ -646,6 +646,17 @@ inputs are held low. In shift mode every input and output of csf_port has
 half the scan period (5,000 ps) against scan_clk, and every port of the top
 4,000 ps.
 
+In shift mode both clocks of every crossing inside csf_port are scan_clk, but
+at the top they reach the partition through different roots (the core_clk
+mux and trunk, the lane or ring clock mux), which part at the scan port. The
+5% derate on those separate paths took up to 66 ps of hold from the
+crossings at FF in the flat timing of route-10, which the partition's own
+run, with one ideal scan_clk on all its clock pins, did not see. The
+partition's shift constraints therefore give the capture registers of every
+crossing (the synchronizers' first stages and the ring node's request words)
+84 ps of hold uncertainty, that margin plus 10 ps over the clock's own 8 ps,
+so that the partition's hold repair pads their inputs.
+
 Floorplan
 ---------
 

@@ -21,7 +21,7 @@ naknek_csf_SDC ?= constraints/naknek_csf_func.sdc
 naknek_csf_SHIFT_SDC ?= constraints/naknek_csf_shift.sdc
 
 FLOW_LEVELS := csf_port naknek_csf
-STAGES := floorplan pdn place stitch cts route finish
+STAGES := floorplan pdn place stitch cts route eco finish
 BLOCK_DIR := $(BUILD)/csf_port/finish
 VIEW_CORNERS := slow typical fast
 BLOCK_VIEWS := $(BLOCK_DIR)/csf_port.lef $(foreach corner,$(VIEW_CORNERS),$(BLOCK_DIR)/csf_port_$(corner).lib)
@@ -36,6 +36,7 @@ place_FILES = flow/place.tcl $(wildcard flow/$(1)/pipes.tcl)
 stitch_FILES = flow/stitch.tcl flow/scan_stitch.tcl
 cts_FILES = flow/cts.tcl flow/figures.tcl flow/$(1)/clock_tree.tcl $(wildcard flow/$(1)/budgets.tcl)
 route_FILES = flow/route.tcl flow/figures.tcl $(wildcard flow/$(1)/route.tcl flow/$(1)/budgets.tcl)
+eco_FILES = flow/eco.tcl flow/figures.tcl $(wildcard flow/$(1)/route.tcl flow/$(1)/budgets.tcl)
 finish_FILES = flow/finish.tcl flow/figures.tcl $(wildcard flow/$(1)/finish.tcl)
 
 .PHONY: FORCE ci csf_port-views $(FLOW_LEVELS) $(foreach level,$(FLOW_LEVELS),$(level)-check $(level)-check-faults $(level)-image \
@@ -78,8 +79,12 @@ $(foreach level,$(FLOW_LEVELS),\
   $(eval $(call stage_rules,$(level),place,pdn))\
   $(eval $(call stage_rules,$(level),stitch,place))\
   $(eval $(call stage_rules,$(level),cts,stitch))\
-  $(eval $(call stage_rules,$(level),route,cts))\
-  $(eval $(call stage_rules,$(level),finish,route)))
+  $(eval $(call stage_rules,$(level),route,cts)))
+
+# The top has an ECO stage after routing. The partition's hold passes the sign-off without one.
+$(eval $(call stage_rules,naknek_csf,eco,route))
+$(eval $(call stage_rules,naknek_csf,finish,eco))
+$(eval $(call stage_rules,csf_port,finish,route))
 
 # what the finish stage writes beside its DEF
 $(foreach level,$(FLOW_LEVELS),$(foreach file,$(level).v $(level).lef $(foreach corner,$(VIEW_CORNERS),$(level)_$(corner).spef),\

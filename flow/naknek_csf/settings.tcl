@@ -84,6 +84,9 @@ set setup_margin 20
 # puts some strip trees later than the stage's does: route-10 missed by 0.8 ps on a parameter pipe register
 # that the stage held at +24 ps.
 set hold_margin 45
+# The ECO stage repairs hold once more on the extracted wires, where parameter pipes that the route stage left
+# at +24 ps read 25 to 30 ps less in the sign-off's timing (route-10, route-12).
+set eco_hold_margin 40
 
 # scan chains
 set scan_in_port scan_in
