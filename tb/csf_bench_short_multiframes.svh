@@ -7,10 +7,18 @@
   // the tributary over the second multiframe, decodes its JC in frame 78 of
   // the third, and the update lands at the fourth boundary. At the full rate
   // every GMP word carries data, whatever OMFI the design counts meanwhile.
+  // Port 0's tributary also takes slot 70, which byte lane 6 carries in rows
+  // 0 and 2. Port 0 adds a tributary in traffic on slot 79 whose Cm steps
+  // between 14,528 and 14,529, with Cm bit 7 set in both. The design misses
+  // its JC while it takes up the first jump, and its JC in frame 79 of the
+  // third multiframe announces an increment, which is in force after the
+  // landing.
   localparam int SHORT_FIRST_OMFI = MULTIFRAME - 4;
   int short_jump [2] = '{78, 76};
   localparam int SHORT_BOUNDARIES = 3;
   int short_index [PORTS] = '{3, 17, 29, 44, 52, 61, 70, 79};
+  localparam int STEP_INDEX = 9;
+  localparam real STEP_CM = 14528.5;
 
   function automatic int short_mode(int port);
     case (port % 3)
@@ -35,9 +43,15 @@
         boundary += MULTIFRAME;
       end
       slots.delete();
-      slot_range(slots, 71, 78);
+      slot_range(slots, (p == 0) ? 70 : 71, 78);
       made = tributary(sources[p], short_index[p], slots, real'(layout.pm), 0, 0);
       made.broken_fas_from = 0;
+      // the lower Cm in even multiframes, so that the third one announces an increment
+      if (p == 0) begin
+        slots = '{79};
+        made = tributary(sources[p], STEP_INDEX, slots, STEP_CM, 5000, 40);
+        made.cm_phase = 0.0;
+      end
       lanes[p] = new(sources[p], LANE_PERIOD, core_period, 0.0);
       for (int l = 0; l < LANE_COUNT; l++) lanes[p].lane_skew[l] = LANE_PERIOD * ((p + 3 * l) % 5);
       checkers[p] = new($sformatf("port %0d", p), sources[p]);
@@ -60,6 +74,7 @@
       // the replacement's LO phase is the engine's, so it is followed from its FAS
       checkers[p].free_phase[index] = 1;
     end
+    map_tributary(0, STEP_INDEX);
     wait_normal(0, PORTS - 1, 1, 4);
     strict(0, PORTS - 1, 1);
 
@@ -82,4 +97,5 @@
         bench_fail($sformatf("port %0d tributary %0d: not carrying %s after the landing", p, index, mode_name(mode)));
       check_tributary(p, index, mode);
     end
+    check_tributary(0, STEP_INDEX, MODE_TRAFFIC);
   endtask
