@@ -185,7 +185,7 @@
     wait_cycles(20);
     while (!checkers[0].frame_open || checkers[0].word > 8) wait_cycles(1);
     checkers[0].allow_mixed = 0;
-    wait_frames(3);
+    wait_frames(2);
     check_alarms(0, 13'h00F0, 13'h0080);
     if (checkers[0].frames_lost - lost_before < 2)
       bench_fail($sformatf("port 0: %0d lost-frame signals after lane 3 overflowed", checkers[0].frames_lost - lost_before));
