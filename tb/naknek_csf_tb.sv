@@ -177,6 +177,10 @@ module naknek_csf_tb;
     sources[6].owner_of[action_index[6]].broken_fas_from = 0;
     ring_period = config_ring_period;
     power_up();
+    if ($test$plusargs("port0_only")) begin
+      run_port0_workload();
+      return;
+    end
     // Port 0's actions first, as they need the JC of slots 75 to 78, then the
     // wide tributaries, whose frames come three frames early, and then the
     // other actions, which need the JC of slot 78. The wide ones are
@@ -248,6 +252,41 @@ module naknek_csf_tb;
     check_lo_frame(1, main_index[1], 1);
     check_lo_frame(3, main_index[3], 1);
     check_lo_frame(5, main_index[5], 0);
+  endtask
+
+  // Port 0's part of the workload alone, for csf_port's power at the
+  // signed-off ring period. Its twelve ring writes end within 4 us, inside
+  // the default lead of seven frames, so the run ends near 11 us. A read at
+  // 10 ns takes about 300 ns and no longer fits after row 3, so the Cm in
+  // force ahead of the boundary is read from row 2 of the last frame. The
+  // reads after the boundary are made in traffic, with the checker running.
+  task automatic run_port0_workload();
+    set_action(0, 2, MODE_LCK);
+    set_action(0, 3, MODE_OCI);
+    set_action(0, 0, MODE_LOCAL_FAULT);
+    set_action(0, action_index[0], action_mode[0]);
+    map_tributary(0, main_index[0]);
+    wait_normal(0, 0, 1, 6);
+    strict(0, 0, 1);
+    ring_write(hop_of(0), 16'h0100, 64'h1FFF);
+
+    wait_frame_place(0, MULTIFRAME - 1, 2 * ROW_WORDS + 8, (lead_frames > 7) ? lead_frames - 1 : 6);
+    check_tributary(0, main_index[0], MODE_TRAFFIC);
+    for (int waited = 0; waited < 2 * layout.frame_cycles && checkers[0].multiframes < 1; waited++)
+      @(posedge core_clk);
+    if (checkers[0].multiframes < 1) bench_fail("port 0: no multiframe boundary after OMFI 79");
+
+    check_tributary(0, main_index[0], MODE_TRAFFIC);
+    check_no_update(0, 2);
+    check_no_update(0, 0);
+    check_no_update(0, action_index[0]);
+    check_alarms(0, 13'h1FFF, 13'h0);
+    check_port_state(0, 10'h03F, 10'h03F);
+    expect_mode(0, 2, MODE_TRAFFIC);
+    expect_mode(0, 3, MODE_TRAFFIC);
+    expect_mode(0, 0, MODE_TRAFFIC);
+    expect_mode(0, action_index[0], MODE_TRAFFIC);
+    print_figure();
   endtask
 
   task automatic set_action(int port, int index, int mode);
