@@ -19,8 +19,10 @@ module naknek_csf_tb;
   int sweep_steps;
   real sweep_step_ns;
   real config_ring_period;
-  // frames of traffic before the workload's first multiframe boundary, long
-  // enough for the configuration over the ring to end ahead of it
+  // Frames of traffic before the workload's first multiframe boundary, long
+  // enough for the configuration over the ring to end ahead of it. Its 201
+  // ring writes take about 59 us at 10 ns, so a ring at that period needs a
+  // lead of at least 51 frames.
   int lead_frames;
 
 `include "tb/csf_bench_harness.svh"
@@ -213,6 +215,15 @@ module naknek_csf_tb;
     wait_normal(0, PORTS - 1, 1, 6);
     strict(0, PORTS - 1, 1);
     for (int p = 0; p < PORTS; p++) ring_write(hop_of(p), 16'h0100, 64'h1FFF);
+
+    // A configuration that outlasts the lead has passed the place waited for
+    // below, whose OMFI comes again only a multiframe later, and every check
+    // after it would be made at the wrong time.
+    if (checkers[2].multiframes > 0 || (checkers[2].frame_omfi == MULTIFRAME - 1 && checkers[2].word >= 3 * ROW_WORDS + 8)) begin
+      bench_fail($sformatf("configuration ended at word %0d of port 2's frame with OMFI %0d, past the place ahead of the first boundary: a lead of %0d frames is too short",
+                           checkers[2].word, checkers[2].frame_omfi, lead_frames));
+      return;
+    end
 
     // the JC of slot 79 is decoded in rows 0 to 2; the Cm in force waits for the boundary
     wait_frame_place(2, MULTIFRAME - 1, 3 * ROW_WORDS + 8, (lead_frames > 7) ? lead_frames - 1 : 6);
