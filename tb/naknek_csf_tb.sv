@@ -256,6 +256,11 @@ module naknek_csf_tb;
     // met at its next place; one miss at the place after does not lose it.
     // Port 3's is met at every place. Port 5's missed the place after the
     // found one, so it is hunted again. All hunt only with their Cm known.
+    // Port 5 is back in frame about 5.8 us after port 0's boundary, and the
+    // reads in traffic at a 10 ns ring end only some 0.8 us ahead of that.
+    // Port 1's tributary 25 shares its LO hunter with action tributary 33 and
+    // is taken first at any lead, since the hunter's phase at the boundary
+    // repeats every four frames of lead.
     for (int p = 0; p < PORTS; p++) begin
       if (wide_first[p] >= 0 && checkers[p].cm_force[main_index[p]] == 0)
         bench_fail($sformatf("port %0d: no Cm in force for its wide tributary after the boundary", p));
