@@ -19,8 +19,10 @@ module naknek_csf_tb;
   int sweep_steps;
   real sweep_step_ns;
   real config_ring_period;
-  // frames of traffic before the workload's first multiframe boundary, long
-  // enough for the configuration over the ring to end ahead of it
+  // Frames of traffic before the workload's first multiframe boundary, long
+  // enough for the configuration over the ring to end ahead of it. Its 201
+  // ring writes take about 59 us at 10 ns, so a ring at that period needs a
+  // lead of at least 51 frames.
   int lead_frames;
 
 `include "tb/csf_bench_harness.svh"
@@ -177,6 +179,10 @@ module naknek_csf_tb;
     sources[6].owner_of[action_index[6]].broken_fas_from = 0;
     ring_period = config_ring_period;
     power_up();
+    if ($test$plusargs("port0_only")) begin
+      run_port0_workload();
+      return;
+    end
     // Port 0's actions first, as they need the JC of slots 75 to 78, then the
     // wide tributaries, whose frames come three frames early, and then the
     // other actions, which need the JC of slot 78. The wide ones are
@@ -210,6 +216,15 @@ module naknek_csf_tb;
     strict(0, PORTS - 1, 1);
     for (int p = 0; p < PORTS; p++) ring_write(hop_of(p), 16'h0100, 64'h1FFF);
 
+    // A configuration that outlasts the lead has passed the place waited for
+    // below, whose OMFI comes again only a multiframe later, and every check
+    // after it would be made at the wrong time.
+    if (checkers[2].multiframes > 0 || (checkers[2].frame_omfi == MULTIFRAME - 1 && checkers[2].word >= 3 * ROW_WORDS + 8)) begin
+      bench_fail($sformatf("configuration ended at word %0d of port 2's frame with OMFI %0d, past the place ahead of the first boundary: a lead of %0d frames is too short",
+                           checkers[2].word, checkers[2].frame_omfi, lead_frames));
+      return;
+    end
+
     // the JC of slot 79 is decoded in rows 0 to 2; the Cm in force waits for the boundary
     wait_frame_place(2, MULTIFRAME - 1, 3 * ROW_WORDS + 8, (lead_frames > 7) ? lead_frames - 1 : 6);
     // Two reads of the Cm in force must end before the boundary, which a ring
@@ -241,6 +256,11 @@ module naknek_csf_tb;
     // met at its next place; one miss at the place after does not lose it.
     // Port 3's is met at every place. Port 5's missed the place after the
     // found one, so it is hunted again. All hunt only with their Cm known.
+    // Port 5 is back in frame about 5.8 us after port 0's boundary, and the
+    // reads in traffic at a 10 ns ring end only some 0.8 us ahead of that.
+    // Port 1's tributary 25 shares its LO hunter with action tributary 33 and
+    // is taken first at any lead, since the hunter's phase at the boundary
+    // repeats every four frames of lead.
     for (int p = 0; p < PORTS; p++) begin
       if (wide_first[p] >= 0 && checkers[p].cm_force[main_index[p]] == 0)
         bench_fail($sformatf("port %0d: no Cm in force for its wide tributary after the boundary", p));
@@ -248,6 +268,41 @@ module naknek_csf_tb;
     check_lo_frame(1, main_index[1], 1);
     check_lo_frame(3, main_index[3], 1);
     check_lo_frame(5, main_index[5], 0);
+  endtask
+
+  // Port 0's part of the workload alone, for csf_port's power at the
+  // signed-off ring period. Its twelve ring writes end within 4 us, inside
+  // the default lead of seven frames, so the run ends near 11 us. A read at
+  // 10 ns takes about 300 ns and no longer fits after row 3, so the Cm in
+  // force ahead of the boundary is read from row 2 of the last frame. The
+  // reads after the boundary are made in traffic, with the checker running.
+  task automatic run_port0_workload();
+    set_action(0, 2, MODE_LCK);
+    set_action(0, 3, MODE_OCI);
+    set_action(0, 0, MODE_LOCAL_FAULT);
+    set_action(0, action_index[0], action_mode[0]);
+    map_tributary(0, main_index[0]);
+    wait_normal(0, 0, 1, 6);
+    strict(0, 0, 1);
+    ring_write(hop_of(0), 16'h0100, 64'h1FFF);
+
+    wait_frame_place(0, MULTIFRAME - 1, 2 * ROW_WORDS + 8, (lead_frames > 7) ? lead_frames - 1 : 6);
+    check_tributary(0, main_index[0], MODE_TRAFFIC);
+    for (int waited = 0; waited < 2 * layout.frame_cycles && checkers[0].multiframes < 1; waited++)
+      @(posedge core_clk);
+    if (checkers[0].multiframes < 1) bench_fail("port 0: no multiframe boundary after OMFI 79");
+
+    check_tributary(0, main_index[0], MODE_TRAFFIC);
+    check_no_update(0, 2);
+    check_no_update(0, 0);
+    check_no_update(0, action_index[0]);
+    check_alarms(0, 13'h1FFF, 13'h0);
+    check_port_state(0, 10'h03F, 10'h03F);
+    expect_mode(0, 2, MODE_TRAFFIC);
+    expect_mode(0, 3, MODE_TRAFFIC);
+    expect_mode(0, 0, MODE_TRAFFIC);
+    expect_mode(0, action_index[0], MODE_TRAFFIC);
+    print_figure();
   endtask
 
   task automatic set_action(int port, int index, int mode);
