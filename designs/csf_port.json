@@ -104,7 +104,10 @@
       "+test=workload",
       "+test=resets",
       "+test=ring_core",
-      "+test=model +case=slots"
+      "+test=model +case=slots",
+      "+test=short_multiframes",
+      "+test=lo_frames",
+      "+test=lane_faults"
     ],
     "data": [
       "tests/cases"

@@ -390,7 +390,8 @@
       "+test=ring_core",
       "+test=model +case=slots",
       "+test=short_multiframes",
-      "+test=lo_frames"
+      "+test=lo_frames",
+      "+test=lane_faults"
     ],
     "data": [
       "tests/cases"

@@ -2,9 +2,9 @@ include = "signoff/csf_port.limits.toml"
 design = "designs/csf_port.json"
 # gate-level runs and decks on a routed netlist of 125,000 cells (or eight of them) outlast the default time-outs
 patience = 3
-# The power run configures the ports over ring_clk at its signed-off 10 ns, which takes some 50 frames, so its
-# traffic starts 50 frames before the first multiframe boundary; the bench's own workload run keeps a 1 ns ring.
-power.workload = "test=workload +ring_ns=10 +lead_frames=50 +limit_us=150"
+# The power run has port 0 alone configured and checked, over ring_clk at its signed-off 10 ns, so that it ends at
+# 11 us: the routed partition simulates at about 7 ns a second, and the run's time-out is 40 minutes.
+power.workload = "test=workload +ring_ns=10 +port0_only +limit_us=14"
 
 [files]
 synth = "build/csf_port/synth/csf_port.v"

@@ -2,9 +2,9 @@ include = "signoff/naknek_csf.limits.toml"
 design = "designs/naknek_csf.json"
 # gate-level runs and decks on a routed netlist of 125,000 cells (or eight of them) outlast the default time-outs
 patience = 3
-# The power run configures the ports over ring_clk at its signed-off 10 ns, which takes some 50 frames, so its
-# traffic starts 50 frames before the first multiframe boundary; the bench's own workload run keeps a 1 ns ring.
-power.workload = "test=workload +ring_ns=10 +lead_frames=50 +limit_us=150"
+# The power run configures the ports over ring_clk at its signed-off 10 ns, 201 ring writes in about 59 us, so its
+# traffic starts 52 frames before the first multiframe boundary; the bench's own workload run keeps a 1 ns ring.
+power.workload = "test=workload +ring_ns=10 +lead_frames=52 +limit_us=100"
 
 [files]
 synth = "build/naknek_csf/synth/naknek_csf.v"

@@ -16,6 +16,7 @@ runs=(
   "+test=model +case=slots"
   "+test=short_multiframes"
   "+test=lo_frames"
+  "+test=lane_faults"
 )
 if [ "${1:-}" = "--long" ]; then
   shift
