@@ -7,17 +7,18 @@
   // with a whole frame between the JC and the boundary every update is in
   // time, and the first ones land at the third boundary.
   //
-  // The tributaries run at the full rate, where every GMP word carries data
-  // whatever OMFI the design counts in the frame after a jump. Their nominal
-  // Cm lies 40 below, so the replacement steps down by one in every
-  // multiframe; staying within 19 of the full rate keeps its stuff words out
-  // of the frames that the jumps renumber. The tributary of port 3 runs at a
-  // Cm of 16, its nominal, whose one data word of a five-frame multiframe is
-  // the last, at any OMFI count. Its LCK is released before it lands, and its
-  // incoming JC in the landing multiframe has a CRC error. Port 4 drops a
-  // stripe of its stream before the landing and gets a marker on one lane,
-  // then on all four, so that its HO frame is found again at a new phase,
-  // the second since the core reset.
+  // The design counts the GMP words of a short multiframe on from its
+  // boundary, while the input numbers them by OMFI. The tributaries run at
+  // the full rate, where every word carries data either way. Their nominal Cm
+  // lies 40 below, so the replacement steps down by one in every multiframe,
+  // and within 15 of the full rate the first word of a multiframe is its only
+  // stuff word in both counts. The tributary of port 3 runs at a Cm of 16,
+  // its nominal, whose one data word in five frames is the last in both
+  // counts. Its LCK is released before it lands, and its incoming JC in the
+  // landing multiframe has a CRC error. Port 4 drops a stripe of its stream
+  // before the landing and gets a marker on one lane, then on all four, so
+  // that its HO frame is found again at a new phase, the second since the
+  // core reset. The channels lie in four of the five SRAM instances.
   localparam int UPDATE_FIRST_OMFI = MULTIFRAME - 4;
   localparam int UPDATE_PORTS = 5;
   localparam int UPDATE_NOMINAL_BELOW = 40;
@@ -37,8 +38,7 @@
   int update_cm [PORTS];
   int force_cm [PORTS];
 
-  // Port 1 includes slot 40 with the rest, and ports 1, 6 and 7 have
-  // twelve, 47 and 15 slots, whose count sets both bits 2 and 3.
+  // port 1's tributary also holds slot 40, away from the rest
   function automatic void update_slots(int port, ref int slots[$]);
     slots.delete();
     case (port)
@@ -213,7 +213,7 @@
     wait_update_place(UPDATE_LANDING, MULTIFRAME - 1, layout.row_words);
     read_count(RELEASE_PORT, count);
     read_phase(RELEASE_PORT, value);
-    if (int'(value[40:37]) != count || int'(value[13:0]) != update_cm[RELEASE_PORT])
+    if (!value[36] || value[44] || int'(value[40:37]) != count || int'(value[13:0]) != update_cm[RELEASE_PORT])
       bench_fail($sformatf("port %0d tributary %0d: phase word %h after an incoming JC with a CRC error",
                            RELEASE_PORT, update_index[RELEASE_PORT], value));
 
