@@ -781,6 +781,7 @@ module naknek_csf_tb;
 `include "tb/csf_bench_short_multiframes.svh"
 `include "tb/csf_bench_lo_frames.svh"
 `include "tb/csf_bench_lane_faults.svh"
+`include "tb/csf_bench_short_updates.svh"
 
   initial begin
     harness_start();
@@ -800,6 +801,7 @@ module naknek_csf_tb;
       "short_multiframes": run_short_multiframes();
       "lo_frames": run_lo_frames();
       "lane_faults": run_lane_faults();
+      "short_updates": run_short_updates();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
