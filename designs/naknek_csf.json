@@ -391,7 +391,8 @@
       "+test=model +case=slots",
       "+test=short_multiframes",
       "+test=lo_frames",
-      "+test=lane_faults"
+      "+test=lane_faults",
+      "+test=short_updates"
     ],
     "data": [
       "tests/cases"

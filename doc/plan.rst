@@ -290,6 +290,13 @@ stuff otherwise. Cm, from 0 to Pm, is the number of data words in the
 multiframe. The multiframe starts at the first payload byte of the frame
 with OMFI = 0. Stuff bytes are zero.
 
+A multiframe that an OMFI jump cuts short ends at the flywheel's next
+boundary. Its words are numbered from 1 at its own start, whatever OMFI the
+input carries, so it holds fewer than Pm words and the rule above picks its
+data words among those. The engine's landing phase assumes whole
+multiframes, so an update that lands after a short multiframe moves the
+replacement's phase, and the port sets its phase mismatch alarm.
+
 The JC bytes of a tributary in multiframe i announce Cm for multiframe i + 1.
 JC1 holds C1 to C8 (C1 most significant), JC2 holds C9 to C14, II and DI, JC3
 the CRC-8 (x^8 + x^3 + x^2 + 1, initial value 0) of JC1 and JC2. JC4 to JC6

@@ -17,6 +17,7 @@ runs=(
   "+test=short_multiframes"
   "+test=lo_frames"
   "+test=lane_faults"
+  "+test=short_updates"
 )
 if [ "${1:-}" = "--long" ]; then
   shift
