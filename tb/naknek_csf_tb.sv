@@ -725,6 +725,7 @@ module naknek_csf_tb;
 
 `include "tb/csf_bench_short_multiframes.svh"
 `include "tb/csf_bench_lo_frames.svh"
+`include "tb/csf_bench_tributary_state.svh"
 
   initial begin
     harness_start();
@@ -743,6 +744,7 @@ module naknek_csf_tb;
       "model": run_model();
       "short_multiframes": run_short_multiframes();
       "lo_frames": run_lo_frames();
+      "tributary_state": run_tributary_state();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
