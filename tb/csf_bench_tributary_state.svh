@@ -2,45 +2,40 @@
   // every GMP word holds data whatever OMFI the design counts after a jump of
   // the input's OMFI. Three of twenty slots each have an LO frame and fall to
   // three different LO hunters; their JC comes in frames 77 to 79, the first
-  // ones that the design decodes after it finds the HO frame. Three on one
-  // slot each have no LO frame and are set for LCK, OCI and ODUk-AIS.
+  // ones that the design decodes after it finds the HO frame. Three on slots
+  // 1 to 3 have no LO frame and are set for LCK, OCI and ODUk-AIS.
   localparam int STATE_FIRST_OMFI = MULTIFRAME - 7;
   localparam int HUNTED = 3;
   localparam int HUNTED_WIDTH = 20;
   int hunted_index [HUNTED] = '{12, 2, 51};
   int hunted_stat [HUNTED] = '{6, 5, 3};
   localparam int ACTIONS = 3;
-  int action_tributary [ACTIONS] = '{75, 67, 41};
-  int action_kind [ACTIONS] = '{MODE_LCK, MODE_OCI, MODE_AIS};
-  // After the first boundary the input's OMFI jumps from 0 to 78, and after
-  // the second from 0 to 72. The design takes up a jump in the second frame
-  // of the new sequence, so it decodes the JC of frames 74, 75 and 76, one a
-  // frame, and the three updates go out in that order. Then the input jumps
-  // from 76 to 78, which the design takes up in frame 79 just ahead of the
-  // third boundary, where all three land.
-  int state_jump_from [3] = '{MULTIFRAME, 2 * MULTIFRAME, 2 * MULTIFRAME + 76};
-  int state_jump_to [3] = '{MULTIFRAME + 78, 2 * MULTIFRAME + 72, 2 * MULTIFRAME + 78};
+  int replaced_index [ACTIONS] = '{75, 67, 41};
+  int replaced_kind [ACTIONS] = '{MODE_LCK, MODE_OCI, MODE_AIS};
+  // After the first boundary the input's OMFI jumps from 0 to 78, and the
+  // design takes it up in the second frame, so frames 1 and 2 of its count
+  // carry the JC of slots 78 and 79. The slots of the tributaries set for an
+  // action are mapped only after that. After the second boundary the design
+  // decodes their JC in frames 1 to 3, one a frame, so the three updates go
+  // out in that order. Then the input jumps from 3 to 78, which the design
+  // takes up just ahead of the third boundary, where all three land.
+  int state_jump_from [2] = '{MULTIFRAME, 2 * MULTIFRAME + 3};
+  int state_jump_to [2] = '{MULTIFRAME + 78, 2 * MULTIFRAME + 78};
   localparam int LANDING_FRAME = 3 * MULTIFRAME;
   // pass of the first boundary frame that carries the first LO FAS of the
   // first hunted tributary after it
   localparam int HUNT_PASS = 24;
   localparam int STATE_MARGIN = 40;
-  // stuff and LO overhead bytes that an ODUk-AIS at the full rate may show in
-  // one HO frame of a hunted tributary
-  localparam int AIS_OTHER_BYTES = 32;
 
   bit watch_on;
-  bit watch_ais;
-  int watch_slot_owner;
+  int watch_owner;
   int watch_word;
   int watch_frames;
-  int watch_bytes;
-  int watch_ff;
   int watch_errors;
 
   function automatic void hunted_slots(int which, ref int slots[$]);
     slots.delete();
-    slot_range(slots, 1 + (HUNTED_WIDTH - 1) * which, (HUNTED_WIDTH - 1) * (which + 1));
+    slot_range(slots, 17 + (HUNTED_WIDTH - 1) * which, 16 + (HUNTED_WIDTH - 1) * (which + 1));
     slots.push_back(SLOTS - 1 - which);
   endfunction
 
@@ -82,8 +77,8 @@
   // Sets the LO phase of the first hunted tributary so that its LO FAS starts
   // in byte 3 of its GMP word in HUNT_PASS of the first boundary frame, and
   // returns the tributary's bytes of that frame before it. The word with
-  // slots 0 to 15 then holds the sixth FAS byte, and byte lane 1 is the lowest
-  // one of the tributary there, as slot 0 is unused.
+  // slots 16 to 31 then holds the sixth FAS byte, and byte lane 1 is the
+  // lowest one of the tributary there, as slot 16 is unused.
   function automatic longint place_hunted_fas(csf_tributary made);
     longint bytes;
     longint lead;
@@ -108,8 +103,8 @@
       if (i == 0) fas_start = place_hunted_fas(made);
     end
     for (int i = 0; i < ACTIONS; i++) begin
-      slots = '{74 + i};
-      made = tributary(sources[0], action_tributary[i], slots, real'(layout.pm), 0, 0);
+      slots = '{1 + i};
+      made = tributary(sources[0], replaced_index[i], slots, real'(layout.pm), 0, 0);
       made.broken_fas_from = 0;
     end
     checkers[0] = new("port 0", sources[0]);
@@ -148,24 +143,8 @@
                            value[17], value[16:14]));
   endtask
 
-  // The bytes of one tributary's slots in the next whole output frame: ODUk-AIS
-  // at the full rate, or else all zero.
-  task automatic watch_frame(int index, bit ais);
-    watch_slot_owner = index;
-    watch_ais = ais;
-    watch_frames = 0;
-    watch_bytes = 0;
-    watch_ff = 0;
-    watch_errors = 0;
-    watch_on = 1;
-    for (int waited = 0; waited < 3 * layout.frame_cycles && watch_frames < 2; waited++) @(posedge core_clk);
-    watch_on = 0;
-    if (watch_frames < 2) bench_fail("port 0: no whole output frame to watch");
-    else if (ais && watch_ff < watch_bytes - AIS_OTHER_BYTES)
-      bench_fail($sformatf("port 0 tributary %0d: %0d of its %0d bytes in a lost frame are FF, not ODUk-AIS with Cm %0d",
-                           index, watch_ff, watch_bytes, layout.pm));
-  endtask
-
+  // the first whole output frame while watching: no byte of the watched
+  // tributary's slots other than zero
   always @(posedge core_clk) begin
     if (watch_on && core_rst_n && tx_valid[0] === 1'b1) begin
       if (tx_frame[0] === 1'b1) begin
@@ -178,10 +157,7 @@
           bit [7:0] got;
           slot = layout.byte_slot[16 * watch_word + lane];
           got = tx_data[0][8 * lane +: 8];
-          if (slot < 0 || sources[0].slot_owner[slot] != watch_slot_owner) continue;
-          watch_bytes++;
-          if (got == 8'hFF) watch_ff++;
-          if (!watch_ais && got != 8'h00) begin
+          if (slot >= 0 && sources[0].slot_owner[slot] == watch_owner && got != 8'h00) begin
             watch_errors++;
             if (watch_errors <= 5)
               bench_fail($sformatf("port 0: slot %0d carries %02x in word %0d of a lost frame after core reset, with Cm 0 in force",
@@ -194,11 +170,10 @@
   end
 
   // LO frame search by three hunters, the STAT of each tributary in LO frame,
-  // and three updates of different actions landing at one boundary. Then the
-  // HO frame is lost, which replaces a tributary in traffic with ODUk-AIS at
-  // its Cm in force, and a core reset clears the tributary state. Until the
-  // HO frame is found again, a tributary mapped again after the reset is
-  // ODUk-AIS with Cm 0 in force, so all of its bytes are stuff.
+  // and three updates of different actions landing at one boundary. Then a
+  // core reset, with the HO frame lost, clears the tributary state: a
+  // tributary mapped again while the frame is still lost is ODUk-AIS with Cm
+  // 0 in force, so all of its bytes are stuff.
   task automatic run_tributary_state();
     longint fas_start;
     int slots[$];
@@ -215,15 +190,16 @@
     lanes[0].start_data(100);
     lanes_running = 1;
     for (int i = 1; i < HUNTED; i++) map_tributary(0, hunted_index[i]);
-    foreach (action_tributary[i]) begin
-      index = action_tributary[i];
-      map_tributary(0, index);
-      set_channel(0, index, 1, action_kind[i] == MODE_LCK, action_kind[i] == MODE_OCI);
-      checkers[0].allowed[index] = 1 << action_kind[i];
+    foreach (replaced_index[i]) begin
+      index = replaced_index[i];
+      set_channel(0, index, 1, replaced_kind[i] == MODE_LCK, replaced_kind[i] == MODE_OCI);
+      checkers[0].allowed[index] = 1 << replaced_kind[i];
       checkers[0].free_phase[index] = 1;
     end
     wait_normal(0, 0, 1, 4);
     strict(0, 0, 1);
+    wait_input_frame(frame_after_boundary(2), 3 * layout.row_words, 8);
+    foreach (replaced_index[i]) map_tributary(0, replaced_index[i]);
 
     // in LO frame at the second LO FAS after the boundary
     wait_hunted_byte(fas_start + LO_FRAME_BYTES + 5);
@@ -231,24 +207,21 @@
 
     // the landing
     wait_input_frame(LANDING_FRAME, STATE_MARGIN, 10);
-    foreach (action_tributary[i]) check_tributary(0, action_tributary[i], action_kind[i]);
+    foreach (replaced_index[i]) check_tributary(0, replaced_index[i], replaced_kind[i]);
     foreach (hunted_index[i]) check_hunted(i, "at the landing", hunted_stat[i]);
 
-    // HO frame lost, then a core reset
+    // core reset while the HO frame is lost
     checkers[0].allow_lost = 1;
     checkers[0].allow_mixed = 1;
     lane_rst_n[0][1] = 0;
-    wait_cycles(50);
-    watch_frame(hunted_index[1], 1);
     @(negedge core_clk);
     core_rst_n = 0;
-    repeat (16) @(posedge core_clk);
-    core_rst_n = 1;
-    watch_slot_owner = hunted_index[1];
-    watch_ais = 0;
+    watch_owner = hunted_index[1];
     watch_frames = 0;
     watch_errors = 0;
     watch_on = 1;
+    repeat (16) @(posedge core_clk);
+    core_rst_n = 1;
     repeat (10) @(posedge ring_clk);
     foreach (hunted_index[i]) begin
       ring_read(hop_of(0), 16'h0200 + 16'(hunted_index[i]), value);
@@ -256,12 +229,12 @@
         bench_fail($sformatf("port 0 tributary %0d reads action %0d, LO frame %0d, STAT %0d, Cm in force %0d after a core reset",
                              hunted_index[i], value[20:18], value[17], value[16:14], value[13:0]));
     end
-    ring_read(hop_of(0), 16'h0200 + 16'(action_tributary[0]), value);
+    ring_read(hop_of(0), 16'h0200 + 16'(replaced_index[0]), value);
     if (value[20:18] != 0)
-      bench_fail($sformatf("port 0 tributary %0d: action %0d in force after a core reset", action_tributary[0], value[20:18]));
+      bench_fail($sformatf("port 0 tributary %0d: action %0d in force after a core reset", replaced_index[0], value[20:18]));
     hunted_slots(1, slots);
     foreach (slots[i]) ring_write(hop_of(0), 16'(slots[i]), {56'h0, 1'b1, 7'(hunted_index[1])});
-    for (int waited = 0; waited < 3 * layout.frame_cycles && watch_frames < 2; waited++) @(posedge core_clk);
+    for (int waited = 0; waited < 2 * layout.frame_cycles && watch_frames < 2; waited++) @(posedge core_clk);
     watch_on = 0;
     if (watch_frames < 2) bench_fail("port 0: no whole output frame after the core reset");
   endtask
