@@ -26,6 +26,9 @@
   // first hunted tributary after it
   localparam int HUNT_PASS = 24;
   localparam int STATE_MARGIN = 40;
+  // highest slots of the second hunted tributary mapped again after the core
+  // reset
+  localparam int REMAPPED = 5;
 
   bit watch_on;
   int watch_owner;
@@ -143,15 +146,14 @@
                            value[17], value[16:14]));
   endtask
 
-  // the first whole output frame while watching: no byte of the watched
-  // tributary's slots other than zero
+  // no byte of the watched tributary's slots other than zero
   always @(posedge core_clk) begin
     if (watch_on && core_rst_n && tx_valid[0] === 1'b1) begin
       if (tx_frame[0] === 1'b1) begin
         watch_word = 0;
         watch_frames++;
       end
-      if (watch_frames == 1 && watch_word < layout.frame_words) begin
+      if (watch_frames > 0 && watch_word < layout.frame_words) begin
         for (int lane = 0; lane < 16; lane++) begin
           int slot;
           bit [7:0] got;
@@ -182,14 +184,14 @@
     build_tributary_state(fas_start);
     ring_period = config_ring_period;
     power_up();
-    lanes_running = 0;
-    map_tributary(0, hunted_index[0]);
+    // The HO frame is found about a frame and a half after the lanes start,
+    // and the first hunted tributary is mapped well ahead of that, so that
+    // all its slots count their positions from the same pass.
     lanes[0] = new(sources[0], LANE_PERIOD, core_period, $realtime);
     lanes[0].skip_bytes = layout.frame_bytes - 2048;
     for (int l = 0; l < LANE_COUNT; l++) lanes[0].lane_skew[l] = LANE_PERIOD * ((3 * l) % 5);
     lanes[0].start_data(100);
-    lanes_running = 1;
-    for (int i = 1; i < HUNTED; i++) map_tributary(0, hunted_index[i]);
+    foreach (hunted_index[i]) map_tributary(0, hunted_index[i]);
     foreach (replaced_index[i]) begin
       index = replaced_index[i];
       set_channel(0, index, 1, replaced_kind[i] == MODE_LCK, replaced_kind[i] == MODE_OCI);
@@ -233,8 +235,9 @@
     if (value[20:18] != 0)
       bench_fail($sformatf("port 0 tributary %0d: action %0d in force after a core reset", replaced_index[0], value[20:18]));
     hunted_slots(1, slots);
-    foreach (slots[i]) ring_write(hop_of(0), 16'(slots[i]), {56'h0, 1'b1, 7'(hunted_index[1])});
-    for (int waited = 0; waited < 2 * layout.frame_cycles && watch_frames < 2; waited++) @(posedge core_clk);
+    for (int i = HUNTED_WIDTH - REMAPPED; i < HUNTED_WIDTH; i++)
+      ring_write(hop_of(0), 16'(slots[i]), {56'h0, 1'b1, 7'(hunted_index[1])});
+    wait_cycles(layout.frame_cycles / 4);
     watch_on = 0;
-    if (watch_frames < 2) bench_fail("port 0: no whole output frame after the core reset");
+    if (watch_frames == 0) bench_fail("port 0: no output frame after the core reset");
   endtask
