@@ -1,9 +1,9 @@
   // Port 0 alone carries six tributaries at the full rate (Cm = Pm), so that
   // every GMP word holds data whatever OMFI the design counts after a jump of
-  // the input's OMFI. Three of twenty slots each have an LO frame and fall to
-  // three different LO hunters; their JC comes in frames 77 to 79, the first
-  // ones that the design decodes after it finds the HO frame. Three on slots
-  // 1 to 3 have no LO frame and are set for LCK, OCI and ODUk-AIS.
+  // the input's OMFI. Three have twenty slots and an LO frame each, and fall
+  // to three different LO hunters; their JC comes in frames 77 to 79, the
+  // first ones that the design decodes after it finds the HO frame. Three on
+  // slots 1 to 3 have no LO frame and are set for LCK, OCI and ODUk-AIS.
   localparam int STATE_FIRST_OMFI = MULTIFRAME - 7;
   localparam int HUNTED = 3;
   localparam int HUNTED_WIDTH = 20;
@@ -36,6 +36,7 @@
   int watch_frames;
   int watch_errors;
 
+  // nineteen slots from slot 17 on, and the highest one of 77 to 79
   function automatic void hunted_slots(int which, ref int slots[$]);
     slots.delete();
     slot_range(slots, 17 + (HUNTED_WIDTH - 1) * which, 16 + (HUNTED_WIDTH - 1) * (which + 1));
@@ -200,6 +201,8 @@
     end
     wait_normal(0, 0, 1, 4);
     strict(0, 0, 1);
+
+    // slots set for an action, after the JC in frame 2 of the design's count
     wait_input_frame(frame_after_boundary(2), 3 * layout.row_words, 8);
     foreach (replaced_index[i]) map_tributary(0, replaced_index[i]);
 
