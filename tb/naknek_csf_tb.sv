@@ -782,6 +782,7 @@ module naknek_csf_tb;
 `include "tb/csf_bench_lo_frames.svh"
 `include "tb/csf_bench_lane_faults.svh"
 `include "tb/csf_bench_short_updates.svh"
+`include "tb/csf_bench_tributary_state.svh"
 
   initial begin
     harness_start();
@@ -802,6 +803,7 @@ module naknek_csf_tb;
       "lo_frames": run_lo_frames();
       "lane_faults": run_lane_faults();
       "short_updates": run_short_updates();
+      "tributary_state": run_tributary_state();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
