@@ -107,7 +107,8 @@
       "+test=model +case=slots",
       "+test=short_multiframes",
       "+test=lo_frames",
-      "+test=lane_faults"
+      "+test=lane_faults",
+      "+test=tributary_state"
     ],
     "data": [
       "tests/cases"

@@ -1,6 +1,6 @@
 #!/bin/bash
 # Top-level testbench in Verilator: one build, then every run side by side.
-# Runs are plusargs strings; with none given, the sign-off list below. --long
+# Runs are plusargs strings; with none given, the runs of both levels' sign-off lists below. --long
 # takes the long bench (naknek_csf_long_tb) and its runs instead.
 # Usage, from anywhere: tb/run_bench.sh [--long] ["+test=resets" ...]
 # BENCH_BUILD_DIR moves the builds from build/tb.
@@ -18,6 +18,7 @@ runs=(
   "+test=lo_frames"
   "+test=lane_faults"
   "+test=short_updates"
+  "+test=tributary_state"
 )
 if [ "${1:-}" = "--long" ]; then
   shift
