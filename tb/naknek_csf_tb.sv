@@ -725,6 +725,7 @@ module naknek_csf_tb;
 
 `include "tb/csf_bench_short_multiframes.svh"
 `include "tb/csf_bench_lo_frames.svh"
+`include "tb/csf_bench_slot_actions.svh"
 
   initial begin
     harness_start();
@@ -743,6 +744,7 @@ module naknek_csf_tb;
       "model": run_model();
       "short_multiframes": run_short_multiframes();
       "lo_frames": run_lo_frames();
+      "slot_actions": run_slot_actions();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
