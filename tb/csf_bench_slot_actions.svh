@@ -3,17 +3,20 @@
   // LO frame. Both run at the full rate (Cm = Pm), so every GMP word carries
   // data whatever OMFI the design counts in the two frames after a jump of the
   // input's OMFI. The multiframes after the first boundary are shortened by
-  // such jumps: the first to OMFI 0, 78 and 79, the second to OMFI 0 and 74 to
-  // 79, the third to OMFI 0, 78 and 79 again. The design decodes a JC only in
-  // a frame whose OMFI it counts itself, so it sees the JC of slots 76 and 77
-  // in the second short multiframe alone.
+  // such jumps: the second to OMFI 0 and 74 to 79, the others to OMFI 0, 78
+  // and 79. The design decodes a JC only in a frame whose OMFI it counts
+  // itself, so it sees the JC of slots 76 and 77 in the second short
+  // multiframe alone.
   localparam int SLOT_FIRST_OMFI = MULTIFRAME - 3;
   localparam int SLOT_WIDE = 67;
   localparam int SLOT_NARROW = 13;
   localparam bit [12:0] PHASE_ALARM = 13'h0400;
   // each multiframe's first OMFI after its frame 0
-  int slot_jump [3] = '{78, 74, 78};
+  int slot_jump [4] = '{78, 74, 78, 78};
   int slot_index [2] = '{SLOT_WIDE, SLOT_NARROW};
+  // LO phase of each tributary's last landing
+  int slot_position [2];
+  int slot_mfas [2];
 
   function automatic void build_slot_actions();
     int slots[$];
@@ -45,17 +48,35 @@
     checkers[0].verbose = $test$plusargs("verbose");
   endfunction
 
-  // The update that lands at the next boundary. With no Cm in force yet, the
-  // LO position has not moved since reset, so the update lands at position 0
-  // and MFAS 0 and announces the incoming Cm.
-  task automatic check_first_landing(int index);
+  // The phase word of the update that lands at the next boundary. The first
+  // comes with no Cm in force, when the LO position has not moved since reset,
+  // so it lands at position 0 and MFAS 0. The next moves the landing phase on
+  // by the slot count times the Cm that the first announced, as if the
+  // multiframe were whole.
+  task automatic check_landing(int i, bit first);
     bit [63:0] value;
-    ring_read(4, 16'h0400 + 16'(8 * index), value);
-    if (value[27:14] != 0 || value[35:28] != 0 || int'(value[13:0]) != layout.pm)
-      bench_fail($sformatf("port 0 tributary %0d: update lands at position %0d, MFAS %0d, announcing Cm %0d; expected 0, 0 and %0d",
-                           index, value[27:14], value[35:28], value[13:0], layout.pm));
-    checkers[0].landing_position[index] = 0;
-    checkers[0].landing_mfas[index] = 0;
+    longint moved;
+    if (first) begin
+      slot_position[i] = 0;
+      slot_mfas[i] = 0;
+    end
+    else begin
+      moved = longint'(slot_position[i]) + longint'(sources[0].owner_of[slot_index[i]].width) * layout.pm;
+      slot_position[i] = int'(moved % LO_FRAME_BYTES);
+      slot_mfas[i] = int'((slot_mfas[i] + moved / LO_FRAME_BYTES) % 256);
+    end
+    ring_read(4, 16'h0400 + 16'(8 * slot_index[i]), value);
+    if (int'(value[27:14]) != slot_position[i] || int'(value[35:28]) != slot_mfas[i] || int'(value[13:0]) != layout.pm)
+      bench_fail($sformatf("port 0 tributary %0d: update lands at position %0d, MFAS %0d, announcing Cm %0d; expected %0d, %0d and %0d",
+                           slot_index[i], value[27:14], value[35:28], value[13:0], slot_position[i], slot_mfas[i], layout.pm));
+    checkers[0].landing_position[slot_index[i]] = slot_position[i];
+    checkers[0].landing_mfas[slot_index[i]] = slot_mfas[i];
+  endtask
+
+  // the last frame of a multiframe, after the updates for its boundary
+  task automatic wait_slot_updates(int boundaries);
+    while (checkers[0].multiframes < boundaries) wait_cycles(100);
+    wait_frame_place(0, 79, 3 * layout.row_words, 8);
   endtask
 
   task automatic wait_slot_boundary(int boundaries);
@@ -64,14 +85,15 @@
     if (checkers[0].multiframes < boundaries)
       bench_fail($sformatf("port 0: %0d boundaries seen, %0d expected", checkers[0].multiframes, boundaries));
     wait_frame_place(0, 0, 2 * layout.row_words, 1);
+    foreach (slot_index[i]) check_tributary(0, slot_index[i], MODE_LCK);
   endtask
 
   // Both tributaries enter LCK at the third boundary, on every slot at once,
   // at the landing phase, which is also their running phase, so with no phase
-  // alarm. Both are disabled while their entry is pending, and the engine
-  // cannot switch them back before it sees their next JC, so the fourth
-  // boundary lands no update: every slot keeps LCK and its running phase, and
-  // the alarm stays clear.
+  // alarm. The next update of each lands at the fourth boundary. Both are
+  // disabled while it is pending, and the engine cannot switch them back
+  // before it sees their next JC, so the fifth boundary lands no update: every
+  // slot keeps LCK and its running phase, and the alarm stays clear.
   task automatic run_slot_actions();
     build_slot_actions();
     ring_period = config_ring_period;
@@ -85,22 +107,23 @@
     strict(0, 0, 1);
     ring_write(hop_of(0), 16'h0100, 64'h1FFF);
 
-    // updates sent in the second short multiframe, read in its last frame
-    wait_slot_boundary(2);
-    wait_frame_place(0, 79, 3 * layout.row_words, 8);
-    foreach (slot_index[i]) begin
-      check_first_landing(slot_index[i]);
-      set_channel(0, slot_index[i], 0, 0, 0);
-    end
-
-    // the landing
+    // entry
+    wait_slot_updates(2);
+    foreach (slot_index[i]) check_landing(i, 1);
     wait_slot_boundary(3);
-    foreach (slot_index[i]) check_tributary(0, slot_index[i], MODE_LCK);
     check_alarms(0, PHASE_ALARM, 13'h0);
 
-    // a boundary without an update
+    // the next Cm
+    wait_slot_updates(3);
+    foreach (slot_index[i]) begin
+      check_landing(i, 0);
+      set_channel(0, slot_index[i], 0, 0, 0);
+    end
     wait_slot_boundary(4);
-    foreach (slot_index[i]) check_tributary(0, slot_index[i], MODE_LCK);
+    ring_write(hop_of(0), 16'h0100, 64'h1FFF);
+
+    // a boundary without an update
+    wait_slot_boundary(5);
     check_alarms(0, PHASE_ALARM, 13'h0);
     wait_frame_place(0, 1, 8, 2);
   endtask
