@@ -10,7 +10,7 @@
   localparam int SLOT_FIRST_OMFI = MULTIFRAME - 3;
   localparam int SLOT_WIDE = 67;
   localparam int SLOT_NARROW = 13;
-  localparam bit [12:0] PHASE_ALARM = 13'h0400;
+  localparam bit [12:0] SLOT_PHASE_ALARM = 13'h0400;
   // each multiframe's first OMFI after its frame 0
   int slot_jump [4] = '{78, 74, 78, 78};
   int slot_index [2] = '{SLOT_WIDE, SLOT_NARROW};
@@ -53,7 +53,7 @@
   // so it lands at position 0 and MFAS 0. The next moves the landing phase on
   // by the slot count times the Cm that the first announced, as if the
   // multiframe were whole.
-  task automatic check_landing(int i, bit first);
+  task automatic check_slot_landing(int i, bit first);
     bit [63:0] value;
     longint moved;
     if (first) begin
@@ -109,14 +109,14 @@
 
     // entry
     wait_slot_updates(2);
-    foreach (slot_index[i]) check_landing(i, 1);
+    foreach (slot_index[i]) check_slot_landing(i, 1);
     wait_slot_boundary(3);
-    check_alarms(0, PHASE_ALARM, 13'h0);
+    check_alarms(0, SLOT_PHASE_ALARM, 13'h0);
 
     // the next Cm
     wait_slot_updates(3);
     foreach (slot_index[i]) begin
-      check_landing(i, 0);
+      check_slot_landing(i, 0);
       set_channel(0, slot_index[i], 0, 0, 0);
     end
     wait_slot_boundary(4);
@@ -124,6 +124,6 @@
 
     // a boundary without an update
     wait_slot_boundary(5);
-    check_alarms(0, PHASE_ALARM, 13'h0);
+    check_alarms(0, SLOT_PHASE_ALARM, 13'h0);
     wait_frame_place(0, 1, 8, 2);
   endtask
