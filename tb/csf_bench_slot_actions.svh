@@ -1,46 +1,58 @@
-  // Port 0 alone. Tributary 67, an ODUk on slots 0 to 69 and 77, and
-  // tributary 13, one on slots 70 to 76, are set for LCK. Neither input has an
-  // LO frame. Both run at the full rate (Cm = Pm), so every GMP word carries
-  // data whatever OMFI the design counts in the two frames after a jump of the
-  // input's OMFI. The multiframes after the first boundary are shortened by
-  // such jumps: the second to OMFI 0 and 74 to 79, the others to OMFI 0, 78
-  // and 79. The design decodes a JC only in a frame whose OMFI it counts
-  // itself, so it sees the JC of slots 76 and 77 in the second short
-  // multiframe alone.
+  // Port 0 alone. Tributary 67, an ODUk on slots 0 to 58, 60 to 69 and 77,
+  // tributary 13, one on slots 70 to 76, and tributary 40, one on slot 59, are
+  // set for LCK. No input has an LO frame. All run at the full rate (Cm = Pm),
+  // so every GMP word carries data whatever OMFI the design counts in the two
+  // frames after a jump of the input's OMFI. The multiframes after the first
+  // boundary are shortened by such jumps: the first to OMFI 0, 57 to 59, 78
+  // and 79, the second to OMFI 0, 57 to 59 and 74 to 79, the others to OMFI 0,
+  // 78 and 79. The design decodes a JC only in a frame whose OMFI it counts
+  // itself, so it sees the JC of slot 59 in the first two short multiframes
+  // and that of slots 76 and 77 in the second alone.
   localparam int SLOT_FIRST_OMFI = MULTIFRAME - 3;
   localparam int SLOT_WIDE = 67;
   localparam int SLOT_NARROW = 13;
   localparam bit [12:0] SLOT_PHASE_ALARM = 13'h0400;
-  // each multiframe's first OMFI after its frame 0
-  int slot_jump [4] = '{78, 74, 78, 78};
-  int slot_index [2] = '{SLOT_WIDE, SLOT_NARROW};
+  localparam int SLOT_SINGLE = 40;
+  // jumps of the input, each within one multiframe, from one OMFI to another
+  localparam int SLOT_JUMPS = 6;
+  int slot_jump_multiframe [SLOT_JUMPS] = '{1, 1, 2, 2, 3, 4};
+  int slot_jump_from [SLOT_JUMPS] = '{0, 59, 0, 59, 0, 0};
+  int slot_jump_to [SLOT_JUMPS] = '{57, 78, 57, 74, 78, 78};
+  int slot_index [3] = '{SLOT_WIDE, SLOT_NARROW, SLOT_SINGLE};
+  // Cm in force over the multiframe before the first landing: tributary 40
+  // has one from its JC in the first short multiframe
+  int slot_entry_cm [3];
   // LO phase of each tributary's last landing
-  int slot_position [2];
-  int slot_mfas [2];
+  int slot_position [3];
+  int slot_mfas [3];
 
   function automatic void build_slot_actions();
     int slots[$];
-    int boundary;
+    int base;
     csf_tributary made;
     layout = new(ROW_WORDS, MULTIFRAME, AM_PERIOD);
     for (int p = 1; p < PORTS; p++) port_running[p] = 0;
     sources[0] = new(layout, SLOT_FIRST_OMFI);
-    boundary = MULTIFRAME;
-    foreach (slot_jump[i]) begin
-      sources[0].jump_after[boundary] = boundary + slot_jump[i];
-      boundary += MULTIFRAME;
+    for (int i = 0; i < SLOT_JUMPS; i++) begin
+      base = MULTIFRAME * slot_jump_multiframe[i];
+      sources[0].jump_after[base + slot_jump_from[i]] = base + slot_jump_to[i];
     end
     foreach (slot_index[i]) begin
       slots.delete();
       if (i == 0) begin
-        slot_range(slots, 0, 69);
+        slot_range(slots, 0, 58);
+        slot_range(slots, 60, 69);
         slots.push_back(77);
       end
-      else begin
+      else if (i == 1) begin
         slot_range(slots, 70, 76);
+      end
+      else begin
+        slots.push_back(59);
       end
       made = tributary(sources[0], slot_index[i], slots, real'(layout.pm), 0, 0);
       made.broken_fas_from = 0;
+      slot_entry_cm[i] = (i == 2) ? layout.pm : 0;
     end
     lanes[0] = new(sources[0], LANE_PERIOD, core_period, 0.0);
     for (int l = 0; l < LANE_COUNT; l++) lanes[0].lane_skew[l] = LANE_PERIOD * ((3 * l) % 5);
@@ -48,11 +60,11 @@
     checkers[0].verbose = $test$plusargs("verbose");
   endfunction
 
-  // The phase word of the update that lands at the next boundary. The first
-  // comes with no Cm in force, when the LO position has not moved since reset,
-  // so it lands at position 0 and MFAS 0. The next moves the landing phase on
-  // by the slot count times the Cm that the first announced, as if the
-  // multiframe were whole.
+  // The phase word of the update that lands at the next boundary: the phase
+  // of the last landing moved on by the slot count times the Cm in force, as
+  // if the multiframe were whole. The first update comes when the LO position
+  // has not moved since reset, as no Cm was in force before the multiframe in
+  // flight, and the next moves on by the Cm that the first announced.
   task automatic check_slot_landing(int i, bit first);
     bit [63:0] value;
     longint moved;
@@ -60,11 +72,9 @@
       slot_position[i] = 0;
       slot_mfas[i] = 0;
     end
-    else begin
-      moved = longint'(slot_position[i]) + longint'(sources[0].owner_of[slot_index[i]].width) * layout.pm;
-      slot_position[i] = int'(moved % LO_FRAME_BYTES);
-      slot_mfas[i] = int'((slot_mfas[i] + moved / LO_FRAME_BYTES) % 256);
-    end
+    moved = longint'(slot_position[i]) + longint'(sources[0].owner_of[slot_index[i]].width) * (first ? slot_entry_cm[i] : layout.pm);
+    slot_position[i] = int'(moved % LO_FRAME_BYTES);
+    slot_mfas[i] = int'((slot_mfas[i] + moved / LO_FRAME_BYTES) % 256);
     ring_read(4, 16'h0400 + 16'(8 * slot_index[i]), value);
     if (int'(value[27:14]) != slot_position[i] || int'(value[35:28]) != slot_mfas[i] || int'(value[13:0]) != layout.pm)
       bench_fail($sformatf("port 0 tributary %0d: update lands at position %0d, MFAS %0d, announcing Cm %0d; expected %0d, %0d and %0d",
@@ -76,7 +86,7 @@
   // the last frame of a multiframe, after the updates for its boundary
   task automatic wait_slot_updates(int boundaries);
     while (checkers[0].multiframes < boundaries) wait_cycles(100);
-    wait_frame_place(0, 79, 3 * layout.row_words, 8);
+    wait_frame_place(0, 79, 3 * layout.row_words, 12);
   endtask
 
   task automatic wait_slot_boundary(int boundaries);
@@ -88,10 +98,12 @@
     foreach (slot_index[i]) check_tributary(0, slot_index[i], MODE_LCK);
   endtask
 
-  // Both tributaries enter LCK at the third boundary, on every slot at once,
-  // at the landing phase, which is also their running phase, so with no phase
-  // alarm. The next update of each lands at the fourth boundary. Both are
-  // disabled while it is pending, and the engine cannot switch them back
+  // Every tributary enters LCK at the third boundary, on every slot at once.
+  // Tributaries 67 and 13 land at their running phase. Tributary 40 lands a
+  // whole multiframe of data on, while its running phase moved through ten
+  // frames only, in the same LO frame, so the phase alarm is set by the
+  // position alone. The next update of each lands at the fourth boundary. All
+  // are disabled while it is pending, and the engine cannot switch them back
   // before it sees their next JC, so the fifth boundary lands no update: every
   // slot keeps LCK and its running phase, and the alarm stays clear.
   task automatic run_slot_actions();
@@ -111,7 +123,8 @@
     wait_slot_updates(2);
     foreach (slot_index[i]) check_slot_landing(i, 1);
     wait_slot_boundary(3);
-    check_alarms(0, SLOT_PHASE_ALARM, 13'h0);
+    check_alarms(0, SLOT_PHASE_ALARM, SLOT_PHASE_ALARM);
+    ring_write(hop_of(0), 16'h0100, 64'h1FFF);
 
     // the next Cm
     wait_slot_updates(3);
