@@ -1,6 +1,7 @@
-  // Port 0 alone. Tributary 67, an ODUk on slots 0 to 58, 60 to 69 and 77,
-  // tributary 13, one on slots 70 to 76, and tributary 40, one on slot 59, are
-  // set for LCK. No input has an LO frame. All run at the full rate (Cm = Pm),
+  // Port 0 alone. Tributary 67, a Fibre Channel client on slots 0 to 58, 60
+  // to 69 and 77, is set for its failure action, and tributary 13, an ODUk on
+  // slots 70 to 76, and tributary 40, one on slot 59, for LCK. No input has an
+  // LO frame, so tributary 67 gets NOS. All run at the full rate (Cm = Pm),
   // so every GMP word carries data whatever OMFI the design counts in the two
   // frames after a jump of the input's OMFI. The multiframes after the first
   // boundary are shortened by such jumps: the first to OMFI 0, 57 to 59, 78
@@ -19,6 +20,7 @@
   int slot_jump_from [SLOT_JUMPS] = '{0, 59, 0, 59, 0, 0};
   int slot_jump_to [SLOT_JUMPS] = '{57, 78, 57, 74, 78, 78};
   int slot_index [3] = '{SLOT_WIDE, SLOT_NARROW, SLOT_SINGLE};
+  int slot_mode [3] = '{MODE_NOS, MODE_LCK, MODE_LCK};
   // Cm in force over the multiframe before the first landing: tributary 40
   // has one from its JC in the first short multiframe
   int slot_entry_cm [3];
@@ -52,6 +54,7 @@
       end
       made = tributary(sources[0], slot_index[i], slots, real'(layout.pm), 0, 0);
       made.broken_fas_from = 0;
+      if (slot_mode[i] == MODE_NOS) made.client_type = 2;
       slot_entry_cm[i] = (i == 2) ? layout.pm : 0;
     end
     lanes[0] = new(sources[0], LANE_PERIOD, core_period, 0.0);
@@ -95,25 +98,25 @@
     if (checkers[0].multiframes < boundaries)
       bench_fail($sformatf("port 0: %0d boundaries seen, %0d expected", checkers[0].multiframes, boundaries));
     wait_frame_place(0, 0, 2 * layout.row_words, 1);
-    foreach (slot_index[i]) check_tributary(0, slot_index[i], MODE_LCK);
+    foreach (slot_index[i]) check_tributary(0, slot_index[i], slot_mode[i]);
   endtask
 
-  // Every tributary enters LCK at the third boundary, on every slot at once.
-  // Tributaries 67 and 13 land at their running phase. Tributary 40 lands a
-  // whole multiframe of data on, while its running phase moved through ten
-  // frames only, in the same LO frame, so the phase alarm is set by the
-  // position alone. The next update of each lands at the fourth boundary. All
+  // Every tributary enters its action at the third boundary, on every slot at
+  // once. Tributaries 67 and 13 land at their running phase. Tributary 40
+  // lands a whole multiframe of data on, while its running phase moved
+  // through ten frames only, in the same LO frame, so the phase alarm is set
+  // by the position alone. The next update of each lands at the fourth boundary. All
   // are disabled while it is pending, and the engine cannot switch them back
   // before it sees their next JC, so the fifth boundary lands no update: every
-  // slot keeps LCK and its running phase, and the alarm stays clear.
+  // slot keeps its action and its running phase, and the alarm stays clear.
   task automatic run_slot_actions();
     build_slot_actions();
     ring_period = config_ring_period;
     power_up();
     foreach (slot_index[i]) begin
       map_tributary(0, slot_index[i]);
-      set_channel(0, slot_index[i], 1, 1, 0);
-      checkers[0].allowed[slot_index[i]] = 1 << MODE_LCK;
+      set_channel(0, slot_index[i], 1, slot_mode[i] == MODE_LCK, 0);
+      checkers[0].allowed[slot_index[i]] = 1 << slot_mode[i];
     end
     wait_normal(0, 0, 1, 4);
     strict(0, 0, 1);
