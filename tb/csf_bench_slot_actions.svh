@@ -12,8 +12,8 @@
   localparam int SLOT_FIRST_OMFI = MULTIFRAME - 3;
   localparam int SLOT_WIDE = 67;
   localparam int SLOT_NARROW = 13;
-  localparam bit [12:0] SLOT_PHASE_ALARM = 13'h0400;
   localparam int SLOT_SINGLE = 40;
+  localparam bit [12:0] SLOT_PHASE_ALARM = 13'h0400;
   // jumps of the input, each within one multiframe, from one OMFI to another
   localparam int SLOT_JUMPS = 6;
   int slot_jump_multiframe [SLOT_JUMPS] = '{1, 1, 2, 2, 3, 4};
@@ -105,10 +105,11 @@
   // once. Tributaries 67 and 13 land at their running phase. Tributary 40
   // lands a whole multiframe of data on, while its running phase moved
   // through ten frames only, in the same LO frame, so the phase alarm is set
-  // by the position alone. The next update of each lands at the fourth boundary. All
-  // are disabled while it is pending, and the engine cannot switch them back
-  // before it sees their next JC, so the fifth boundary lands no update: every
-  // slot keeps its action and its running phase, and the alarm stays clear.
+  // by the position alone. The next update of each lands at the fourth
+  // boundary. All are disabled while it is pending, and the engine cannot
+  // switch them back before it sees their next JC, so the fifth boundary lands
+  // no update: every slot keeps its action and its running phase, and the
+  // alarm stays clear.
   task automatic run_slot_actions();
     build_slot_actions();
     ring_period = config_ring_period;
