@@ -783,6 +783,7 @@ module naknek_csf_tb;
 `include "tb/csf_bench_lane_faults.svh"
 `include "tb/csf_bench_short_updates.svh"
 `include "tb/csf_bench_tributary_state.svh"
+`include "tb/csf_bench_slot_actions.svh"
 
   initial begin
     harness_start();
@@ -804,6 +805,7 @@ module naknek_csf_tb;
       "lane_faults": run_lane_faults();
       "short_updates": run_short_updates();
       "tributary_state": run_tributary_state();
+      "slot_actions": run_slot_actions();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
