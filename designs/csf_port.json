@@ -108,7 +108,8 @@
       "+test=short_multiframes",
       "+test=lo_frames",
       "+test=lane_faults",
-      "+test=tributary_state"
+      "+test=tributary_state",
+      "+test=slot_actions"
     ],
     "data": [
       "tests/cases"

@@ -215,11 +215,41 @@ fixed yet.
 - The routed partition uses 54.8% of its core against the 58% target
   (route-6), because the tree and repair added less area than the 16%
   allowed for.
-- The engine's landing, drop, stepping and phase paths are reached only
-  after a port has tracked a whole multiframe, about 93 us of simulation,
-  so only the long bench's run ``landing`` checks them, at about three
-  minutes a run on the RTL. The sign-off's bench and mutant check do not
-  run the long bench, and the engine's mutants survive there.
+- With G.709 multiframes the engine's landing, drop, stepping and phase
+  paths are reached only after a port has tracked a whole multiframe, about
+  93 us of simulation, which only the long bench's run ``landing`` spends.
+  The short run ``short_updates`` reaches them through multiframes that
+  OMFI jumps cut short, but the engine's near window still needs the long
+  bench.
+- After a core reset a port generates a tributary's JC (announcing Cm 0)
+  while the HO frame is lost, and once it takes up the input's OMFI it
+  passes that tributary's incoming JC (announcing, for example, 15,200) in
+  the same multiframe. The RTL keeps Cm 0 in force at the boundary, as the
+  plan says for a tributary whose JC was generated, but the last JC that
+  downstream saw announced 15,200, so an ODUk-AIS in the next lost frame
+  carries no data words where downstream expects them. The plan should say
+  which JC wins.
+- The plan said that the engine sends every update only after
+  status_next_seen. The RTL waits for it only to enter or leave an action,
+  and sends the update that steps an inserted tributary's Cm toward nominal
+  in every multiframe, which needs no incoming Cm. The run
+  ``slot_actions`` showed it, and the plan now states the RTL's rule.
+- The tributary tracker takes one STAT byte a word. When the STAT bytes of
+  two tributaries share a word, one of them is not taken in that LO frame.
+- The run ``lane_faults`` overflows lane 3 within a few blocks of a marker
+  to reach the deskew's flush. The overflow comes only at points set by the
+  read pace, so the ramp and marker offsets were tuned in simulation. The
+  run fails with "lane 3 overflow not next to its marker" if a change moves
+  them.
+- The bench's checker takes any JC in a frame that matches the input as
+  decoded, while the design does not decode the JC in the frame after an
+  OMFI jump. In ``short_multiframes`` the checker's Cm in force is wrong
+  between the second and third boundaries, so that run reads it only after
+  the landing.
+- A stripe slip without a prompt loss of frame fails the bench's check of
+  unmarked FAS words on the RTL, because the flywheel rightly holds the
+  frame for five missing FAS. The runs force a prompt loss with lane
+  markers instead.
 - The bench checker's own check of the Cm stepping toward nominal
   (check_toward_nominal) never runs, because no run marks a tributary for
   it. The stepping is checked only through the phase words in the long
@@ -252,10 +282,34 @@ check's own proof did not finish on a design of this size:
   assigning 0: the state is entered only from the branch that writes 0 in
   the same cycle.
 
-The others are real. The engine's landing, drop, stepping and phase
-mutants are caught by the long bench's run ``landing`` alone. Three
-mutants of the partitions' pending-update and drop logic and one of their
-status latch need engine updates as well. One mutant of the frame tracker
-shows only at a second rephase without a core reset between, about 10 us
-into a run. One holds a clock gate's test pin low, which shows only while
-scan_en is high.
+The engine's landing, drop, stepping and phase mutants, the partitions'
+pending-update, drop and status-latch mutants and the frame tracker's second
+rephase were caught first by the long bench alone. The run
+``short_updates`` now reaches them in a short run: OMFI jumps in the input
+cut the multiframes to three and five frames, so the engine's first updates
+land about 15 us into the run. Run one mutant at a time against this draw,
+the top's bench of eight runs catches 26 of 30 and 16 of 20. Two survivors
+are real. One stops the engine's revisit after port 3's near flag, which
+rises only within 66 cycles of a boundary that comes about 93 us after the
+previous one, so only the long bench's run ``landing`` reaches it. The other
+holds a clock gate's test pin low, which shows only while scan_en is high.
+
+csf_port's draw (signoff-4) left 18 of 30 and 10 of 20 survivors, mostly in
+per-slot and per-tributary state, the LO frame hunters, the lane receiver's
+lock count and the deskew's flush. The runs ``lane_faults`` and
+``tributary_state``, and additions to ``short_multiframes``, catch most of
+them (see runs/signoff.rst for the count). Of the rest:
+
+- The status pick takes one STAT byte a word, rotating over 16 byte lanes.
+  A mutant that drops one of the 16 rotation steps loses about one STAT
+  byte in 16, and the short runs check two or three STAT captures, so they
+  catch it only by chance.
+- A tributary's flag that its JC was generated in this multiframe, never
+  set, shows only when the port generated the JC in a lost frame and then
+  passed the incoming JC of that tributary in the same multiframe, after
+  the flywheel took up an OMFI behind its own count. Which of the two JCs
+  sets the Cm in force at the boundary is an open question of the
+  specification (Known weaknesses), so no run checks it.
+- The LO error flag without its reset changes no output: it is read only
+  outside the hunt state, and the only way out of that state is a found
+  FAS, which clears the flag in the same assignment.

@@ -295,7 +295,10 @@ boundary. Its words are numbered from 1 at its own start, whatever OMFI the
 input carries, so it holds fewer than Pm words and the rule above picks its
 data words among those. The engine's landing phase assumes whole
 multiframes, so an update that lands after a short multiframe moves the
-replacement's phase, and the port sets its phase mismatch alarm.
+replacement's phase, and the port sets its phase mismatch alarm. The
+partition's boundary countdown also starts from a whole multiframe, so
+status_near does not rise ahead of a boundary that an OMFI jump brings
+early.
 
 The JC bytes of a tributary in multiframe i announce Cm for multiframe i + 1.
 JC1 holds C1 to C8 (C1 most significant), JC2 holds C9 to C14, II and DI, JC3
@@ -450,9 +453,11 @@ latched position. The
 fraction accumulator steps on every update sent and is not wound back when
 the update is dropped.
 
-The engine sends at most one update per tributary per multiframe, and only
-after status_next_seen, since the landing multiframe's incoming Cm must be
-known. While the HO frame is lost no JC arrives, so the engine does not enter
+The engine sends at most one update per tributary per multiframe. An update
+that enters or leaves an action is sent only after status_next_seen, since
+the landing multiframe's incoming Cm must be known. While the tributary stays
+in an action, the update that steps its Cm toward nominal needs no incoming
+Cm and is sent in every multiframe. While the HO frame is lost no JC arrives, so the engine does not enter
 an action, and the partition's own ODUk-AIS covers the tributary. After a
 dropped update the engine takes the base Cm from status_cm_out and sends
 again for a later boundary. The phase word keeps the last update (Cm,

@@ -19,6 +19,7 @@ runs=(
   "+test=lane_faults"
   "+test=short_updates"
   "+test=tributary_state"
+  "+test=slot_actions"
 )
 if [ "${1:-}" = "--long" ]; then
   shift
