@@ -50,7 +50,9 @@ if {$violations} {
 source $flow_dir/save.tcl
 
 # figures on extracted wires
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(OUT)/${level}_routed.spef
+read_spef $::env(OUT)/${level}_routed.spef
 source $flow_dir/figures.tcl
 set rpt [open $figures_file a]
 foreach file {congestion congestion_repaired} {
