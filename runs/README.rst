@@ -305,3 +305,36 @@ TNS at placement are with ideal clocks, and before timing repair up to place-2.
      - 0
      - 354,247 um2, 85% of the core
      - naknek_csf_route.rst
+   * - route-7
+     - 3d88fb9
+     - csf_port
+     - routed, GDS, narrow sign-off (18 checks pass, DRC and LVS among them)
+     - +48.52; sign-off +61.4
+     - 0
+     - +5.50 (FF); sign-off +4.2 (FF)
+     - 3 gcell edges at capacity after repair
+     - 0
+     - 23,394 um2, 55% of the core
+     - csf_port_route.rst
+   * - route-12
+     - 3d88fb9
+     - naknek_csf
+     - routed, GDS, narrow sign-off (slack fails), own flat shift check
+     - -5.28; sign-off +23.7
+     - -0.005
+     - +24.62 (FF); sign-off -5.6 (FF)
+     - not recorded
+     - 0
+     - 354,358 um2, 85% of the core
+     - naknek_csf_route.rst
+   * - route-13
+     - dbb8aa1
+     - naknek_csf
+     - ECO stage, GDS, narrow sign-off, own flat checks
+     - +33.32; sign-off +46.7
+     - 0
+     - +39.99 (FF); sign-off +35.4 (FF)
+     - not recorded
+     - 0
+     - 354,886 um2, 85% of the core
+     - naknek_csf_route.rst

@@ -318,3 +318,80 @@ tree stage also moves each lockup latch beside the flop whose leaf clocks it
 
 The sign-off's narrow run on route-6 (``--only slack,electrical``) is in
 runs/signoff.rst.
+
+route-7: hold allowance on the crossings in shift mode
+------------------------------------------------------
+
+The flat timing of the top in shift mode (route-10 of the top on route-6)
+missed hold by up to 37.3 ps at FF on the crossings inside every partition:
+the read Gray pointer and the clear flag into the lane clocks' synchronizers,
+the lane reset inputs, and the ring request words. In shift mode every clock
+pin of csf_port carries scan_clk, but at the top each root selects it through
+its own mux and trunk, so the launch and capture clocks of a crossing part at
+the scan port, and the 5% derate on those separate paths is not seen by the
+partition's run with one ideal clock on all its pins. The partition's slack
+on the same crossings was +21 to +29 ps, so the top's clock paths cost them
+up to 66 ps.
+
+The shift constraints (constraints/csf_port_shift.sdc) now give the clock
+pins of every crossing's capture registers (the 59 synchronizer first stages
+and the ring node's request words) 84 ps of hold uncertainty in place of the
+clock's 8 ps, and the partition's hold repair pads their inputs. route-7 is
+route-6 with that change, laid out again from the floorplan at commit
+3d88fb9.
+
+.. list-table:: route-6 against route-7 (stage figures, 8 threads)
+   :header-rows: 1
+
+   * - figure
+     - route-6
+     - route-7
+   * - setup WNS, SS, routed
+     - +43.04 ps
+     - +48.52 ps
+   * - hold WNS, FF, routed (both modes)
+     - +5.79 ps
+     - +5.50 ps
+   * - hold buffers (cts, route)
+     - 4,863 and 2,077
+     - 5,696 and 1,942
+   * - design area, utilization
+     - 23,261 um2, 55%
+     - 23,394 um2, 55%
+   * - Gray bus bound (900 ps), worst slack, SS
+     - +316.05 ps
+     - +314.09 ps
+   * - router violations
+     - 0
+     - 0
+   * - cts, route, finish wall time (8 threads)
+     - 9:23, 4:32, 1:31
+     - 4:58, 3:29, 1:13
+
+In the flat timing of the top (route-12 of the top on route-7), the crossings'
+hold in shift mode became:
+
+.. list-table:: worst hold slack on the crossings' D pins, flat, shift mode
+   :header-rows: 1
+
+   * - crossing inside each partition
+     - route-6, FF / SS (ps)
+     - route-7, FF / SS (ps)
+   * - read Gray pointer, core_clk to lane clock
+     - -37.2 / -44.1
+     - +15.1 / +76.8
+   * - clear flag, core_clk to lane clock
+     - -36.2 / -43.8
+     - +17.4 / +88.7
+   * - write Gray pointer, lane clock to core_clk
+     - +26.7 / +114.5
+     - +101.8 / +269.9
+   * - ring request and its words into core_clk (worst of the words)
+     - -3.7 / +68.0
+     - +47.1 / +112.5
+
+The route-6 column is of the top's route-9, as listed in
+runs/naknek_csf_route.rst. The whole flat shift-mode check passes on the
+top's route-13 (the own check, +5.5 ps at FF and +18.0 ps at SS, both inside
+the partitions). The sign-off's narrow run on route-7 is in runs/signoff.rst.
+runs/csf_port_routed.png is route-7, drawn by flow/image.tcl.

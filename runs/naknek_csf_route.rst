@@ -454,3 +454,100 @@ The sign-off's clocks check on route-11 (``--only clocks -j 2``, its own out
 folder)::
 
    PASS  clocks       10 of 10 items passed, 2852 s
+
+route-12 and route-13: csf_port route-7, and an ECO stage at the top
+-------------------------------------------------------------------
+
+With csf_port's shift-mode hold allowance (its route-7, runs/csf_port_route.rst)
+the top was laid out again from the floorplan (route-12, commit 3d88fb9),
+since every stage reads the constraints. The flat shift-mode check passed
+(+5.5 ps at FF, +18.0 ps at SS, both between registers inside one
+partition), but the stage left -5.28 ps of setup at SS inside the engine's
+phase unit, and the sign-off's narrow run (``--only slack,electrical``)
+failed hold at FF::
+
+   FAIL  slack        34 of 36 items passed
+         fail hold/func/FF: -0.005642 ns (at least 0), u_param_pipe_shared.stage[0][3]$_DFF_P_/QN
+              to u_param_pipe_port4.stage[0][3]$_DFF_P_/D; 1 of 11560 endpoints miss
+
+It is the path that route-10 missed by 0.8 ps, which the stage held at
++24.6 ps at FF: the capture clock reaches port 4's parameter pipe through the
+trunk's far leaf, 97 ps after the shared stage's clock, and the sign-off's
+extraction puts that leaf about 30 ps later than the stage's. The route
+stage repairs on global routes, which can't see it.
+
+The flow now has an ECO stage between route and finish at the top
+(flow/eco.tcl). It extracts the routed layout, repairs setup with the
+stage's 20 ps margin and hold with a 40 ps margin (the 30 ps seen, and 10 ps
+more) on those parasitics in both modes, places the new cells, destroys the
+wires of every net of a new, moved or resized cell, and routes them again
+with the rest in place. A first version read the extracted parasitics into
+the timer directly and saw hold down to -43 ps where the finish stage saw
++23 ps, because the timer then read the couplings differently. It now writes
+and reads a SPEF, as the finish stage does, and the two agree.
+
+.. list-table:: route-12 against route-13
+   :header-rows: 1
+
+   * - figure
+     - route-12
+     - route-13
+   * - setup WNS, func, SS (stage)
+     - -5.28 ps
+     - +33.32 ps
+   * - hold WNS, FF, both modes (stage)
+     - +23.46 ps
+     - +39.99 ps
+   * - logic cells (fill and taps aside)
+     - 29,706
+     - 36,622 (6,916 ECO hold buffers)
+   * - cell area, of the core
+     - 354,358 um2, 85%
+     - 354,886 um2, 85%
+   * - router violations
+     - 0
+     - 0 (seven passes over 11,551 rerouted nets)
+   * - sign-off slack check
+     - FAIL, setup +23.7 ps, hold -5.6 ps
+     - PASS, setup +46.7 ps (SS), hold +35.4 ps (FF)
+   * - sign-off electrical check
+     - PASS
+     - PASS
+   * - sign-off clocks check
+     - not run
+     - PASS, 10 of 10
+   * - route, eco wall time (8 threads)
+     - 4:04
+     - 1:28
+
+Most of the ECO's buffers went to scan and parameter-pipe hops whose
+extracted hold lay between +23 and +40 ps. The own flat checks on route-13:
+
+.. list-table:: own flat checks, route-13 with csf_port route-7
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - func setup, core_clk
+     - +33.3 ps
+     - +243.0 ps
+   * - func hold, worst (between registers inside one partition)
+     - +18.0 ps
+     - +5.5 ps
+   * - shift hold, worst (inside one partition)
+     - +18.0 ps
+     - +5.5 ps
+   * - core_clk insertion from the block pin, skew over the block
+     - 557.4 ps, 41.4 ps
+     - 386.9 ps, 60.1 ps
+   * - lane clock insertion, worst
+     - 325.6 ps
+     - not recorded
+   * - Gray buses, worst spread and delay
+     - 29.5 ps, 456.1 ps
+     - 11.0 ps, 209.5 ps
+
+Every own timing, clocks and Gray check passed on route-13. The shift-mode
+miss of route-10 and the crossings' hold are closed by csf_port's allowance.
+runs/naknek_csf_routed.png is route-13, drawn by flow/image.tcl.

@@ -457,3 +457,107 @@ tracker's slot state, lane tags and LO hunters, the lane receiver's lock and
 the deskew's flush; none has a better test yet. The top's bench gained two
 runs after this run (short_multiframes and lo_frames), which csf_port's run
 list does not carry.
+
+Narrow runs on csf_port route-7 and the top's route-12 and route-13
+===================================================================
+
+Each ran from a checkout of its commit with its own out folder.
+
+csf_port route-7 (commit 3d88fb9, ``--only`` every check but the bench,
+coverage, mutants, gatesim, power and ir, -j 4, 1 hour 53 minutes)::
+
+   OPEN  size         1 of 2 items passed, 98 s
+   PASS  placement    4 of 4 items passed, 128 s
+   PASS  structure    7 of 7 items passed, 139 s
+   PASS  grid         7 of 7 items passed, 418 s
+   PASS  equiv        5 of 5 items passed, 924 s
+   PASS  crossings    10 of 10 items passed, 938 s
+   PASS  lvs          7 of 7 items passed, 1359 s
+   PASS  electrical   13 of 13 items passed, 2801 s
+   PASS  parasitics   3 of 3 items passed, 2811 s
+   PASS  slack        30 of 30 items passed, 2822 s
+   PASS  corners      11 of 11 items passed, 2823 s
+   PASS  rtl          6 of 6 items passed, 3866 s
+   PASS  drc          3 of 3 items passed, 5953 s
+   PASS  exceptions   3 of 3 items passed, 6075 s
+   PASS  constrained  19 of 19 items passed, 6077 s
+   PASS  clocks       25 of 25 items passed, 6078 s
+   PASS  sdc          27 of 27 items passed, 6078 s
+   PASS  routing      6 of 6 items passed, 6778 s
+   figures: synth_cells=1.2524e+05 die_area_um2=43459 core_area_um2=42485 cell_area_um2=23242
+            wire_length_um=1.2932e+06 period_ns=0.9771 setup_slack_ns=0.061393
+            hold_slack_ns=0.004248 timed_endpoints=1.5505e+05
+   SIGNOFF PARTIAL csf_port (not signed off): 18 passed; open: size
+
+Setup is +61.4 ps at SS and hold +4.2 ps at FF in both modes; the shift
+mode's 84 ps hold uncertainty on the crossings' capture registers is met.
+The lock check read no ../shared/lock from that checkout (N/A); it passes in
+the project's own checkout. runs/signoff.csv keeps signoff-4's figures until
+a whole run of route-7 records its own.
+
+The top's route-12 (commit 3d88fb9, ``--only slack,electrical``) failed
+slack on one hold path at FF (-5.6 ps, runs/naknek_csf_route.rst). route-13
+(commit dbb8aa1, ``--only slack,electrical,clocks``)::
+
+   PASS  electrical   13 of 13 items passed, 398 s
+   PASS  slack        36 of 36 items passed, 399 s
+   PASS  clocks       10 of 10 items passed, 1704 s
+   figures: period_ns=0.9771 setup_slack_ns=0.046686 hold_slack_ns=0.035423
+
+.. list-table:: worst slack by mode and corner, sign-off narrow runs (ps)
+   :header-rows: 1
+
+   * - level, run
+     - func SS setup
+     - func FF hold
+     - shift SS setup
+     - shift FF hold
+   * - csf_port route-7
+     - +61.4
+     - +4.2
+     - +4,137.5
+     - +4.2
+   * - naknek_csf route-13
+     - +46.7
+     - +35.4
+     - +2,673.5
+     - +35.4
+
+The top's mutant check on the bench of eight runs
+=================================================
+
+``make mutants`` from a clean checkout of commit fc43da2 (the top's bench
+with lane_faults and short_updates, eight runs), 44 minutes::
+
+   FAIL  mutants      2 of 3 items passed, 2648 s
+         fail pending/*: nothing fails under the pending row naknek_csf:mutants: remove the row
+         note: survivors were not tried for equivalence: yosys exited with -9 ...
+         note: survivor 6 (all): rtl/csf_engine.sv:511: u_engine.last_near[3] stuck at 0
+         note: survivor 12 (all): rtl/csf_slot_scan.sv:23: u_port6.u_trib.u_scan.pick_entry[4] stuck at 0 ...
+         note: survivor 15 (all): rtl/csf_clock_gate.sv:8: ... test_enable stuck at 0 at pin SE ...
+         note: survivor 29 (all): rtl/csf_trib_tracker.sv:1043: u_port3.u_trib.rephase stuck at 0 ...
+         note: survivor 92 (control): rtl/csf_trib_tracker.sv:1043: bit 0 of a constant inverted ...
+         note: survivor 102 (control): rtl/csf_trib_tracker.sv:928: u_port3.u_trib.tx_frame_d stuck at 1 ...
+         note: survivor 104 (control): rtl/csf_ring_node.sv:86: the case match for 'RING_RECEIVE: begin' stuck at 0 ...
+         note: survivor 109 (control): rtl/csf_trib_tracker.sv:1043: bit 0 of a constant inverted ...
+
+Both bars pass: 26 of 30 and 16 of 20 caught. The one failing item is the
+pending row, which the next commit removed. The check's equivalence proof
+was killed by the kernel for memory (two proof processes of 23 GB each, with
+layout runs beside them), so its survivors were not tried; a proof that
+replaces a survivor can only raise the count. Six of the eight survivors are
+argued equivalent in doc/design_review.rst; the other two are the engine's
+near window and a clock gate's test pin.
+
+csf_port's draw of signoff-4 against its bench of nine runs
+============================================================
+
+The mutated csf_port of signoff-4 (every drawn mutant in one netlist,
+selected at run time) was built with the bench of commit 204e606 and each
+mutant run through csf_port's nine runs until one failed, one mutant at a
+time, outside the check. 29 of 30 and 18 of 20 were caught (signoff-4: 12
+and 10): resets caught 16, slot_actions 12, lane_faults 5, tributary_state
+4, workload 3, ring_core 2, short_multiframes and lo_frames one each. The
+survivors are the status pick's rotation step, the flag of a generated JC
+and the LO error flag's reset, discussed in doc/design_review.rst. Every run
+passes with no mutant on.

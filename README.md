@@ -13,7 +13,7 @@ in ASAP7 at 1.0234 GHz: eight hardened copies of `csf_port` and the top
 
 ![naknek_csf routed](runs/naknek_csf_routed.png)
 
-naknek_csf routed (run route-11 of the top, commit 6f5983b, drawn by flow/image.tcl): the eight csf_port
+naknek_csf routed (run route-13 of the top, commit dbb8aa1, drawn by flow/image.tcl): the eight csf_port
 copies in a row, the top column with the ten register files between u_port3
 and u_port4, and the south strip with the bus pipeline and the clock trunk.
 
@@ -33,29 +33,29 @@ below marked open stand in `signoff/pending`.
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
 | throughput per port | 956 words in every 1,195-cycle frame | 956 (bench run workload) | signoff-3 goals and bench, 9172bdc | met in simulation |
-| core_clk setup, 977.1 ps, SS, 5% OCV | slack >= 0 | csf_port +51.8 ps; top +83.7 ps (slack check, partitions by their views); flat over both levels +40.8 ps | signoff-4 (csf_port route-6, 18d789d); narrow run on the top's route-11, 6f5983b; own flat check on route-10, 8de6108 | met |
-| hold, FF and SS, functional mode | slack >= 0 | csf_port +4.9 ps at FF; top +20.8 ps; flat +5.8 ps at FF | as above | met |
-| hold, shift mode, flat | slack >= 0 | -37.3 ps at FF, -40.5 ps at SS on the lane-side synchronizers (-91.6 and -126.3 ps on route-8); the top alone cannot close it (runs/naknek_csf_route.rst, route-9) | own flat check on route-10, 8de6108 | open |
-| csf_port size | about 26,000 cells; size bar 78,000 | 125,080 cells by the sign-off count | signoff-4 | open |
+| core_clk setup, 977.1 ps, SS, 5% OCV | slack >= 0 | csf_port +61.4 ps; top +46.7 ps (slack check, partitions by their views); flat over both levels +33.3 ps | narrow runs on csf_port route-7 (3d88fb9) and the top's route-13 (dbb8aa1); own flat check on route-13 | met |
+| hold, FF and SS, functional mode | slack >= 0 | csf_port +4.2 ps at FF; top +35.4 ps; flat +5.5 ps at FF | as above | met |
+| hold, shift mode, flat | slack >= 0 | +5.5 ps at FF, +18.0 ps at SS (-37.3 and -40.5 ps on route-10, before csf_port's crossing allowance) | own flat check on route-13, dbb8aa1 | met |
+| csf_port size | about 26,000 cells; size bar 78,000 | 125,080 cells by the sign-off count | signoff-4; narrow run on route-7 | open |
 | naknek_csf size | about 12,000 cells and 10 SRAMs | passes the size check | signoff-3 | met |
-| partition utilization | 58% | 54.8% | own floorplan check, route-6, e775278 | open |
-| outline | about 4:1 | 1,252.99 x 335.62 um, 3.73:1 | own floorplan check, route-8 | met |
-| channels between partitions | at most 12 um | 10.03 um | own floorplan check, route-8 | met |
-| SLVT share | at most 25% | csf_port 9.4%, top 4.5% | own floorplan check, route-6 and route-8 | met |
-| core_clk skew | 50 ps in csf_port, 100 ps over the block | csf_port 22.0 ps SS, 20.4 ps FF; block 49.9 ps SS (route-11), 53.4 ps FF (route-10) | own clocks check, route-6, route-10 and route-11 flat | met |
+| partition utilization | 58% | 55.1% | own floorplan check, route-7, 3d88fb9 | open |
+| outline | about 4:1 | 1,252.99 x 335.62 um, 3.73:1 | own floorplan check, route-13 | met |
+| channels between partitions | at most 12 um | 10.03 um | own floorplan check, route-13 | met |
+| SLVT share | at most 25% | csf_port 6.7%, top 4.1% | own floorplan check, route-7 and route-13 | met |
+| core_clk skew | 50 ps in csf_port, 100 ps over the block | csf_port 22.0 ps SS, 20.4 ps FF (route-6); block 41.4 ps SS, 60.1 ps FF (route-13) | own clocks check, route-6 alone and route-13 flat | met |
 | lane clock skew in csf_port | 80 ps | at most 9.3 ps | own clocks check, route-6 | met |
-| insertion from the block pin | at most 595 ps | core_clk 565.2 ps at SS, lane clocks at most 326.0 ps (596.6 ps on route-8) | own clocks check, route-11 flat, 6f5983b | met |
-| clock slew, skew and pulse checks of sign-off | the locked limits | csf_port passes (25 of 25); top passes (10 of 10) | signoff-4; narrow run on the top's route-11, 6f5983b | met |
-| Gray buses | 250 ps spread, 900 ps launch to capture | all 64 buses flat: spread at most 21.6 ps, delay at most 273.3 ps (SS) | own gray check, route-8 flat; runs/gray_buses.rst | met |
+| insertion from the block pin | at most 595 ps | core_clk 557.4 ps at SS, lane clocks at most 325.6 ps | own clocks check, route-13 flat, dbb8aa1 | met |
+| clock slew, skew and pulse checks of sign-off | the locked limits | csf_port passes (25 of 25); top passes (10 of 10) | narrow runs on csf_port route-7 and the top's route-13 | met |
+| Gray buses | 250 ps spread, 900 ps launch to capture | all 64 buses flat: spread at most 29.5 ps, delay at most 456.1 ps (SS) | own gray check, route-13 flat; runs/gray_buses.rst | met |
 | latency, buffer read to output register | at most 10 cycles | 6 cycles on every port | own latency check, RTL of e90e583 | met in simulation |
 | deskew range | 4 blocks at +/-100 ppm | passes | switchover bench run deskew | met in simulation |
 | hitless switchover, every action | into and out of AIS, OCI, LCK, LF, NOS | passes | switchover bench runs switch | met in simulation |
 | coverage | 90% of lines and branches | both levels pass the coverage check (csf_port 9 of 9 items, top 11 of 11) | make bench-checks on 1c6bd58; signoff-3 | met |
-| mutants | 26 of 30, 14 of 20 control | top 13 of 30, 10 of 20 (20 of 30 and 13 of 20 with the bench of cdf2c7a, mutants run one at a time); csf_port 12 of 30, 10 of 20 | signoff-3; make mutants on f1f5413; signoff-4 | open |
-| gate-level runs | every run passes from random and all-ones starts | top 8 of 8; csf_port none ran (both builds stopped for memory) | signoff-3; signoff-4 | open at csf_port |
-| equivalence, RTL match, LVS | proved, traced | equiv, rtl and lvs pass at both levels | signoff-3; signoff-4 | met |
-| power and IR drop | measured; drop at most 1.5% | top passes (1.15% drop, static); csf_port not measured (its gate-level activity run outlasted the 40-minute time-out), so the top's figure leaves the partitions out | signoff-3; signoff-4 | met at the top without the partitions; open at csf_port |
-| DRC | no violation | top passes (857 windows; 13 rule classes that stock blocks break too are not judged); csf_port passes (90 windows, 11 such classes) | signoff-3; signoff-4 | met |
+| mutants | 26 of 30, 14 of 20 control | top 26 of 30, 16 of 20; csf_port 29 of 30, 18 of 20 against signoff-4's draw, mutants run one at a time (12 and 10 in signoff-4) | make mutants on fc43da2; runs/signoff.rst | met at the top; open at csf_port until its own check runs on the nine runs |
+| gate-level runs | every run passes from random and all-ones starts | top 8 of 8; csf_port none ran (its nine runs take about 5.8 hours a start at gate level) | signoff-3; signoff-4 | open at csf_port |
+| equivalence, RTL match, LVS | proved, traced | equiv, rtl and lvs pass at both levels | signoff-3 (top, route-8); narrow run on csf_port route-7 | met |
+| power and IR drop | measured; drop at most 1.5% | top passes (1.15% drop, static); csf_port not measured, so the top's figure leaves the partitions out | signoff-3 (route-8) | met at the top without the partitions; open at csf_port |
+| DRC | no violation | top passes (857 windows; 13 rule classes that stock blocks break too are not judged); csf_port passes (90 windows) | signoff-3 (top, route-8; not run on route-13); narrow run on csf_port route-7 | met at csf_port; the top's route-13 not checked |
 
 ## Using it
 
@@ -108,21 +108,23 @@ SIGNOFF FAIL: 27 checks pass, DRC and LVS among them; record failed for want
 of runs/signoff.csv (now committed), and mutants and levels are open.
 csf_port's first whole run to a verdict (signoff-4, route-6) ended SIGNOFF
 FAIL: 21 checks pass, slack, clocks, DRC and LVS among them; mutants fails,
-and gatesim, size, power and IR are open. The committed flow builds route-11
-of the top: SLVT clock muxes, which bring core_clk insertion within 595 ps,
-and a 45 ps hold margin, with which it passes the sign-off's slack,
-electrical and clocks checks; its other sign-off checks were not run. The functional
-mode meets timing flat over both levels, and the Gray bus report of all 64
-buses is within its limits.
+and gatesim, size, power and IR are open.
+
+The committed flow builds csf_port route-7 and the top's route-13. csf_port's
+shift constraints give every crossing's capture registers a hold allowance
+for the top's separate clock roots, which closes the shift-mode hold flat
+over both levels, and the top has an ECO stage that repairs setup and hold
+again on the extracted routes. A narrow sign-off run of csf_port route-7
+passed 18 checks, slack, clocks, DRC and LVS among them (size is open); the
+top's route-13 passed the sign-off's slack, electrical and clocks checks,
+and every own flat timing, clocks and Gray check. Neither layout has had a
+whole run yet.
 
 Open, with their figures above, in `signoff/pending` and in
 [doc/design_review.rst](doc/design_review.rst): csf_port is about 4.8 times
 its planned size (80 tributaries were kept, runs/first_synthesis.rst gives
 why, although the sizing rule asks for 40); its gate-level runs, power and
-IR drop have no figure, for want of memory and time in a whole run, so the
-top's power leaves the partitions out; the partition fills 54.8% of its
-core against 58%; shift-mode hold flat over both levels misses by 37.3 ps
-at FF on the lane-side synchronizers, which needs a hold allowance in the
-partition; the testbenches catch too few mutants at both levels; and a slot
-written into a running tributary highest first is not tracked
-(`make misses`).
+IR drop have no figure (the gate-level runs take hours at this size), so the
+top's power leaves the partitions out; the partition fills 55.1% of its
+core against 58%; csf_port's mutant check has not judged its bench of nine runs yet; and a slot written into a running tributary
+highest first is not tracked (`make misses`).
