@@ -229,6 +229,12 @@ fixed yet.
   downstream saw announced 15,200, so an ODUk-AIS in the next lost frame
   carries no data words where downstream expects them. The plan should say
   which JC wins.
+- The sign-off's runs take 109 s together at csf_port (nine runs) and 74 s
+  at the top (eight runs), over the 40 s that the testbench was meant to
+  keep to, which makes the gate-level and mutant checks slow. The runs
+  added for the mutants (slot_actions, tributary_state, short_updates,
+  lane_faults) simulate 15 to 31 us each, because landings need at least
+  three multiframe boundaries even when OMFI jumps shorten them.
 - The plan said that the engine sends every update only after
   status_next_seen. The RTL waits for it only to enter or leave an action,
   and sends the update that steps an inserted tributary's Cm toward nominal

@@ -561,3 +561,18 @@ and 10): resets caught 16, slot_actions 12, lane_faults 5, tributary_state
 survivors are the status pick's rotation step, the flag of a generated JC
 and the LO error flag's reset, discussed in doc/design_review.rst. Every run
 passes with no mutant on.
+
+csf_port's mutant check on its bench of nine runs
+=================================================
+
+``signoff run signoff/csf_port.toml --only mutants -j 8`` from commit
+73df264, its own out folder, 43 minutes::
+
+   FAIL  mutants      2 of 3 items passed, 2605 s
+         fail pending/*: nothing fails under the pending row csf_port:mutants: remove the row
+         note: survivor 20 (all): rtl/csf_trib_tracker.sv:559: 'stat_hit[4'(step) + turn]' stuck at 0 ...
+         note: survivor 106 (control): rtl/csf_trib_tracker.sv:1002: ... 'generated[trib] <= 1'b0' ...
+         note: survivor 110 (control): rtl/csf_trib_tracker.sv:1039: ... 'lo_bad[trib] <= 1'b0' ...
+
+Both bars pass, 29 of 30 and 18 of 20, the same count as the one-at-a-time
+runs above; the pending row was removed in the next commit.

@@ -51,7 +51,7 @@ below marked open stand in `signoff/pending`.
 | deskew range | 4 blocks at +/-100 ppm | passes | switchover bench run deskew | met in simulation |
 | hitless switchover, every action | into and out of AIS, OCI, LCK, LF, NOS | passes | switchover bench runs switch | met in simulation |
 | coverage | 90% of lines and branches | both levels pass the coverage check (csf_port 9 of 9 items, top 11 of 11) | make bench-checks on 1c6bd58; signoff-3 | met |
-| mutants | 26 of 30, 14 of 20 control | top 26 of 30, 16 of 20; csf_port 29 of 30, 18 of 20 against signoff-4's draw, mutants run one at a time (12 and 10 in signoff-4) | make mutants on fc43da2; runs/signoff.rst | met at the top; open at csf_port until its own check runs on the nine runs |
+| mutants | 26 of 30, 14 of 20 control | top 26 of 30, 16 of 20; csf_port 29 of 30, 18 of 20 (12 and 10 in signoff-4) | make mutants on fc43da2; csf_port's mutant check on 73df264; runs/signoff.rst | met |
 | gate-level runs | every run passes from random and all-ones starts | top 8 of 8; csf_port none ran (its nine runs take about 5.8 hours a start at gate level) | signoff-3; signoff-4 | open at csf_port |
 | equivalence, RTL match, LVS | proved, traced | equiv, rtl and lvs pass at both levels | signoff-3 (top, route-8); narrow run on csf_port route-7 | met |
 | power and IR drop | measured; drop at most 1.5% | top passes (1.15% drop, static); csf_port not measured, so the top's figure leaves the partitions out | signoff-3 (route-8) | met at the top without the partitions; open at csf_port |
@@ -126,5 +126,6 @@ its planned size (80 tributaries were kept, runs/first_synthesis.rst gives
 why, although the sizing rule asks for 40); its gate-level runs, power and
 IR drop have no figure (the gate-level runs take hours at this size), so the
 top's power leaves the partitions out; the partition fills 55.1% of its
-core against 58%; csf_port's mutant check has not judged its bench of nine runs yet; and a slot written into a running tributary
+core against 58%; the bench's runs take 109 s together at csf_port and 74 s at
+the top, against the 40 s meant; and a slot written into a running tributary
 highest first is not tracked (`make misses`).
