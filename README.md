@@ -118,7 +118,8 @@ again on the extracted routes. A narrow sign-off run of csf_port route-7
 passed 18 checks, slack, clocks, DRC and LVS among them (size is open); the
 top's route-13 passed the sign-off's slack, electrical and clocks checks,
 and every own flat timing, clocks and Gray check. Neither layout has had a
-whole run yet.
+whole run yet. The mutant checks pass at both levels with the bench's new
+runs (top 26 of 30 and 16 of 20, csf_port 29 of 30 and 18 of 20).
 
 Open, with their figures above, in `signoff/pending` and in
 [doc/design_review.rst](doc/design_review.rst): csf_port is about 4.8 times
