@@ -576,3 +576,21 @@ csf_port's mutant check on its bench of nine runs
 
 Both bars pass, 29 of 30 and 18 of 20, the same count as the one-at-a-time
 runs above; the pending row was removed in the next commit.
+
+The top's power and IR drop on route-13
+=======================================
+
+``signoff run signoff/naknek_csf.toml --only power,ir -j 2`` from commit
+a348999 (the power run with a lead of 52 frames), its own out folder::
+
+   PASS  power        36 of 36 items passed, 504 s
+   PASS  ir           2 of 2 items passed, 1101 s
+   figures: power_mw=86.507
+
+86.51 mW at TT on the run test=workload +ring_ns=10 +lead_frames=52
++limit_us=100, 100% of 104,837 pins annotated. The static drop is 1.11% on
+VDD and 1.15% on VSS (8.06 mV), both at a phase register file. As before,
+csf_port counts only what its Liberty view states, so these figures leave
+the partitions out. csf_port's own power check on route-7 was started and
+stopped while its gate-level bench compiled (the verilation alone took 44
+minutes and 14.3 GB).
