@@ -295,19 +295,18 @@ rephase were caught first by the long bench alone. The run
 cut the multiframes to three and five frames, so the engine's first updates
 land about 15 us into the run. The top's bench of eight runs catches 26 of
 30 and 16 of 20, in the sign-off's mutant check and run one mutant at a
-time against the earlier draw alike. Two survivors
-are real. One stops the engine's revisit after port 3's near flag, which
+time against the earlier draw alike. Two survivors are real. One stops the engine's revisit after port 3's near flag, which
 rises only within 66 cycles of a boundary that comes about 93 us after the
 previous one, so only the long bench's run ``landing`` reaches it. The other
 holds a clock gate's test pin low, which shows only while scan_en is high.
 
 csf_port's draw (signoff-4) left 18 of 30 and 10 of 20 survivors, mostly in
 per-slot and per-tributary state, the LO frame hunters, the lane receiver's
-lock count and the deskew's flush. The runs ``lane_faults`` and
+lock count and the deskew's flush. The runs ``lane_faults``,
 ``tributary_state`` and ``slot_actions``, and additions to
-``short_multiframes``, catch all but three: against that draw, run one
-mutant at a time, csf_port's bench of nine runs catches 29 of 30 and 18 of
-20. The three:
+``short_multiframes``, catch all but three. csf_port's bench of nine runs
+catches 29 of 30 and 18 of 20, in the sign-off's mutant check and run one
+mutant at a time against that draw alike. The three:
 
 - The status pick takes one STAT byte a word, rotating over 16 byte lanes.
   A mutant that drops one of the 16 rotation steps loses about one STAT
