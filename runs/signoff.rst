@@ -594,3 +594,37 @@ csf_port counts only what its Liberty view states, so these figures leave
 the partitions out. csf_port's own power check on route-7 was started and
 stopped while its gate-level bench compiled (the verilation alone took 44
 minutes and 14.3 GB).
+
+The other layout checks of the top's route-13
+=============================================
+
+``signoff run signoff/naknek_csf.toml --only`` every check but the bench,
+coverage, mutants, gatesim, power, ir, drc and the timing checks already
+run, from commit d7e5f79 with its own out folder, -j 6, 29 minutes::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 60 s
+   PASS  structure    7 of 7 items passed, 64 s
+   PASS  placement    4 of 4 items passed, 74 s
+   PASS  design       14 of 14 items passed, 76 s
+   PASS  grid         7 of 7 items passed, 161 s
+   PASS  equiv        6 of 6 items passed, 216 s
+   PASS  rtl          6 of 6 items passed, 303 s
+   PASS  macros       11 of 11 items passed, 323 s
+   PASS  crossings    8 of 8 items passed, 346 s
+   PASS  parasitics   3 of 3 items passed, 427 s
+   PASS  corners      11 of 11 items passed, 436 s
+   PASS  routing      6 of 6 items passed, 954 s
+   PASS  constrained  19 of 19 items passed, 1727 s
+   PASS  exceptions   3 of 3 items passed, 1727 s
+   PASS  sdc          56 of 56 items passed, 1733 s
+   PASS  lvs          7 of 7 items passed, 1765 s
+   figures: synth_cells=10704 die_area_um2=4.2052e+05 core_area_um2=4.1879e+05
+            cell_area_um2=4258.7 wire_length_um=5.7098e+05
+   SIGNOFF PARTIAL naknek_csf (not signed off): 17 passed; not applicable: antenna
+
+With the slack, electrical, clocks, power and ir runs above, every check of
+the top's route-13 has passed but DRC (about three hours on its 850
+windows), gatesim, and the project checks that need whole runs (levels,
+record, rebuilt, goals, faults, frozen). The ECO's 6,916 hold buffers pass
+the structure, equiv, rtl and LVS checks.
