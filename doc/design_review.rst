@@ -107,8 +107,10 @@ says whether that cover has been run and what it gave, on the RTL of commits
      - csf_port's core_clk tree is built to 50 ps and the trunk and the top's
        sinks share the other 50 ps.
      - skew script on csf_port and the flat block at both corners
-     - partly: csf_port's core_clk skew 27.7 ps at SS and 24.4 ps at FF
-       (checks/clocks.tcl on route-4); the flat block not run
+     - passes: csf_port's core_clk skew 27.7 ps at SS and 24.4 ps at FF
+       (checks/clocks.tcl on route-4); over the flat block (the top's
+       route-13 with csf_port route-7) 41.4 ps at SS and 60.1 ps at FF, within
+       the block's 100 ps (runs/naknek_csf_route.rst)
    * - DR-11
      - Sizing the partition from the scan netlist at 58% leaves it at 62 to
        72% once placed and routed.
@@ -116,7 +118,7 @@ says whether that cover has been run and what it gave, on the RTL of commits
      - The partition is sized from the expected placed area (synthesized area
        x 1.16).
      - floorplan check on the placed and the routed partition
-     - open: the routed partition fills 54.8% (route-4), below the 57 to 59%
+     - open: the routed partition fills 55.1% (route-7), below the 57 to 59%
        that the check allows, because the tree and repair grew the cells by
        less than 16%
    * - DR-12
@@ -194,7 +196,9 @@ fixed yet.
 - The reference model still lets a JC with a CRC error set
   status_next_seen, where the plan and the RTL now leave it low; no case of
   the model has such a JC yet.
-- csf_port is far larger than planned (see runs/first_synthesis.rst).
+- csf_port is far larger than planned (see runs/first_synthesis.rst), and
+  TRIBUTARIES stays 80 against the architecture's sizing rule, which gives
+  40; the plan's section "Tributary count" gives the reasons.
 - Each slot keeps its own copy of its tributary's LO position. A slot that
   joins a tributary whose Cm is already known starts from a stale copy, and
   the LO correction moves every copy by the same offset, so the copies never
@@ -227,8 +231,10 @@ fixed yet.
   the same multiframe. The RTL keeps Cm 0 in force at the boundary, as the
   plan says for a tributary whose JC was generated, but the last JC that
   downstream saw announced 15,200, so an ODUk-AIS in the next lost frame
-  carries no data words where downstream expects them. The plan should say
-  which JC wins.
+  carries no data words where downstream expects them. The plan now states
+  the RTL's rule (the generated JC wins) and that a downstream demapper
+  expects other data words for that one multiframe; a fix that let the
+  later JC win would change the tracker and was not made.
 - The sign-off's runs take 109 s together at csf_port (nine runs) and 74 s
   at the top (eight runs), over the 40 s that the testbench was meant to
   keep to, which makes the gate-level and mutant checks slow. The runs

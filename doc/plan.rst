@@ -270,8 +270,13 @@ overhead of each tributary's highest slot the JC bytes of its inserted Cm
 with their CRC. Every other overhead byte is zero. Every tributary that has no
 action of its own is replaced with ODUk-AIS, its position counting on with the
 Cm in force held. Slots not in use and the fixed stuff are zero. A tributary
-whose JC was generated keeps its Cm in force at the next boundary. After a
-core reset the first output word is a generated FAS word.
+whose JC was generated keeps its Cm in force at the next boundary. This holds
+also when the HO frame is found later in that multiframe and the tributary's
+incoming JC is passed after the generated one: the generated JC decides the
+next boundary's Cm. A downstream demapper that takes the later JC then
+expects other data words for one multiframe; a core reset or a lost HO frame
+is not hitless. After a core reset the first output word is a generated FAS
+word.
 
 When the HO frame is found again at a new phase, the words in flight go out
 as lost, every LO position restarts at 0, and every tributary's LO frame is
@@ -720,6 +725,29 @@ south edges, which carry the lane, framer and bus pins.
 The planned 26,000-cell partition was 68 x 144 um. The larger partition comes
 from the per-tributary state that the tributary tracker keeps, which
 runs/first_synthesis.rst breaks down.
+
+Tributary count
+~~~~~~~~~~~~~~~
+
+The architecture sets TRIBUTARIES once, after the first synthesis, to the
+value in 40 to 80 that brings csf_port nearest 26,000 cells. That value is 40:
+after the area rework the partition synthesized to 99,568 cells at 40 and
+119,370 at 80 (runs/first_synthesis.rst). TRIBUTARIES stays 80, a deviation
+from that rule, for these reasons:
+
+- Neither value reaches the plan's size or the size bar of 78,000 cells. The
+  slot, lane and frame parts follow the 80 tributary slots of the ODU4, not
+  the tributary count, so halving the count saves 17% of the partition.
+- At 40 a port carries at most 40 LO ODUk, so an ODU4 of 80 ODU0 (or of
+  ODUflex of one slot each) can no longer be switched whole. The requirements
+  accept 40 to 80 and plan 80.
+- At 40 the channel count falls to 320 and each SRAM kind to three
+  instances, so the top, its floorplan and every bench configuration (which
+  use tributary indices up to 79) change with it, and the signed-off layouts
+  of both levels would be laid out and judged again.
+
+The size bar therefore stays an open miss at either value (signoff/pending,
+csf_port:size).
 
 Clock structure
 ---------------
