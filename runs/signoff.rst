@@ -628,3 +628,49 @@ the top's route-13 has passed but DRC (about three hours on its 850
 windows), gatesim, and the project checks that need whole runs (levels,
 record, rebuilt, goals, faults, frozen). The ECO's 6,916 hold buffers pass
 the structure, equiv, rtl and LVS checks.
+
+signoff-5: every check of the top's route-13 but mutants and levels
+===================================================================
+
+Both levels were built again from commit eb209f3 on a new machine (csf_port
+route-7 and the top's route-13; the stage figures equal the committed ones:
+csf_port setup +48.52 ps at SS and hold +5.50 ps at FF, the top +33.32 ps).
+``signoff run signoff/naknek_csf.toml --only`` every check but mutants and
+levels, ``--record``, -j 4, its own out folder. mutants passes on its own
+(``make mutants`` in CI); levels waits for a passing whole run of csf_port.
+Lines as printed, in order of ending::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 56 s
+   PASS  placement    4 of 4 items passed, 56 s
+   PASS  structure    7 of 7 items passed, 64 s
+   PASS  design       14 of 14 items passed, 85 s
+   PASS  grid         7 of 7 items passed, 126 s
+   PASS  crossings    8 of 8 items passed, 264 s
+   PASS  equiv        6 of 6 items passed, 284 s
+   PASS  bench, parasitics, electrical, slack, corners, macros, rtl, routing, coverage
+   PASS  power        36 of 36 items passed, 1396 s
+   PASS  lvs          7 of 7 items passed, 1699 s
+   PASS  gatesim      16 of 16 items passed, 2061 s
+   PASS  clocks       10 of 10 items passed, 2213 s
+   PASS  exceptions   3 of 3 items passed, 2213 s
+   PASS  constrained  19 of 19 items passed, 2214 s
+   PASS  sdc          56 of 56 items passed, 2221 s
+   PASS  ir           2 of 2 items passed, 2282 s
+
+Every check that ended passed, gatesim among them (eight runs on the
+synthesized and the final netlist), which had not been run on route-13
+before. The power check's instance table sums to 66.5 mW for the top's own
+cells, which with the ten register files at 2 mW each is the 86.5 mW of the
+earlier narrow run; the static drop is again 7.8 mV on VDD and 8.1 mV on VSS
+(1.11% and 1.15%). DRC had read 546 of its 857 windows when the session
+ended, about two hours after it started, and gave no verdict; goals, faults
+and record wait for it, so runs/signoff.csv was not rewritten. The raw
+marker counts in the read windows are not a verdict, since the check leaves
+out rule classes that stock blocks break too, and were not judged here.
+
+csf_port's power check on route-7 was started beside it (``--only
+power,ir``, -j 2). Its gate-level activity bench verilated in 55 minutes
+(3,304 s, 14.3 GB) into 2,390 C++ files in two output groups; their compile
+had not ended after 1 hour 40 minutes, so power and IR of csf_port have no
+figure again.

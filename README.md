@@ -52,10 +52,10 @@ below marked open stand in `signoff/pending`.
 | hitless switchover, every action | into and out of AIS, OCI, LCK, LF, NOS | passes | switchover bench runs switch | met in simulation |
 | coverage | 90% of lines and branches | both levels pass the coverage check (csf_port 9 of 9 items, top 11 of 11) | make bench-checks on 1c6bd58; signoff-3 | met |
 | mutants | 26 of 30, 14 of 20 control | top 26 of 30, 16 of 20; csf_port 29 of 30, 18 of 20 (12 and 10 in signoff-4) | make mutants on fc43da2; csf_port's mutant check on 73df264; runs/signoff.rst | met |
-| gate-level runs | every run passes from random and all-ones starts | top 8 of 8; csf_port none ran (its nine runs take about 5.8 hours a start at gate level) | signoff-3; signoff-4 | open at csf_port |
+| gate-level runs | every run passes from random and all-ones starts | top 16 of 16 on route-13 (8 of 8 on route-8); csf_port none ran (its nine runs take about 5.8 hours a start at gate level) | signoff-5 (top, route-13, eb209f3); signoff-3; signoff-4 | open at csf_port |
 | equivalence, RTL match, LVS | proved, traced | equiv, rtl and lvs pass at both levels | narrow runs on csf_port route-7 and the top's route-13 | met |
-| power and IR drop | measured; drop at most 1.5% | top 86.5 mW at TT, 1.15% drop (static); csf_port not measured, so the top's figures leave the partitions out | narrow run on the top's route-13, a348999 | met at the top without the partitions; open at csf_port |
-| DRC | no violation | top passes (857 windows; 13 rule classes that stock blocks break too are not judged); csf_port passes (90 windows) | signoff-3 (top, route-8; not run on route-13); narrow run on csf_port route-7 | met at csf_port; the top's route-13 not checked |
+| power and IR drop | measured; drop at most 1.5% | top 86.5 mW at TT, 1.15% drop (static); csf_port not measured, so the top's figures leave the partitions out | narrow run on the top's route-13, a348999, and signoff-5 (eb209f3) | met at the top without the partitions; open at csf_port |
+| DRC | no violation | top passes (857 windows; 13 rule classes that stock blocks break too are not judged); csf_port passes (90 windows) | signoff-3 (top, route-8); signoff-5 read 546 of the 857 windows of route-13 with no verdict when the session ended; narrow run on csf_port route-7 | met at csf_port; the top's route-13 not judged |
 
 ## Using it
 
