@@ -7,7 +7,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL*}
 
 # floorplan
 set utilization 0.58
-set placed_area_growth 1.16
+set placed_area_growth 1.10
 # The height gives the top its outline of about 4:1 with eight partitions, a 80 um
 # column and six 10 um channels in a row (doc/plan.rst, Sizes).
 set die_height 315.36
