@@ -9,8 +9,8 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL*}
 set utilization 0.58
 set placed_area_growth 1.10
 # The height gives the top its outline of about 4:1 with eight partitions, a 80 um
-# column and six 10 um channels in a row (doc/plan.rst, Sizes).
-set die_height 315.36
+# column and six 10 um channels in a row (doc/plan.rst, Sizes): 1,100 rows and the margins.
+set die_height 299.16
 set core_margin 1.08
 set width_step 0.432
 
