@@ -11,7 +11,7 @@ include checks/checks.mk
 SIGNOFF_LEVELS := csf_port naknek_csf
 SIGNOFF_OUT := build/signoff-runs
 
-.PHONY: help test bench-checks mutants unit switchover misses sign-early fourstate scan-check signoff
+.PHONY: help test bench-checks mutants unit switchover sign-early fourstate scan-check signoff
 
 help:
 	@echo "make test        what CI runs: lock, design and bench sign-off of both levels, mutants,"
@@ -19,7 +19,6 @@ help:
 	@echo "                 through global placement with its floorplan and scan check, the"
 	@echo "                 equivalence of that netlist with the RTL, and the early sign-off"
 	@echo "make model       the Murphi models (outside CI)"
-	@echo "make misses      the listed misses, runs that fail on the frozen RTL (outside CI)"
 	@echo "make synth       both levels' netlists"
 	@echo "make csf_port    csf_port through placement, check and picture (also naknek_csf)"
 	@echo "make fourstate   the four-state run of the top from X"
@@ -58,11 +57,6 @@ unit:
 
 switchover:
 	bash tests/switchover/run.sh
-
-# Listed misses (doc/design_review.rst, Weaknesses): runs that fail on the frozen RTL and stay in as such. The
-# target fails while any of them fails; it is outside the test command.
-misses:
-	bash tests/switchover/run.sh "+test=switch +round=0 +slots_highest_first"
 
 fourstate:
 	bash tests/fourstate/run.sh

@@ -326,7 +326,13 @@ the GMP word count, and the FAS check of the LO frame (loss of frame after
 five missing FAS, in frame after two). A tributary's position advances by the
 number of its data bytes in each word. Its count for word n is formed in the
 cycle before, so the loop on the position register holds only the add and the
-wrap. After a core reset every tributary's position, MFAS and Cm values are
+wrap. Each slot keeps its own copy of the position and steps it by the
+tributary's slot count, which the slot scan updates slot by slot. When a
+tributary gains or loses a slot and keeps two or more, every slot of it
+therefore restarts from position 0 in the first pass that starts with a word
+after the scan has gone 128 cycles without a change of count, and its LO
+frame is searched again, so a slot that joins takes the same position as the
+others. After a core reset every tributary's position, MFAS and Cm values are
 0. They are latched only at boundaries, so a tributary in traffic has output
 Cm 0 until the first boundary after the frame is found. A found LO FAS sets
 the position to 6 and counts as the first of the two that declare the LO
@@ -415,10 +421,13 @@ the action, the position and MFAS (a mismatch with the running position sets
 the phase alarm), and the Cm to announce.
 
 status_near is set from 64 cycles before the first cycle in which an update
-at the csf_port pins would be late. The engine names the next boundary only
-while status_near is clear. Otherwise it sends no update and decides again
-on the first visit after the boundary, from the newly latched values. The
-phase at the landing boundary B is
+at the csf_port pins would be late. It clears, and status_mf_count steps, in
+the cycle in which the status first carries the position latched at the
+boundary, so that no status shows the new count with fields of the
+multiframe before. The engine names the next boundary only while status_near
+is clear. Otherwise it sends no update and decides again on the first visit
+after the boundary, from the newly latched values. The phase at the landing
+boundary B is
 
     position(B) = (p + M x Cm) mod 15,296, MFAS(B) = m + floor((p + M x Cm) / 15,296)
 
@@ -451,8 +460,9 @@ A JC with a CRC error, or with II and DI both set, leaves status_next_seen
 low and the announced Cm as it was, so the engine sends no update for that
 tributary in that multiframe. status_next_seen also stays low until the
 tributary has been tracked over a whole multiframe with no jump of its
-position (HO frame lost, rephase, hold, LO frame found or MFAS loaded), so
-that the position and MFAS latched at the boundary are real. After a port
+position (HO frame lost, rephase, hold, LO frame found, MFAS loaded or a
+restart after a change of its slots), so that the position and MFAS latched
+at the boundary are real. After a port
 starts, the first landing therefore comes one multiframe later, at the
 latched position. The
 fraction accumulator steps on every update sent and is not wound back when
@@ -484,27 +494,28 @@ NEAR_CYCLES window.
 
 The engine follows each port's multiframe from the status it receives every
 cycle: the cycles since status_mf_count last stepped, and the offset at
-which status_near last rose on any port. A port's revisit point is LEAD =
-STATUS_LATENCY + 8 x WATCH + 5 cycles before that offset (28 at the defaults,
-WATCH being 2). A sweep visit that would enter or switch back but finds
-status_next_seen clear (and no pending update and no near boundary) keeps
-the channel in one of its port's WATCH entries, if it comes within
+which status_near last rose on any port. A sweep visit that would enter or
+switch back but finds status_next_seen clear (and no pending update and no
+near boundary) holds the channel by a flag of its own, if it comes within
 5 x CHANNELS / 4 cycles ahead of the revisit point. A later sweep visit that
-no longer waits frees the entry, and the port's boundary clears all of its
-entries. From the revisit point each entry is visited once, one per cycle,
-in a slot that the sweep yields, and the revisit decides like a sweep visit.
-An entry is dropped without a revisit when the sweep visits the channel
-within three slots of it, because the sweep's own visit is as late and the
-two would overlap in the read-modify-write pipeline.
+no longer waits clears the flag, and the port's boundary clears the flags of
+all its channels. A port's revisit point is STATUS_LATENCY + 13 + n cycles
+before that offset, n being the number of channels held on all ports (20 + n
+at the defaults). It allows a cycle for each port, which the revisits can
+lose as they pass from one port to the next. From the revisit point each
+held channel of the port is visited once, one per cycle, lowest port and
+channel first, in a slot that the sweep yields, and the revisit decides like
+a sweep visit. A revisit is dropped when the sweep visits the channel within
+three slots of it, because the sweep's own visit is as late and the two
+would overlap in the read-modify-write pipeline.
 
-Every revisit takes its status before the NEAR_CYCLES window, so a channel
-held in an entry gets its update whenever its JC arrives more than
-8 x WATCH + 4 cycles (20 at the defaults) before that window. At the default
-sizes only the tributary with its JC in the last frame can need a revisit, so
-every port needs one entry. With a shortened multiframe several tributaries
-of a port can have their JC in the last sweep, and only WATCH of them are
-held. Until a port has passed its first boundary after reset and status_near
-has risen once, there are no revisits.
+The last revisit takes its status just before the NEAR_CYCLES window, so a
+held channel gets its update whenever its JC arrives more than n + 12 cycles
+before that window. Every waiting channel is held, however many share a
+port, so a multiframe that is a whole number of sweeps leaves none of them
+out. At the default sizes only the tributary with its JC in the last frame
+can need a revisit. Until a port has passed its first boundary after reset
+and status_near has risen once, there are no revisits.
 
 Pipeline
 ~~~~~~~~
@@ -708,19 +719,29 @@ to the top, with each SRAM counted at 2 mW.
 Sizes
 ~~~~~
 
-The partition is sized from its scan netlist, because cell area grows by
-about 16% through the clock tree and timing repair (DR-11). At 80 tributaries
-the scan netlist of csf_port holds 125,147 cells in 21,155 um2, so the placed
-cells are expected at 24,540 um2 and need a core of 42,310 um2 at 58%. The
-core is 313.2 um high, which sets the partition to 137.376 x 315.36 um
-(43,323 um2) with its 1.08 um margins, the width rounded up to the 0.432 um
-step.
+The partition is sized from its scan netlist, with 10% growth for the clock
+tree and timing repair, which is what route-7 measured (55.1% against 58%
+with the earlier 16% allowance, DR-11). At 80 tributaries the scan netlist of
+csf_port holds 21,228 um2 of cells, so the placed cells are expected at
+23,350 um2 and need a core of 40,260 um2 at 58%. The core is 1,100 rows
+(297.0 um) high, which sets the partition to 137.808 x 299.16 um (41,227 um2)
+with its 1.08 um margins, the width rounded up to the 0.432 um step.
 
-The height follows from the outline. Eight partitions, six 10 um channels and
-the 80 um top column in a row, with the 5 um north strip and the 15 um south
-strip, give a die of 1,249.92 x 335.616 um (419,493 um2), or 3.72:1. A lower
-partition makes the die wider than 4:1, and a taller one narrows the north and
-south edges, which carry the lane, framer and bus pins.
+Eight partitions, six 10 um channels and the 80 um top column in a row, with
+the 5 um north strip and the 15 um south strip, give a die of 1,252.992 x 319.488 um
+(400,316 um2), or 3.92:1. The height was chosen for that outline: at the earlier
+315.36 um the narrower partitions left the die at 1,197.7 x 335.6 um, or
+3.57:1 (route-8 of csf_port). A lower partition widens the die further, and
+the core_clk trunk, which runs the width of the south strip, then adds
+insertion delay, which was within 40 ps of its 595 ps limit on route-13, a die
+of about the same width.
+
+The top column is as wide as one row of five register files with the 7 um
+pin-access gap west of each (5 x 15.36 um = 76.8 um), two rows high. The
+engine and the register files fill about a quarter of it: five rows of two
+would fit in about 40 um, but they would narrow the die further from 4:1 and
+lengthen the engine's longest wires to the upper rows, so the column stays
+at 80 um.
 
 The planned 26,000-cell partition was 68 x 144 um. The larger partition comes
 from the per-tributary state that the tributary tracker keeps, which

@@ -292,11 +292,12 @@ class Port:
             received = tributary.jc_received
             announced, alarm = jc_decode(received.get(1, 0), received.get(2, 0), value,
                                          tributary.cm_in)
-            tributary.cm_in_next = announced
             tributary.jc_alarm |= alarm
-            tributary.next_seen = True
-            if tributary.action == NONE:
-                tributary.cm_out_next = announced
+            tributary.next_seen = not alarm
+            if not alarm:
+                tributary.cm_in_next = announced
+                if tributary.action == NONE:
+                    tributary.cm_out_next = announced
         if tributary.action == NONE or tributary.jc_through:
             return value
         return tributary.inserted_jc()[number]

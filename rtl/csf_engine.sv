@@ -1,7 +1,6 @@
 module csf_engine #(
   parameter int TRIBUTARIES = 80,
-  parameter int STATUS_LATENCY = 7,
-  parameter int WATCH = 2
+  parameter int STATUS_LATENCY = 7
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,
@@ -485,12 +484,13 @@ module csf_engine #(
   // Revisits. A tributary whose JC comes late in the multiframe can see its
   // last visit before the NEAR window fall ahead of the JC. A sweep visit
   // that would enter or switch back but for the JC, within WINDOW cycles of
-  // the revisit point, keeps the channel in its port's watch entries, and the
-  // entries are visited again LEAD cycles before the port's NEAR window, the
-  // latest point at which all of them still see it clear.
-  localparam int LEAD = ARRIVE + 8 * WATCH + 4;
+  // the revisit point, holds the channel, and every held channel is visited
+  // once more before its port's NEAR window. The revisits start LEAD cycles,
+  // plus one for each channel held on any port, ahead of the window, so the
+  // last of them still sees it clear. LEAD holds a cycle for each port, which
+  // the pick can lose as it moves from one port to the next.
+  localparam int LEAD = ARRIVE + 4 + 8;
   localparam int WINDOW = CHANNELS + CHANNELS / 4;
-  localparam int ENTRY_BITS = WATCH > 1 ? $clog2(WATCH) : 1;
 
   // multiframe timing of each port, from the status as it arrives, counted
   // from its first boundary after reset
@@ -530,6 +530,20 @@ module csf_engine #(
     end
   end
 
+  // held channels, counted by port
+  logic [TRIBUTARIES-1:0] held [8];
+  logic [6:0]             held_count [8];
+  logic [9:0]             held_total;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      held_total <= 10'd0;
+    end else begin
+      held_total <= 10'(held_count[0]) + 10'(held_count[1]) + 10'(held_count[2]) + 10'(held_count[3])
+                  + 10'(held_count[4]) + 10'(held_count[5]) + 10'(held_count[6]) + 10'(held_count[7]);
+    end
+  end
+
   // Offset of the NEAR window from the boundary, as last seen on any port.
   // It is a constant of the partition, and a multiframe cut short by a
   // re-phase has no NEAR window at all.
@@ -537,6 +551,7 @@ module csf_engine #(
   logic [16:0] rise_since;
   logic [16:0] near_at;
   logic        near_known;
+  logic [16:0] due_lead;
   logic [16:0] due_from;
   logic [16:0] window_from;
 
@@ -546,6 +561,7 @@ module csf_engine #(
       rise_since <= 17'd0;
       near_at <= 17'd0;
       near_known <= 1'b0;
+      due_lead <= 17'(LEAD);
       due_from <= 17'd0;
       window_from <= 17'd0;
     end else begin
@@ -560,8 +576,9 @@ module csf_engine #(
         near_at <= rise_since;
       end
       near_known <= near_at > 17'(LEAD);
-      due_from <= near_at - 17'(LEAD);
-      window_from <= near_at > 17'(LEAD + WINDOW) ? near_at - 17'(LEAD + WINDOW) : 17'd0;
+      due_lead <= 17'(LEAD) + 17'(held_total);
+      due_from <= near_at > due_lead ? near_at - due_lead : 17'd0;
+      window_from <= due_from > 17'(WINDOW) ? due_from - 17'(WINDOW) : 17'd0;
     end
   end
 
@@ -598,119 +615,160 @@ module csf_engine #(
     seen_channel <= decide_channel;
   end
 
-  // watch entries of each port
-  logic [WATCH-1:0] watch_valid [8];
-  logic [6:0]       watch_tributary [8][WATCH];
-  logic [2:0]       seen_port;
-  logic [6:0]       seen_tributary;
-  logic [WATCH-1:0] seen_match;
-  logic [WATCH-1:0] seen_free;
-  logic             seen_add;
+  logic [2:0] seen_port;
+  logic [6:0] seen_tributary;
+  logic       seen_held;
+  logic       seen_hold;
+  logic       seen_free;
 
   assign seen_port = seen_channel[2:0];
   assign seen_tributary = seen_channel[9:3];
+  assign seen_held = seen_tributary < 7'(TRIBUTARIES) && held[seen_port][seen_tributary];
+  assign seen_hold = seen_valid && seen_awaiting && port_window[seen_port];
+  assign seen_free = seen_valid && !seen_awaiting;
+
+  // The port is chosen a cycle ahead, the lowest due port with a held
+  // channel, to keep the pick within one cycle. Its lowest held channel is
+  // then picked a cycle ahead of its slot and its flag cleared. A channel
+  // whose sweep outcome arrives in the same cycle is left to the next pick,
+  // so a flag never takes two updates at once.
+  logic                   choose_valid;
+  logic [2:0]             choose_port;
+  logic                   pick_due;
+  logic [2:0]             pick_port;
+  logic [7:0]             pick_select;
+  logic                   pick_valid;
+  logic [6:0]             pick_tributary;
+  logic [TRIBUTARIES-1:0] seen_mask;
+  logic [TRIBUTARIES-1:0] pick_flags;
+  logic [TRIBUTARIES-1:0] pick_first;
 
   always_comb begin
-    for (int k = 0; k < WATCH; k++) begin
-      seen_match[k] = watch_valid[seen_port][k] && watch_tributary[seen_port][k] == seen_tributary;
-    end
-    seen_free = '0;
-    for (int k = WATCH - 1; k >= 0; k--) begin
-      if (!watch_valid[seen_port][k]) begin
-        seen_free = WATCH'(1) << k;
+    choose_valid = 1'b0;
+    choose_port = 3'd0;
+    for (int p = 7; p >= 0; p--) begin
+      if (port_due[p] && held[p] != '0) begin
+        choose_valid = 1'b1;
+        choose_port = 3'(p);
       end
     end
-    seen_add = seen_valid && seen_awaiting && port_window[seen_port] && seen_match == '0;
   end
 
-  // one due entry is picked a cycle ahead of its slot
-  logic                     pick_valid;
-  logic [2:0]               pick_port;
-  logic [ENTRY_BITS-1:0]    pick_entry;
-  logic                     candidate_valid;
-  logic [2:0]               candidate_port;
-  logic [ENTRY_BITS-1:0]    candidate_entry;
-  logic [6:0]               candidate_tributary;
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      pick_due <= 1'b0;
+      pick_port <= 3'd0;
+      pick_select <= 8'd0;
+    end else begin
+      pick_due <= choose_valid;
+      pick_port <= choose_port;
+      pick_select <= choose_valid ? 8'd1 << choose_port : 8'd0;
+    end
+  end
 
   always_comb begin
-    pick_valid = 1'b0;
-    pick_port = 3'd0;
-    pick_entry = '0;
-    for (int p = 7; p >= 0; p--) begin
-      for (int k = WATCH - 1; k >= 0; k--) begin
-        if (watch_valid[p][k] && port_due[p]
-            && !(candidate_valid && candidate_port == 3'(p) && candidate_entry == ENTRY_BITS'(k))) begin
-          pick_valid = 1'b1;
-          pick_port = 3'(p);
-          pick_entry = ENTRY_BITS'(k);
+    seen_mask = (seen_valid && seen_port == pick_port) ? TRIBUTARIES'(1) << seen_tributary : '0;
+    pick_flags = '0;
+    for (int p = 0; p < 8; p++) begin
+      pick_flags |= pick_select[p] ? held[p] : '0;
+    end
+    pick_flags &= ~seen_mask;
+    pick_first = pick_flags & (~pick_flags + TRIBUTARIES'(1));
+    pick_valid = clear_done && pick_due && port_due[pick_port] && !port_boundary[pick_port] && pick_flags != '0;
+    pick_tributary = 7'd0;
+    for (int t = 0; t < TRIBUTARIES; t++) begin
+      pick_tributary |= pick_first[t] ? 7'(t) : 7'd0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      for (int p = 0; p < 8; p++) begin
+        held[p] <= '0;
+      end
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        if (port_boundary[p]) begin
+          held[p] <= '0;
+        end else begin
+          for (int t = 0; t < TRIBUTARIES; t++) begin
+            if (pick_valid && pick_port == 3'(p) && pick_first[t]) begin
+              held[p][t] <= 1'b0;
+            end else if (seen_port == 3'(p) && seen_tributary == 7'(t)) begin
+              if (seen_hold) begin
+                held[p][t] <= 1'b1;
+              end else if (seen_free) begin
+                held[p][t] <= 1'b0;
+              end
+            end
+          end
         end
       end
     end
   end
+
+  // The counts follow the flags a cycle later. A boundary clears the count
+  // with the flags, and the changes of its own cycle are then dropped.
+  logic [7:0] count_up;
+  logic [7:0] count_free;
+  logic [7:0] count_pick;
+  logic [7:0] count_boundary;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      count_up <= 8'd0;
+      count_free <= 8'd0;
+      count_pick <= 8'd0;
+      count_boundary <= 8'd0;
+      for (int p = 0; p < 8; p++) begin
+        held_count[p] <= 7'd0;
+      end
+    end else begin
+      count_boundary <= port_boundary;
+      for (int p = 0; p < 8; p++) begin
+        count_up[p] <= seen_hold && seen_port == 3'(p) && !seen_held;
+        count_free[p] <= seen_free && seen_port == 3'(p) && seen_held;
+        count_pick[p] <= pick_valid && pick_port == 3'(p);
+        if (port_boundary[p]) begin
+          held_count[p] <= 7'd0;
+        end else if (!count_boundary[p]) begin
+          held_count[p] <= held_count[p] + 7'(count_up[p]) - 7'(count_free[p]) - 7'(count_pick[p]);
+        end
+      end
+    end
+  end
+
+  logic       candidate_valid;
+  logic [2:0] candidate_port;
+  logic [6:0] candidate_tributary;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       candidate_valid <= 1'b0;
       candidate_port <= 3'd0;
-      candidate_entry <= '0;
       candidate_tributary <= 7'd0;
     end else begin
-      candidate_valid <= pick_valid && clear_done;
+      candidate_valid <= pick_valid;
       candidate_port <= pick_port;
-      candidate_entry <= pick_entry;
-      candidate_tributary <= watch_tributary[pick_port][pick_entry];
+      candidate_tributary <= pick_tributary;
     end
   end
 
   // A revisit within three slots of a sweep visit of the same channel would
   // read the word before that visit writes it. The sweep visit is as late as
-  // the revisit would be, so the entry is dropped instead.
+  // the revisit would be, so the revisit is dropped instead, as it is when
+  // the port's boundary has come meanwhile.
   logic              candidate_live;
   logic signed [11:0] candidate_distance;
   logic              candidate_close;
 
   assign watch_channel = {candidate_tributary, candidate_port};
-  assign candidate_live = candidate_valid && watch_valid[candidate_port][candidate_entry];
+  assign candidate_live = candidate_valid && !port_boundary[candidate_port];
   assign candidate_distance = 12'(watch_channel) - 12'(sweep_channel);
   assign candidate_close = (candidate_distance >= -12'sd3 && candidate_distance <= 12'sd2)
                         || candidate_distance >= 12'(CHANNELS - 3)
                         || candidate_distance <= -12'(CHANNELS - 2);
   assign take_watch = clear_done && candidate_live && !candidate_close;
-
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      for (int p = 0; p < 8; p++) begin
-        watch_valid[p] <= '0;
-      end
-    end else begin
-      if (seen_valid) begin
-        for (int k = 0; k < WATCH; k++) begin
-          if (seen_match[k] && !seen_awaiting) begin
-            watch_valid[seen_port][k] <= 1'b0;
-          end
-          if (seen_add && seen_free[k]) begin
-            watch_valid[seen_port][k] <= 1'b1;
-          end
-        end
-      end
-      if (candidate_valid) begin
-        watch_valid[candidate_port][candidate_entry] <= 1'b0;
-      end
-      for (int p = 0; p < 8; p++) begin
-        if (port_boundary[p]) begin
-          watch_valid[p] <= '0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge core_clk) begin
-    for (int k = 0; k < WATCH; k++) begin
-      if (seen_add && seen_free[k]) begin
-        watch_tributary[seen_port][k] <= seen_tributary;
-      end
-    end
-  end
 
   // updates leave the cycle after the write
   logic        update_valid;

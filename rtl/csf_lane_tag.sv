@@ -6,6 +6,8 @@ module csf_lane_tag #(
 
   input  logic                   b_live,
   input  logic                   b_restart,
+  input  logic                   b_resync,
+  input  logic [6:0]             b_resync_trib,
   input  logic [9:0]             b_select,
   input  logic [1:0]             b_pass,
   input  logic [79:0]            slot_entry,
@@ -123,15 +125,19 @@ module csf_lane_tag #(
     end
   end
 
+  logic read_restart;
+
+  assign read_restart = b_restart || (b_resync && read_entry == {1'b1, b_resync_trib});
+
   // data of the stage, meaningful only with c_used
   always_ff @(posedge clk) begin
     c_trib <= read_entry[6:0];
     data_in <= read_data_in;
     data_out <= read_data_out;
     c_select <= b_select;
-    c_in <= b_restart ? 14'd0 : read_in;
-    c_out <= b_restart ? 14'd0 : read_out;
-    c_mfas <= b_restart ? 8'd0 : read_mfas;
+    c_in <= read_restart ? 14'd0 : read_in;
+    c_out <= read_restart ? 14'd0 : read_out;
+    c_mfas <= read_restart ? 8'd0 : read_mfas;
     c_action <= read_action;
     c_rank <= read_rank;
     c_count <= read_count;

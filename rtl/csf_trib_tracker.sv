@@ -221,6 +221,62 @@ module csf_trib_tracker #(
     end
   end
 
+  // A map change reaches the slot counts one group at a time, so the slots of
+  // a tributary step their copies of the position by different counts for a
+  // while. Once the scan has gone 128 cycles without a change, each such
+  // tributary of two or more slots restarts all of them from position 0 in
+  // one pass and hunts its LO frame again. A single slot always agrees with
+  // itself and keeps its position. The pass must start with the low half of a
+  // word, or the word would also carry slots of the pass before.
+  logic [SLOTS-1:0] slot_live;
+  logic [SLOTS-1:0] slot_changed;
+  logic [SLOTS-1:0] slot_resync;
+  logic [SLOTS-1:0] resync;
+  logic [7:0]       settle;
+  logic             resync_valid;
+  logic [6:0]       resync_trib;
+  logic             resync_now;
+  logic [6:0]       resync_pick;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resync <= '0;
+    end else begin
+      resync <= slot_live & (slot_changed | (resync & ~(resync_now ? slot_resync : '0)));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= 8'd0;
+    end else if (slot_changed != '0) begin
+      settle <= 8'd0;
+    end else if (!settle[7]) begin
+      settle <= settle + 8'd1;
+    end
+  end
+
+  always_comb begin
+    resync_pick = '0;
+    for (int slot = SLOTS - 1; slot >= 0; slot--) begin
+      if (resync[slot]) begin
+        resync_pick = slot_map[8*slot +: 7];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      resync_valid <= 1'b0;
+      resync_trib <= '0;
+    end else begin
+      resync_valid <= resync != '0 && settle[7] && !resync_now;
+      resync_trib <= resync_pick;
+    end
+  end
+
+  assign resync_now = resync_valid && !hold && b_pass_start && b_current && b_pass_new == b_pass_low;
+
   // slots latch their phase a cycle after the boundary
   logic latch_now;
   logic latch_clk;
@@ -277,13 +333,19 @@ module csf_trib_tracker #(
     localparam int HIGH = slot % 8 + 8;
     localparam int GROUP = slot / 8;
 
+    assign slot_live[slot] = slot_used(slot_map[8*slot +: 8]);
+    assign slot_changed[slot] = group_write && group_index == 4'(GROUP)
+                                && group_count[7*(slot%8) +: 7] != slot_count[slot]
+                                && group_count[7*(slot%8) +: 7] > 7'd1;
+    assign slot_resync[slot] = slot_map[8*slot +: 8] == {1'b1, resync_trib};
+
     csf_slot_state u_state (
       .clk               (clk),
       .rst_n             (rst_n),
       .boundary          (b_boundary),
       .latch_clk         (latch_clk),
       .static_clk        (static_clk[GROUP]),
-      .restart           (restart),
+      .restart           (restart || (resync_now && slot_resync[slot])),
       .low_write         (wb_write[LOW] && wb_select[LOW][GROUP] && !hold),
       .low_position_in   (wb_in[LOW]),
       .low_position_out  (wb_out[LOW]),
@@ -470,6 +532,8 @@ module csf_trib_tracker #(
       .rst_n           (rst_n),
       .b_live          (b_valid && !b_overhead && !(b_half && lane >= 8)),
       .b_restart       (restart),
+      .b_resync        (resync_now),
+      .b_resync_trib   (resync_trib),
       .b_select        ((lane < 8) ? select_low : select_high),
       .b_pass          ((lane < 8) ? b_pass_low : b_pass_high),
       .slot_entry      (pair_entry),
@@ -1044,6 +1108,10 @@ module csf_trib_tracker #(
           lo_state[trib] <= LO_HUNT;
           lo_misses[trib] <= '0;
           lo_bad[trib] <= 1'b0;
+        end else if (resync_now && resync_trib == 7'(trib)) begin
+          lo_state[trib] <= LO_HUNT;
+          lo_misses[trib] <= '0;
+          lo_bad[trib] <= 1'b0;
         end else if (fix_load_hunt && found_trib == 7'(trib)) begin
           lo_state[trib] <= LO_CONFIRM;
           lo_misses[trib] <= '0;
@@ -1082,6 +1150,7 @@ module csf_trib_tracker #(
     jumped = {T{lost || rephase || hold}};
     jumped |= fix_load_hunt ? T'(1) << found_trib : '0;
     jumped |= fix_load_mfas ? T'(1) << e_mfas_trib : '0;
+    jumped |= resync_now ? T'(1) << resync_trib : '0;
   end
 
   always_ff @(posedge clk) begin
@@ -1098,8 +1167,9 @@ module csf_trib_tracker #(
   end
 
   // Multiframe count and cycles to the boundary at stage B. An update at the
-  // pins is late one cycle before that, and the near flag reaches the pins a
-  // cycle after it is formed, hence the two cycles added to NEAR_CYCLES.
+  // pins is late one cycle before that, and the near flag reaches the pins
+  // three cycles after it is formed, hence the four cycles added to
+  // NEAR_CYCLES.
   logic [16:0] to_boundary;
 
   always_ff @(posedge clk) begin
@@ -1111,6 +1181,27 @@ module csf_trib_tracker #(
       to_boundary <= 17'(MF_CYCLES - 1);
     end else if (to_boundary != '0) begin
       to_boundary <= to_boundary - 17'd1;
+    end
+  end
+
+  // The count and the near flag take the same three stages as the phase that
+  // the slots latch a cycle after the boundary. A status that showed the new
+  // count with the other fields still of the multiframe before would let a
+  // visit just after the boundary decide on them.
+  logic [3:0] mf_late [2];
+  logic       near_late [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mf_late[0] <= '0;
+      mf_late[1] <= '0;
+      near_late[0] <= 1'b0;
+      near_late[1] <= 1'b0;
+    end else begin
+      mf_late[0] <= mf_count;
+      mf_late[1] <= mf_late[0];
+      near_late[0] <= to_boundary <= 17'(NEAR_CYCLES + 4);
+      near_late[1] <= near_late[0];
     end
   end
 
@@ -1224,8 +1315,8 @@ module csf_trib_tracker #(
       status_mfas <= st_mfas;
       status_action <= st_action;
       status_dropped <= st_dropped;
-      status_mf_count <= mf_count;
-      status_near <= to_boundary <= 17'(NEAR_CYCLES + 2);
+      status_mf_count <= mf_late[1];
+      status_near <= near_late[1];
     end
   end
 

@@ -1,8 +1,9 @@
 import unittest
 
 from model import gen_cases
-from model.otn import (FAS, HO_PAYLOAD_TYPE, JC_PLACE, LO_FRAME_BYTES, NONE, ODU_LCK, SLOTS,
-                       Geometry, jc_decode, replacement_byte)
+from model.engine import ChannelConfig, ChannelState, visit
+from model.otn import (FAS, HO_PAYLOAD_TYPE, JC_PLACE, LO_FRAME_BYTES, NONE, ODU_LCK, SLOTS, TYPE_ODU,
+                       Geometry, crc8, jc_decode, replacement_byte)
 from model.port import Port, Update, output_valid
 from model.source import HoSender, LoSource, TributaryPlan
 from model.system import Demapper
@@ -187,6 +188,63 @@ class Refound(unittest.TestCase):
                 position, mfas = 0, (mfas + 1) & 0xFF
         self.assertEqual(bytes(demapper.data), bytes(expected))
         self.assertEqual((tributary.out_position, tributary.out_mfas), (position, mfas))
+
+
+class JcAlarm(unittest.TestCase):
+    """A JC that fails its CRC, or sets II and DI together, is not taken."""
+
+    JC_OMFI = 70
+
+    def run_to_jc(self, spoil):
+        plans = [TributaryPlan(9, [3, 41, 70], [14000, 14001, 14001], LoSource(position=500))]
+        sender = HoSender(plans, GEOMETRY, mfas=0, omfi=60, seed=5)
+        port = Port(sender.msi, GEOMETRY)
+        while sender.omfi != self.JC_OMFI:
+            port.frame(sender.frame())
+        frame = bytearray(sender.frame())
+        spoil(frame)
+        port.frame(bytes(frame))
+        return port, sender
+
+    def test_good_jc_sets_next_seen(self):
+        port, _ = self.run_to_jc(lambda frame: None)
+        status = port.status(9)
+        self.assertTrue(status.next_seen)
+        self.assertEqual((status.cm_in, status.cm_in_next), (0, 14001))
+        self.assertFalse(port.tributaries[9].jc_alarm)
+
+    def check_not_taken(self, spoil):
+        port, sender = self.run_to_jc(spoil)
+        tributary = port.tributaries[9]
+        status = port.status(9)
+        self.assertTrue(tributary.jc_alarm)
+        self.assertFalse(status.next_seen)
+        self.assertEqual(status.cm_in_next, 0)
+
+        # no entry in this multiframe, and the Cm in force is kept at the boundary
+        config = ChannelConfig(enable=True, lock=True, kind=TYPE_ODU, slots=3,
+                               nominal_integer=14000, nominal_fraction=0)
+        state = ChannelState()
+        self.assertIsNone(visit(9, config, state, status))
+        while sender.omfi != 0:
+            port.frame(sender.frame())
+            self.assertFalse(port.status(9).next_seen)
+        port.frame(sender.frame())
+        self.assertEqual(port.status(9).cm_in, 0)
+        self.assertEqual(tributary.action, NONE)
+
+    def test_crc_error(self):
+        def spoil(frame):
+            frame[place(*JC_PLACE[3])] ^= 0x01
+        self.check_not_taken(spoil)
+
+    def test_increment_and_decrement_together(self):
+        def spoil(frame):
+            jc1 = frame[place(*JC_PLACE[1])]
+            jc2 = frame[place(*JC_PLACE[2])] | 0x03
+            frame[place(*JC_PLACE[2])] = jc2
+            frame[place(*JC_PLACE[3])] = crc8([jc1, jc2])
+        self.check_not_taken(spoil)
 
 
 class Cadence(unittest.TestCase):

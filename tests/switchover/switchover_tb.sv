@@ -419,6 +419,157 @@ module switchover_tb;
     end
   endtask
 
+  // Entry on the first boundary: four tributaries a port on slots 0 to 13,
+  // with their JC in frames 10 to 13, where the time between the JC and the
+  // NEAR window is shorter than a sweep. Their indices differ from port to
+  // port, so that the 32 channels take visits at many places in the sweep,
+  // and modulo 4 within a port, so that each has an LO hunter of its own.
+  localparam int ENTRY_TRIBUTARIES = 4;
+  // the ring runs at 1 GHz for the 176 writes of the configuration and the commands
+  localparam real ENTRY_RING_PERIOD = 1.0;
+  // ODU0 at the build's Pm
+  localparam real ENTRY_FULL_NOMINAL = 14528.0;
+  localparam real ENTRY_FULL_PM = 15200.0;
+
+  int entry_first [ENTRY_TRIBUTARIES] = '{0, 2, 5, 8};
+  int entry_last [ENTRY_TRIBUTARIES] = '{1, 4, 7, 9};
+  int entry_jc [ENTRY_TRIBUTARIES] = '{10, 11, 12, 13};
+  int entry_index [PORTS][ENTRY_TRIBUTARIES];
+  int entry_action [ENTRY_TRIBUTARIES] = '{MODE_LCK, MODE_OCI, MODE_LCK, MODE_OCI};
+  localparam int ENTRY_START_FRAME = 10;
+  // The last revisit point is about 1,800 cycles into the multiframe, and a
+  // command must end one sweep ahead of it to be sure of a visit in time.
+  localparam int ENTRY_LAST_FRAME = 9;
+
+  function automatic void build_entry_traffic();
+    int slots[$];
+    int bytes;
+    real cm;
+    csf_tributary made;
+    layout = new(ROW_WORDS, MULTIFRAME, AM_PERIOD);
+    cm = ENTRY_FULL_NOMINAL * layout.pm / ENTRY_FULL_PM;
+    for (int p = 0; p < PORTS; p++) begin
+      sources[p] = new(layout, 3 + p * MULTIFRAME * 5);
+      for (int i = 0; i < ENTRY_TRIBUTARIES; i++) begin
+        entry_index[p][i] = (21 * i + 7 * p + 3) % 80;
+        slots.delete();
+        slot_range(slots, entry_first[i], entry_last[i]);
+        slots.push_back(entry_jc[i]);
+        // the first LO FAS about five multiframes in, once the configuration
+        // has ended and a boundary has brought the Cm in force
+        bytes = int'(5.0 * slots.size() * cm);
+        made = tributary(sources[p], entry_index[p][i], slots, cm, (LO_FRAME_BYTES - bytes) % LO_FRAME_BYTES, 0);
+        made.cm_phase = 0.37;
+      end
+      lanes[p] = new(sources[p], LANE_PERIOD, core_period, 0.0);
+      for (int l = 0; l < LANE_COUNT; l++) lanes[p].lane_skew[l] = LANE_PERIOD * ((p + 3 * l) % 5);
+      checkers[p] = new($sformatf("port %0d", p), sources[p]);
+      checkers[p].verbose = $test$plusargs("verbose");
+    end
+  endfunction
+
+  // Every channel is commanded LCK or OCI, once all LO frames are found and
+  // a whole multiframe has been tracked. The 32 writes take about 13 frames
+  // and start in frame 10, so they end in frame 7 of the next multiframe. A
+  // command written in the first nine frames of a multiframe must land at
+  // its end: every JC comes later, and a visit after the write falls ahead of
+  // the last revisit point, either after the JC or in time to hold the
+  // channel. A command written later may land at either of the next two
+  // boundaries.
+  task automatic run_entry();
+    bit [63:0] value;
+    bit all_found;
+    int start;
+    int index;
+    int channel;
+    int allowed_at [PORTS][ENTRY_TRIBUTARIES];
+    int earliest_at [PORTS][ENTRY_TRIBUTARIES];
+    int written_at;
+    int landed;
+    int latest;
+    bit verbose_entry;
+    verbose_entry = $test$plusargs("verbose");
+    build_entry_traffic();
+    power_up();
+    ring_period = ENTRY_RING_PERIOD;
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < ENTRY_TRIBUTARIES; i++) begin
+        map_tributary(p, entry_index[p][i]);
+        set_channel(p, entry_index[p][i], 0, 0, 0);
+      end
+    end
+    ring_period = RING_PERIOD;
+    wait_normal(0, PORTS - 1, 2, 8);
+    strict(0, PORTS - 1, 1);
+
+    // LO frames of all 32 tributaries
+    start = checkers[0].multiframes;
+    do begin
+      wait_frames(MULTIFRAME);
+      all_found = 1;
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < ENTRY_TRIBUTARIES; i++) begin
+          ring_read(hop_of(p), 16'h0200 + 16'(entry_index[p][i]), value);
+          if (!value[17]) all_found = 0;
+        end
+      end
+    end while (!all_found && checkers[0].multiframes - start < 40);
+    if (!all_found) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int i = 0; i < ENTRY_TRIBUTARIES; i++) begin
+          ring_read(hop_of(p), 16'h0200 + 16'(entry_index[p][i]), value);
+          if (!value[17]) bench_fail($sformatf("port %0d tributary %0d: LO frame not found", p, entry_index[p][i]));
+        end
+      end
+      return;
+    end
+    start = checkers[0].multiframes;
+    while (checkers[0].multiframes < start + 2) wait_frames(1);
+
+    start = checkers[0].multiframes;
+    while (checkers[0].multiframes == start || checkers[0].frame_omfi != ENTRY_START_FRAME) wait_cycles(1);
+    ring_period = ENTRY_RING_PERIOD;
+    latest = 0;
+    for (int i = ENTRY_TRIBUTARIES - 1; i >= 0; i--) begin
+      for (int p = 0; p < PORTS; p++) begin
+        index = entry_index[p][i];
+        checkers[p].allowed[index] = 1 << entry_action[i];
+        set_channel(p, index, 1, entry_action[i] == MODE_LCK, entry_action[i] == MODE_OCI);
+        written_at = checkers[p].multiframes;
+        earliest_at[p][i] = written_at + 1;
+        allowed_at[p][i] = written_at + ((checkers[p].frame_omfi < ENTRY_LAST_FRAME) ? 1 : 2);
+        if (allowed_at[p][i] > latest) latest = allowed_at[p][i];
+      end
+    end
+    ring_period = RING_PERIOD;
+    $display("%t commands written, output frame %0d of multiframe %0d", $realtime, checkers[0].frame_omfi, checkers[0].multiframes);
+
+    // three boundaries of margin after the latest allowed one
+    while (checkers[0].multiframes < latest + 3) wait_frames(1);
+    for (int p = 0; p < PORTS; p++) begin
+      for (int i = 0; i < ENTRY_TRIBUTARIES; i++) begin
+        index = entry_index[p][i];
+        channel = 8 * index + p;
+        if (checkers[p].current_mode(index) != entry_action[i])
+          bench_fail($sformatf("channel %0d (port %0d tributary %0d, JC in frame %0d): %s not entered by multiframe %0d, the first boundary allowed is %0d",
+                               channel, p, index, entry_jc[i], mode_name(entry_action[i]), checkers[p].multiframes, allowed_at[p][i]));
+        else begin
+          // the checker names a change at the end of the first multiframe that shows it
+          landed = checkers[p].changed_at[index] - 1;
+          if (landed > allowed_at[p][i])
+            bench_fail($sformatf("channel %0d (port %0d tributary %0d, JC in frame %0d): %s lands at multiframe %0d, the first boundary allowed is %0d",
+                                 channel, p, index, entry_jc[i], mode_name(entry_action[i]), landed, allowed_at[p][i]));
+          else if (landed < earliest_at[p][i])
+            bench_fail($sformatf("channel %0d (port %0d tributary %0d, JC in frame %0d): %s lands at multiframe %0d, ahead of its command",
+                                 channel, p, index, entry_jc[i], mode_name(entry_action[i]), landed));
+          else if (verbose_entry)
+            $display("channel %0d (port %0d tributary %0d): %s lands at multiframe %0d", channel, p, index,
+                     mode_name(entry_action[i]), landed);
+        end
+      end
+    end
+  endtask
+
   initial begin
     harness_start();
     if (!$value$plusargs("test=%s", test_name)) test_name = "switch";
@@ -430,6 +581,7 @@ module switchover_tb;
       "switch": run_switch();
       "deskew": run_deskew();
       "near": run_near();
+      "entry": run_entry();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
