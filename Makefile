@@ -5,6 +5,7 @@ SHELL := /bin/bash
 
 include flow/synth.mk
 include flow/flow.mk
+include flow/handoff.mk
 include model/model.mk
 include checks/checks.mk
 
@@ -25,6 +26,8 @@ help:
 	@echo "make scan-check  shift through every chain of the stitched netlists"
 	@echo "make signoff     both levels from a clean checkout to GDS, the whole sign-off of each"
 	@echo "                 level and the project's own checks (outside CI)"
+	@echo "make handoff     GDS, LEF, timing views, netlist, SPEF and SDC of both levels with a"
+	@echo "                 manifest, in build/handoff from the finished layouts"
 
 test: bench-checks mutants unit model-unit switchover ci equivalence-csf_port sign-early
 

@@ -30,7 +30,7 @@ BLOCK_VIEWS := $(BLOCK_DIR)/csf_port.lef $(foreach corner,$(VIEW_CORNERS),$(BLOC
 COMMON_FILES = flow/open.tcl flow/save.tcl flow/check_setup.tcl flow/$(1)/settings.tcl \
   $(sort $($(1)_SDC) $(wildcard $(dir $($(1)_SDC))*.sdc)) $(if $(filter naknek_csf,$(1)),$(BLOCK_VIEWS))
 floorplan_FILES = $($(1)_NETLIST) flow/floorplan.tcl flow/tracks.tcl flow/edge_pins.tcl flow/taps.tcl flow/scan_cells.tcl \
-  flow/scan_swap.tcl $(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/$(1)/macros.tcl)
+  flow/scan_swap.tcl $(wildcard flow/$(1)/floorplan.tcl flow/$(1)/pins.tcl flow/$(1)/pin_order.tsv flow/$(1)/macros.tcl)
 pdn_FILES = flow/pdn.tcl flow/$(1)/pdn.tcl
 place_FILES = flow/place.tcl $(wildcard flow/$(1)/pipes.tcl)
 stitch_FILES = flow/stitch.tcl flow/scan_stitch.tcl
