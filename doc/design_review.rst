@@ -175,41 +175,148 @@ says whether that cover has been run and what it gave, on the RTL of commits
      - ring unit bench; bench run ``ring_core``
      - passes: ring unit bench, eight-cycle reset at 245 offsets; bench run ring_core
 
+Reset cases
+-----------
+
+Each reset is tested alone in traffic and with an access in the first cycle
+after it ends. Bench runs are the top bench's (``tb/run_bench.sh``), unit
+benches those of ``tb/unit``. The run ``reset_ends`` was added for the cases
+whose outcome no run pinned: the ring's first cycles after ring_rst_n at the
+top and a csf_port register write in the first ring cycle after a core
+reset. It drives the top's ports only. It simulates 9.6 us in about 3 s,
+and fails when a read sent in the fourth ring cycle is expected lost. The
+param port in and after a core reset is reached only from the engine, which
+sends nothing in its own reset and clear, so the port unit bench drives it
+on csf_port's pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 50 16
+
+   * - reset
+     - case
+     - run and check
+     - status
+   * - core_rst_n
+     - alone in traffic
+     - ``resets``: 30 cycles with all eight ports in traffic, every port
+       sends the lost-frame signal and the SRAMs are cleared. Engine unit
+       bench: reset with channels inserting and a ring read outstanding,
+       the clear checked. Lane path unit bench: no buffer alarm, no deskew
+       error, realigned.
+     - passes
+   * - core_rst_n
+     - at each cycle of a ring write
+     - ``ring_core``: 12 offsets, each write done or answered error. Ring
+       unit bench: resets of 4 to 40 cycles at 245 offsets.
+     - passes
+   * - core_rst_n
+     - first cycle after
+     - ``resets``: state word read in the first ring cycle answers error
+       (clear running). ``reset_ends``: slot write to u_port0 in the first
+       ring cycle is done, the rest of the map is cleared. ``ring_core``:
+       five resets, the first word after each is a FAS word with tx_frame
+       and the cadence holds. Engine unit bench:
+       error in the first cycle, served in the first cycle after the clear.
+       Lane path unit bench: no word in the first cycle. Ring unit bench:
+       write in the first cycle done. Port unit bench: an update held on the
+       param port in the reset is ignored, one held into the first cycle
+       after is taken (alarm bit 11).
+     - passes
+   * - ring_rst_n
+     - alone in traffic
+     - ``resets``: a write to u_port3 cut with all ports in traffic, slot
+       map and state word kept, output checked throughout.
+       ``reset_ends``: four more ring resets in traffic. ``ring_core``:
+       resets at 12 cycles of a read. Ring unit bench: resets at 40 offsets
+       of a write.
+     - passes
+   * - ring_rst_n
+     - first cycle after
+     - ``reset_ends``: reads sent in ring cycles 1 to 3 after the rise time
+       out, the one in cycle 4 is answered with the slot's value (the
+       top's synchronizer and pipeline). Ring unit bench: write in the first
+       cycle after the node's reset done.
+     - passes
+   * - p<P>_lane<L>_rst_n
+     - alone in traffic
+     - ``resets``: lanes 3, 0, 2, 1, 3 and 1 of ports 0, 1, 2, 3, 5 and 6,
+       one per port, for two frames: lost-frame signal, ODUk-AIS on every
+       tributary with the HO overhead from the flywheel, realigned on the
+       next marker. Lane path unit bench: lane 1, lock and alignment
+       dropped once, no buffer alarm.
+     - passes; lanes 0 to 2 of u_port0 and the lanes of ports 4 and 7 are
+       not reset at the top
+   * - p<P>_lane<L>_rst_n
+     - first cycle after
+     - Lane path unit bench: the lane locks exactly 64 cycles after its
+       reset ends, so the block of the first cycle counts. ``resets``: port
+       0's state register read as the resets end.
+     - passes at unit level only
+
 Known weaknesses
 ----------------
 
 The first landing after a port starts no longer uses LO position 0 or sets
 the phase-mismatch alarm: status_next_seen stays low until a whole
 multiframe has been tracked, and the long bench's run ``landing`` checks the
-first landings of every action at their latched positions.
+first landings of every action at their latched positions. The reference
+model no longer lets a JC with a CRC error, or with II and DI both set, set
+status_next_seen, and its unit tests (``JcAlarm``) check both.
 
-These were found by running the testbenches and the models, and are not
-fixed yet.
+These were found by running the testbenches and the models. All but the
+two marked fixed are open.
 
-- A channel can wait several multiframes to enter an action, because the
-  engine acts only on a visit that falls between the tributary's JC and the
-  NEAR_CYCLES window. With a highest slot of 79 that window is about 530
-  cycles at the default sizes, shorter than a 640-cycle sweep. When the
+- Fixed after the freeze: a channel could wait several multiframes to enter
+  an action, because the engine acts only on a visit that falls between the
+  tributary's JC and the NEAR_CYCLES window. With a highest slot of 79 that
+  window is about 530 cycles at the default sizes, shorter than a 640-cycle
+  sweep. The revisits held two waiting channels a port, so when the
   multiframe is an exact multiple of the sweep (a shortened bench with
-  1,920-cycle multiframes), some channels never enter. Keeping a per-channel
-  flag that the JC was seen would remove the window.
-- The reference model still lets a JC with a CRC error set
-  status_next_seen, where the plan and the RTL now leave it low; no case of
-  the model has such a JC yet.
+  1,920-cycle multiframes) a port with more of them left the rest out in
+  every multiframe. A visit is the only way the engine sees a JC, so the
+  engine now holds every waiting channel by a flag of its own and starts
+  the revisits one cycle earlier for each held channel (plan, "Revisits").
+  The sweep's new phases made the switchover run ``near`` fail on port 5: a
+  sweep visit two cycles after a boundary saw the new multiframe count with
+  the action and status_next_seen of the multiframe before, and sent a
+  second switch back that landed a multiframe of LCK after the return to
+  traffic. csf_port now steps status_mf_count and clears status_near in the
+  cycle in which the status first carries the newly latched position (plan,
+  "Updates and landing"). The engine's unit bench, whose late-JC case runs in
+  a multiframe of three sweeps, the switchover runs and the top's bench pass
+  on the new RTL. The switchover bench's run ``entry``, on its build
+  ``whole_sweeps`` with 1,920-cycle multiframes, commands 32 channels whose
+  JC comes in frames 10 to 13, up to four waiting on a port, and fails
+  naming each channel that lands after the first boundary allowed. On the
+  frozen RTL three channels land a multiframe late. It also showed that the
+  pick of revisits loses a cycle each time it moves to another port, which
+  left one revisit 8 cycles after its port's status_near had risen, so the
+  revisit point now allows a cycle for each port. On the new RTL every
+  channel lands on the first boundary allowed.
 - csf_port is far larger than planned (see runs/first_synthesis.rst), and
   TRIBUTARIES stays 80 against the architecture's sizing rule, which gives
   40; the plan's section "Tributary count" gives the reasons.
-- Each slot keeps its own copy of its tributary's LO position. A slot that
-  joins a tributary whose Cm is already known starts from a stale copy, and
-  the LO correction moves every copy by the same offset, so the copies never
-  agree and the tributary's LO frame is not found until the HO frame
-  rephases or the core is reset. The bench writes each tributary's slots
-  lowest first, which avoids it; written highest first, every port of the
-  switchover bench failed with "LO frame not found". Software that adds
-  slots to a running tributary can meet it. No bench run in CI covers this
-  order, and the RTL is unchanged. ``make misses`` runs it (the switchover
-  bench's round 0 with ``+slots_highest_first``), and fails: "LO frame not
-  found on every port".
+- Fixed after the freeze: each slot keeps its own copy of its tributary's
+  LO position. A slot that joined a tributary whose Cm was already known
+  started from a stale copy, and the LO correction moves every copy by the
+  same offset, so the copies never agreed and the tributary's LO frame was
+  not found. Written highest first, every port of the switchover bench
+  failed with "LO frame not found on every port". The other slots of the
+  tributary part as well, because the scan changes their slot count one
+  group at a time. The tracker now restarts every slot of a tributary whose
+  slot count changed to two or more from position 0 in one pass, once the
+  scan has gone 128 cycles without a change, and searches its LO frame again
+  (plan,
+  "Tributaries and GMP"). The switchover bench's round 0 with
+  ``+slots_highest_first``, now one of its default runs, passes with the
+  same output as the lowest-first order. The top bench's run ``slot_order``
+  writes a tributary's slots highest first once its Cm is in force, adds a
+  slot to another running tributary, and checks that each LO frame is
+  declared at the second LO FAS and that ODUk-AIS keeps the input's LO phase
+  while the HO frame is lost. Both runs fail on the frozen RTL and pass on
+  the new one, and ``slot_order`` with every slot written before the first
+  boundary passes on both.
 - csf_port pads each lane's data against the lane clock at its own pin, a
   bound that its layout adds to the SDC's (flow/csf_port/budgets.tcl), so
   that the top can count lane data from the partition's pin. This costs

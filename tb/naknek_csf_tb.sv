@@ -784,6 +784,7 @@ module naknek_csf_tb;
 `include "tb/csf_bench_short_updates.svh"
 `include "tb/csf_bench_tributary_state.svh"
 `include "tb/csf_bench_slot_actions.svh"
+`include "tb/csf_bench_reset_cases.svh"
 `include "tb/csf_bench_slot_order.svh"
 
   initial begin
@@ -807,6 +808,7 @@ module naknek_csf_tb;
       "short_updates": run_short_updates();
       "tributary_state": run_tributary_state();
       "slot_actions": run_slot_actions();
+      "reset_ends": run_reset_ends();
       "slot_order": run_slot_order();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase

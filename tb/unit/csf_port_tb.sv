@@ -641,6 +641,36 @@ module csf_port_tb;
     land_mfas = int'((longint'(status_mfas) + reach / LO_BYTES) % 256);
   endtask
 
+  // An update held on the param port through an eight-cycle core reset, and
+  // with first_cycle set also in the first cycle after it. Its landing count
+  // names no coming boundary, so an update the port takes is dropped and
+  // counted on alarm bit 11. Breaks 3 and 4 end it a cycle early or late.
+  task automatic update_at_reset(input bit first_cycle);
+    int held;
+    int alarms_before;
+    held = 8 + int'(first_cycle);
+    if (broken == 3) held--;
+    if (broken == 4) held++;
+    alarms_before = dropped_alarms;
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    param_valid = 1'b1;
+    param_tributary = 7'(trib_number[0]);
+    param_action = 3'(AIS);
+    param_landing = 4'd9;
+    for (int cycle = 1; cycle <= 10; cycle++) begin
+      @(negedge core_clk);
+      if (cycle == 8) core_rst_n = 1'b1;
+      if (cycle == held) param_valid = 1'b0;
+    end
+    repeat (20) @(posedge core_clk);
+    $display("update held %0d cycles from the core reset: %0d dropped-update alarms", held,
+             dropped_alarms - alarms_before);
+    if (dropped_alarms - alarms_before != int'(first_cycle))
+      fail($sformatf("update held %0d cycles from the core reset: %0d dropped-update alarms, expected %0d",
+                     held, dropped_alarms - alarms_before, first_cycle));
+  endtask
+
   int first_mf;
   int landed_mf;
   int count_at;
@@ -877,6 +907,11 @@ module csf_port_tb;
     if (near_checked < 10) fail("status_near not checked");
     $display("csf_port_tb: alarms: %0d phase, %0d dropped update, %0d JC, %0d out of frame",
              phase_alarms, dropped_alarms, jc_alarms, frame_alarms);
+
+    // param port in and just after a core reset
+    update_at_reset(1'b0);
+    update_at_reset(1'b1);
+
     $display("csf_port_tb: %0d errors, multiframe %0d", errors, gen_mf);
     if (errors != 0) $fatal(1, "csf_port_tb failed");
     $finish;

@@ -8,7 +8,7 @@ module engine_tb;
   localparam int FRAME = 15296;
   localparam int NEAR_CYCLES = 64;
   localparam int SEEN_AT = 1000;
-  localparam int DECIDE = STATUS_LATENCY + 4;
+  localparam int DECIDE = STATUS_LATENCY + 5;
 
   // the partition model registers the index and answers from a snapshot two
   // cycles before the engine's input, and sees an update three cycles after
@@ -945,7 +945,7 @@ module engine_tb;
           sweep_slot_cycle = 0;
           repeat (40) begin
             @(posedge clk);
-            if (dut.slot_ring[STATUS_LATENCY + 5] && ring_slot_cycle == 0) begin
+            if (dut.slot_ring[DECIDE] && ring_slot_cycle == 0) begin
               ring_slot_cycle = cycle;
             end
             if (dut.decide_valid && dut.decide_channel == 10'(c) && sweep_slot_cycle == 0) begin

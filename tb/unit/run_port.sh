@@ -1,5 +1,5 @@
 #!/bin/sh
-# run_port.sh [+break=1|+break=2]: csf_port's core path against its model, the
+# run_port.sh [+break=1|2|3|4]: csf_port's core path against its model, the
 # lane path replaced by a word source; a break corrupts an input on purpose
 set -e
 
