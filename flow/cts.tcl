@@ -19,7 +19,12 @@ eval $::env(REPAIR_SETTINGS)
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_cells]} {
+  unset_dont_use $hold_cells
+}
+# Only the ends that miss the margin are padded. By default the repair also pads those that meet it narrowly,
+# which took thousands of cells at each level.
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 

@@ -31,7 +31,10 @@ foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin
+if {[info exists hold_cells]} {
+  unset_dont_use $hold_cells
+}
+repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
 detailed_placement
 check_placement -verbose
 

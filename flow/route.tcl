@@ -25,7 +25,10 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+if {[info exists hold_cells]} {
+  unset_dont_use $hold_cells
+}
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(OUT)/congestion_repaired.rpt
 check_placement -verbose

@@ -4,6 +4,9 @@ clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew
 
 # In shift mode the six trees carry the one scan clock, so each smaller tree is brought to core_clk's insertion
 # delay by a chain of buffers at its pin. One buffer is measured first and the rest follow from its delay.
+# An earlier lane tree shortens the pads on the lane inputs, but the elastic buffers' entries reach the deskew
+# registers without a synchronizer, so in shift mode their 256 bits then take the same pads (hold-1 in
+# runs/hold_buffers.rst).
 proc slow_arrival {clock} {
   estimate_parasitics -placement
   return [mean_clock_arrival $clock slow]

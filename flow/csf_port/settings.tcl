@@ -7,7 +7,7 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* DLL* DHL*}
 
 # floorplan
 set utilization 0.58
-set placed_area_growth 1.10
+set placed_area_growth 1.09
 # The height gives the top its outline of about 4:1 with eight partitions, a 80 um
 # column and six 10 um channels in a row (doc/plan.rst, Sizes): 1,100 rows and the margins.
 set die_height 299.16
@@ -21,11 +21,7 @@ set top_layer M6
 set supply_pin_layer M6
 
 # pins
-set pin_layer_vertical M5
-set pin_layer_horizontal M4
 set pin_min_spacing 0.096
-set ring_pin_bottom 40.0
-set ring_pin_pitch 1.0
 
 # taps
 set tap_cell TAPCELL_ASAP7_75t_R
@@ -51,7 +47,11 @@ set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 # placement and repair
 set place_density 0.65
 set setup_margin 20
-set hold_margin 5
+# Hold is repaired on global routes, at the ends that miss this margin alone, and the extracted wires of the
+# routed layout read up to 5 ps less (hold-3 and hold-4 in runs/hold_buffers.rst).
+set hold_margin 10
+# The kit's hold delay cells match *xp* in dont_use, and the hold repair alone takes them back.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # scan chains
 set scan_in_port scan_in

@@ -43,8 +43,6 @@ set supply_pin_layer M7
 set m7_held_every 3
 
 # pins
-set pin_layer_vertical M5
-set pin_layer_horizontal M4
 set pin_min_spacing 0.096
 
 # macros
@@ -79,14 +77,13 @@ set strap_m7 {-width 0.032 -spacing 0.032 -pitch 0.768}
 # placement and repair
 set place_density 0.60
 set setup_margin 20
-# The sign-off's timing reads hold into the register files a few ps below the stage's own figure (their
-# view is typical only and derated at every corner), and route-6 missed by 0.7 ps there. Its extraction also
-# puts some strip trees later than the stage's does: route-10 missed by 0.8 ps on a parameter pipe register
-# that the stage held at +24 ps.
-set hold_margin 45
-# The ECO stage repairs hold once more on the extracted wires, where parameter pipes that the route stage left
-# at +24 ps read 25 to 30 ps less in the sign-off's timing (route-10, route-12).
-set eco_hold_margin 40
+# On global routes some parameter pipes read 25 to 30 ps more hold slack than the sign-off gives them
+# (route-10, route-12). The ECO stage repairs those on the extracted wires, so this margin only keeps it small.
+set hold_margin 15
+# The ECO stage's timing on its SPEF read hold 4.6 ps above the sign-off's (route-13, +39.99 against +35.4 ps
+# at FF), and the margin is about twice that.
+set eco_hold_margin 10
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # scan chains
 set scan_in_port scan_in
