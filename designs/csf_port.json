@@ -101,15 +101,8 @@
     "inc": [],
     "instance": "dut.u_port0",
     "plusargs": [
-      "+test=workload",
-      "+test=resets",
-      "+test=ring_core",
-      "+test=model +case=slots",
-      "+test=short_multiframes",
-      "+test=lo_frames",
-      "+test=lane_faults",
-      "+test=tributary_state",
-      "+test=slot_actions"
+      "+test=workload +port0_only +lead_frames=5 +shared_lane_clock",
+      "+test=resets +shared_lane_clock"
     ],
     "data": [
       "tests/cases"

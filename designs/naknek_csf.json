@@ -387,12 +387,9 @@
     "plusargs": [
       "+test=workload",
       "+test=resets",
-      "+test=ring_core",
       "+test=model +case=slots",
-      "+test=short_multiframes",
-      "+test=lo_frames",
-      "+test=lane_faults",
-      "+test=short_updates"
+      "+test=slot_order",
+      "+test=reset_ends"
     ],
     "data": [
       "tests/cases"

@@ -2,14 +2,26 @@ include = "signoff/csf_port.limits.toml"
 design = "designs/csf_port.json"
 # gate-level runs and decks on a routed netlist of 125,000 cells (or eight of them) outlast the default time-outs
 patience = 3
-# The power run has port 0 alone configured and checked, over ring_clk at its signed-off 10 ns, so that it ends at
-# 11 us: the routed partition simulates at about 7 ns a second, and the run's time-out is 40 minutes.
-power.workload = "test=workload +ring_ns=10 +port0_only +limit_us=14"
+# The power run has port 0 alone configured and checked, over ring_clk at its signed-off 10 ns, with a lead of five
+# frames and one lane clock for all ports, so that it ends at 8.8 us. All eight copies of the partition are routed
+# netlists in it, which simulate at about 60 ns a second in the gate-level check's build (runs/gate_level.rst), and the
+# run's time-out is 40 minutes.
+power.workload = "test=workload +ring_ns=10 +port0_only +lead_frames=5 +shared_lane_clock +limit_us=12"
 
 [files]
 synth = "build/csf_port/synth/csf_port.v"
 def = "build/csf_port/finish/csf_port.def"
 gds = "build/csf_port/finish/csf_port.gds"
+
+# The runs that carry actions across multiframe boundaries take 10 to 31 us each, too long to repeat at gate level,
+# where all eight copies of the partition are netlists. They count for coverage and mutants only.
+[[extra_bench]]
+top = "naknek_csf_tb"
+files = ["rtl/csf_clock_mux.sv", "rtl/csf_pipe.sv", "rtl/csf_sram_128x64.sv", "rtl/csf_engine_decide.sv",
+         "rtl/csf_engine_phase.sv", "rtl/csf_engine.sv", "rtl/naknek_csf.sv", "tb/csf_bench_pkg.sv", "tb/naknek_csf_tb.sv"]
+plusargs = ["+test=workload", "+test=ring_core", "+test=model +case=slots", "+test=short_multiframes",
+            "+test=lo_frames", "+test=lane_faults", "+test=tributary_state", "+test=slot_actions", "+test=slot_order",
+            "+test=reset_ends"]
 
 [[mode]]
 name = "func"

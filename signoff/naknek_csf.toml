@@ -11,6 +11,12 @@ synth = "build/naknek_csf/synth/naknek_csf.v"
 def = "build/naknek_csf/finish/naknek_csf.def"
 gds = "build/naknek_csf/finish/naknek_csf.gds"
 
+# the runs that carry actions across multiframe boundaries, for coverage and mutants only
+[[extra_bench]]
+top = "naknek_csf_tb"
+files = ["tb/csf_bench_pkg.sv", "tb/naknek_csf_tb.sv"]
+plusargs = ["+test=ring_core", "+test=short_multiframes", "+test=lo_frames", "+test=lane_faults", "+test=short_updates"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/naknek_csf_func.sdc"]

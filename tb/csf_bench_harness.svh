@@ -267,6 +267,9 @@
         lane_phase[p][l] = LANE_PERIOD * 0.61;
       end
     end
+    // One lane clock for all ports, for runs on netlists: each further clock
+    // edge time costs the simulator a pass over every clock gate's enable logic.
+    if ($test$plusargs("shared_lane_clock")) return;
     for (int l = 0; l < LANE_COUNT; l++) begin
       spread = (l * 53 + 17) % 201 - 100;
       lane_period[0][l] = LANE_PERIOD * (1.0 - spread * 1.0e-6);

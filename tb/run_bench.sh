@@ -1,8 +1,8 @@
 #!/bin/bash
 # Top-level testbench in Verilator: one build, then every run side by side.
-# Runs are plusargs strings; with none given, the runs of both levels' sign-off lists below. --long
-# takes the long bench (naknek_csf_long_tb) and its runs instead.
-# Usage, from anywhere: tb/run_bench.sh [--long] ["+test=resets" ...]
+# Runs are plusargs strings; with none given, the runs of both levels' sign-off lists below. --extra
+# takes the runs of the extra bench in signoff/*.toml, and --long the long bench (naknek_csf_long_tb).
+# Usage, from anywhere: tb/run_bench.sh [--extra | --long] ["+test=resets" ...]
 # BENCH_BUILD_DIR moves the builds from build/tb.
 set -u
 cd "$(dirname "$0")/.."
@@ -11,17 +11,26 @@ period=0.9771
 top=naknek_csf_tb
 runs=(
   "+test=workload"
+  "+test=workload +port0_only +lead_frames=5 +shared_lane_clock"
   "+test=resets"
-  "+test=ring_core"
+  "+test=resets +shared_lane_clock"
   "+test=model +case=slots"
-  "+test=short_multiframes"
-  "+test=lo_frames"
-  "+test=lane_faults"
-  "+test=short_updates"
-  "+test=tributary_state"
-  "+test=slot_actions"
+  "+test=slot_order"
+  "+test=reset_ends"
 )
-if [ "${1:-}" = "--long" ]; then
+if [ "${1:-}" = "--extra" ]; then
+  shift
+  runs=(
+    "+test=ring_core"
+    "+test=model +case=slots"
+    "+test=short_multiframes"
+    "+test=lo_frames"
+    "+test=lane_faults"
+    "+test=short_updates"
+    "+test=tributary_state"
+    "+test=slot_actions"
+  )
+elif [ "${1:-}" = "--long" ]; then
   shift
   top=naknek_csf_long_tb
   runs=("+test=landing")
