@@ -115,12 +115,11 @@ says whether that cover has been run and what it gave, on the RTL of commits
      - Sizing the partition from the scan netlist at 58% leaves it at 62 to
        72% once placed and routed.
      - serious
-     - The partition is sized from the expected placed area (synthesized area
-       x 1.16).
+     - The partition is sized from the expected placed area (scan netlist
+       area x 1.09, the growth measured on the routed partition).
      - floorplan check on the placed and the routed partition
-     - open: the routed partition fills 55.1% (route-7), below the 57 to 59%
-       that the check allows, because the tree and repair grew the cells by
-       less than 16%
+     - passes: the routed partition fills 57.9% (route-11); route-7, sized
+       with 16% growth, filled 55.1% (runs/outline.rst)
    * - DR-12
      - Three stacks of SRAMs do not fit the top column with halos.
      - minor
@@ -319,13 +318,14 @@ two marked fixed are open.
   boundary passes on both.
 - csf_port pads each lane's data against the lane clock at its own pin, a
   bound that its layout adds to the SDC's (flow/csf_port/budgets.tcl), so
-  that the top can count lane data from the partition's pin. This costs
-  about 7,000 hold buffers in each partition and leaves the lane data a hold
-  arc of -139 ps at SS in the partition's view. A chip budget that counts
-  from the lane registers would make them unnecessary.
-- The routed partition uses 54.8% of its core against the 58% target
-  (route-6), because the tree and repair added less area than the 16%
-  allowed for.
+  that the top can count lane data from the partition's pin. This cost
+  3,070 hold cells in each partition with the earlier repair and 1,264 once
+  the repair padded only the ends that miss their margin
+  (runs/hold_buffers.rst), and leaves the lane data a hold arc of about
+  -140 ps at SS in the partition's view. A chip budget that counts from the
+  lane registers would make them unnecessary. Lane trees that are not
+  balanced to core_clk would shorten the arc, but move the pads onto the
+  deskew registers, which shift mode times against the same scan clock.
 - With G.709 multiframes the engine's landing, drop, stepping and phase
   paths are reached only after a port has tracked a whole multiframe, about
   93 us of simulation, which only the long bench's run ``landing`` spends.

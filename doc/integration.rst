@@ -341,7 +341,7 @@ The block is not signed off. The open items of its sign-off stand in
   and drop above are the top's alone.
 - The SRAM timing rests on a typical view, and the macro has no GDS.
 - Each partition pads its lane inputs against the lane clock at its own pin,
-  with about 7,000 hold buffers. A chip budget counted from the lane
+  with about 1,300 hold cells (runs/hold_buffers.rst). A chip budget counted from the lane
   registers would make them unnecessary.
 - A core reset or a lost HO frame is not hitless: for one multiframe a
   downstream demapper can expect other data words than the port sends

@@ -719,22 +719,24 @@ to the top, with each SRAM counted at 2 mW.
 Sizes
 ~~~~~
 
-The partition is sized from its scan netlist, with 10% growth for the clock
-tree and timing repair, which is what route-7 measured (55.1% against 58%
-with the earlier 16% allowance, DR-11). At 80 tributaries the scan netlist of
-csf_port holds 21,228 um2 of cells, so the placed cells are expected at
-23,350 um2 and need a core of 40,260 um2 at 58%. The core is 1,100 rows
-(297.0 um) high, which sets the partition to 137.808 x 299.16 um (41,227 um2)
-with its 1.08 um margins, the width rounded up to the 0.432 um step.
+The partition is sized from its scan netlist, with 9% growth for the clock
+tree and timing repair. route-7 grew 10% with the earlier repair (55.1%
+against 58% with a 16% allowance, DR-11), and the hold repair now pads only
+the ends that miss their margin. At 80 tributaries the scan netlist of
+csf_port holds 21,637 um2 of cells, so the placed cells are expected at
+23,584 um2 and need a core of 40,662 um2 at 58%. The core is 1,100 rows
+(297.0 um) high, which sets the partition to 139.104 x 299.16 um
+(41,614 um2) with its 1.08 um margins, the width rounded up to the 0.432 um
+step. route-11 placed 23,563 um2, 57.9% of its core.
 
 Eight partitions, six 10 um channels and the 80 um top column in a row, with
-the 5 um north strip and the 15 um south strip, give a die of 1,252.992 x 319.488 um
-(400,316 um2), or 3.92:1. The height was chosen for that outline: at the earlier
-315.36 um the narrower partitions left the die at 1,197.7 x 335.6 um, or
-3.57:1 (route-8 of csf_port). A lower partition widens the die further, and
-the core_clk trunk, which runs the width of the south strip, then adds
-insertion delay, which was within 40 ps of its 595 ps limit on route-13, a die
-of about the same width.
+the 5 um north strip and the 15 um south strip, give a die of
+1,263.744 x 319.488 um (403,751 um2), or 3.96:1 (route-17). The height was
+chosen for that outline: at the earlier 315.36 um the narrower partitions
+left the die at 1,197.7 x 335.6 um, or 3.57:1 (route-8 of csf_port). A lower
+partition widens the die further, and the core_clk trunk, which runs the
+width of the south strip, then adds insertion delay, which was within 40 ps
+of its 595 ps limit on route-13, a die of about the same width.
 
 The top column is as wide as one row of five register files with the 7 um
 pin-access gap west of each (5 x 15.36 um = 76.8 um), two rows high. The
@@ -766,8 +768,8 @@ and the size were settled the other way for these reasons:
   instances, so the top, its floorplan and every bench configuration (which
   use tributary indices up to 79) would change with it.
 
-The size check passes at 125,240 cells (narrow run on the synthesized
-netlist of commit 1a0ac1f with this floorplan).
+The size check passes at 129,245 cells (narrow run on the synthesized
+netlist of route-11).
 
 Clock structure
 ---------------
@@ -794,9 +796,15 @@ own.
 RTL freeze
 ----------
 
-The RTL is frozen at commit e90e583, after the changes that the first routed
-runs called for (the tracker holds status_next_seen low until a whole
-multiframe has been tracked, and csf_gmp_sweep keeps its accumulators
-packed). A later change needs a reason from a sign-off report, a review
-finding or a failing test. The die outline at 58% partition utilization is
-1,249.92 x 335.616 um (419,493 um2), as derived under Sizes.
+The RTL is frozen at commit 3801823. It was first frozen at e90e583, after
+the changes that the first routed runs called for (the tracker holds
+status_next_seen low until a whole multiframe has been tracked, and
+csf_gmp_sweep keeps its accumulators packed). Commit 3801823 fixed three
+errors that failing tests showed: slots written highest first or added to a
+running tributary (switchover run with highest-first slots, bench run
+slot_order), channels that entered an action late or never when the
+multiframe is a whole number of sweeps (switchover run whole_sweeps entry),
+and the status timing at a boundary that the engine's new revisits exposed
+(switchover run near). A later change needs a reason from a sign-off report,
+a review finding or a failing test. The die outline at 58% partition
+utilization is derived under Sizes.

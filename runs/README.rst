@@ -338,3 +338,69 @@ TNS at placement are with ideal clocks, and before timing repair up to place-2.
      - 0
      - 354,886 um2, 85% of the core
      - naknek_csf_route.rst
+   * - route-8
+     - 2acfba2
+     - csf_port
+     - routed, GDS, own floorplan check
+     - +38.35
+     - 0
+     - +4.75 (FF)
+     - not recorded
+     - 0
+     - 23,437 um2, 58.0% of the core
+     - outline.rst
+   * - route-14
+     - 2acfba2
+     - naknek_csf
+     - ECO stage, GDS, own floorplan check (outline fails, 3.57:1)
+     - +50.58
+     - 0
+     - +42.40 (FF)
+     - not recorded
+     - 0
+     - 336,755 um2, 84% of the core
+     - outline.rst
+   * - route-9, route-15
+     - a2101cb
+     - both
+     - routed, GDS, own floorplan checks
+     - +34.62; top +24.10
+     - 0
+     - +7.24; top +43.10 (FF)
+     - not recorded
+     - 0
+     - 23,345 um2, 57.9%; top 3.92:1
+     - outline.rst
+   * - route-10, route-16
+     - ad935b3
+     - both
+     - routed, GDS, own floorplan checks
+     - +46.46; top +54.98
+     - 0
+     - +4.65; top +40.42 (FF)
+     - not recorded
+     - 0
+     - 23,843 um2, 58.1%; top 3.99:1
+     - outline.rst
+   * - route-11
+     - e2dbb89
+     - csf_port
+     - routed, GDS, own floorplan check, narrow sign-off
+     - +34.88
+     - 0
+     - +1.66 (FF)
+     - not recorded
+     - 0
+     - 23,563 um2, 57.9% of the core
+     - outline.rst, hold_buffers.rst, signoff.rst
+   * - route-17
+     - e2dbb89
+     - naknek_csf
+     - ECO stage, GDS, own floorplan check, sign-off DRC
+     - +34.48
+     - 0
+     - +11.27 (FF)
+     - not recorded
+     - 0
+     - 339,420 um2, 84% of the core
+     - outline.rst, hold_buffers.rst, signoff.rst

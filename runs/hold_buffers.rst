@@ -319,3 +319,37 @@ settings name no hold cells, so its repair still uses BUFx2 and BUFx4; a
 ``hold_cells`` line like csf_port's was not tried there. The own clock,
 scan and floorplan checks were not run, since the trees and chains are
 those of hold-0.
+
+On the committed flow
+---------------------
+
+route-11 and route-17 (commit e2dbb89) are the committed flow with these
+settings, on the 299.16 um floorplan and the function fixes of 3801823,
+and with the kit's hold cells named at the top as well. route-10 and
+route-16 (commit ad935b3) are the same netlists and floorplans with the
+earlier repair. Figures are the stages' own.
+
+.. list-table:: hold cells on the committed flow
+   :header-rows: 1
+
+   * - figure
+     - route-10 / route-16
+     - route-11 / route-17
+   * - csf_port hold cells (cts, route)
+     - 5,309 and 2,279 (7,588)
+     - 3,993 and 1,543 (5,536)
+   * - top hold cells (cts, route, ECO)
+     - 5,694, 4,361 and 2,519 (12,574)
+     - 563, 348 and 4 (915)
+   * - hold cells over the block (eight copies and the top)
+     - 73,278
+     - 45,203
+   * - csf_port design area
+     - 23,843 um2
+     - 23,563 um2
+   * - csf_port setup SS / hold FF
+     - +46.46 / +4.65 ps
+     - +34.88 / +1.66 ps
+   * - top setup SS / hold FF
+     - +54.98 / +40.42 ps
+     - +34.48 / +11.27 ps

@@ -70,9 +70,7 @@ its floorplan and scan check, the equivalence of that netlist with the RTL,
 and the early sign-off of both levels. The mutant check's synthesis of the
 top holds about 39 GB for a few minutes, so the test command needs a machine
 of 48 GB with nothing large beside it. `make model` runs the two Murphi
-models (outside CI; it needs the Debian package rumur). `make misses` runs
-the listed misses, runs that fail on the frozen RTL (doc/design_review.rst,
-Weaknesses); it fails while they do.
+models (outside CI; it needs the Debian package rumur).
 
 `make signoff` rebuilds both levels from a clean checkout to GDS
 (`make csf_port-finish`, then `make naknek_csf-finish`), runs the whole
@@ -92,7 +90,8 @@ and Python 3.11. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 ## RTL freeze
 
-The RTL is frozen at commit e90e583. A later change to `rtl/` needs a reason
+The RTL is frozen at commit 3801823 (first frozen at e90e583; the later
+fixes are listed in doc/plan.rst, RTL freeze). A later change to `rtl/` needs a reason
 from a sign-off report, a review finding or a failing test, named in its
 commit message.
 
