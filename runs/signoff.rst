@@ -674,3 +674,47 @@ power,ir``, -j 2). Its gate-level activity bench verilated in 55 minutes
 (3,304 s, 14.3 GB) into 2,390 C++ files in two output groups; their compile
 had not ended after 1 hour 40 minutes, so power and IR of csf_port have no
 figure again.
+
+signoff-6: csf_port route-11, narrow, and the bench of both levels
+==================================================================
+
+csf_port's route-11 (commit e2dbb89: the function fixes of 3801823, the
+299.16 um floorplan and the hold repair of runs/hold_buffers.rst), ``signoff
+run signoff/csf_port.toml --only`` every layout and timing check, -j 4, its
+own out folder, 49 minutes. Lines as printed, in order of ending::
+
+   PASS  size         2 of 2 items passed, 33 s
+   PASS  placement    4 of 4 items passed, 52 s
+   PASS  structure    7 of 7 items passed, 61 s
+   PASS  grid         7 of 7 items passed, 129 s
+   PASS  crossings    10 of 10 items passed, 221 s
+   PASS  equiv        5 of 5 items passed, 314 s
+   PASS  lvs          7 of 7 items passed, 604 s
+   PASS  electrical   13 of 13 items passed, 1246 s
+   PASS  parasitics   3 of 3 items passed, 1246 s
+   PASS  slack        30 of 30 items passed, 1252 s
+   PASS  corners      11 of 11 items passed, 1252 s
+   PASS  rtl          6 of 6 items passed, 1560 s
+   PASS  drc          3 of 3 items passed, 2298 s
+   PASS  exceptions   3 of 3 items passed, 2612 s
+   PASS  constrained  19 of 19 items passed, 2612 s
+   PASS  clocks       25 of 25 items passed, 2613 s
+   PASS  sdc          27 of 27 items passed, 2613 s
+   PASS  routing      6 of 6 items passed, 2960 s
+   N/A   antenna      the kit has no antenna rules
+   N/A   macros       the layout holds no macro
+   figures: synth_cells=1.2924e+05 die_area_um2=41614 core_area_um2=40672 cell_area_um2=23418
+            setup_slack_ns=0.044595 hold_slack_ns=0.000837
+   SIGNOFF PARTIAL csf_port (not signed off): 18 passed; not applicable: macros, antenna
+
+Setup is +44.6 ps and hold +0.8 ps, against the stage's +34.88 and +1.66 ps.
+The hold is the thinnest figure of the partition: the route stage repairs
+to a 10 ps margin on global routes, and the detailed routes take up to 9 ps
+of it.
+
+The bench and coverage checks (``--only lock,design,bench,coverage``, -j 3,
+commit 7c6b758) pass at both levels with the split benches: the top's five
+sign-off runs and csf_port's two, with the long runs as [[extra_bench]].
+Coverage with both benches is 98.4% of lines and 96.1% of branches at the
+top and 99.1% and 96.1% at csf_port. By its own bench alone, which is what
+binds at a release, csf_port reaches 92.5% of lines and 86.4% of branches.

@@ -15,7 +15,8 @@ gds = "build/naknek_csf/finish/naknek_csf.gds"
 [[extra_bench]]
 top = "naknek_csf_tb"
 files = ["tb/csf_bench_pkg.sv", "tb/naknek_csf_tb.sv"]
-plusargs = ["+test=ring_core", "+test=short_multiframes", "+test=lo_frames", "+test=lane_faults", "+test=short_updates"]
+plusargs = ["+test=ring_core", "+test=short_multiframes", "+test=lo_frames", "+test=lane_faults", "+test=short_updates",
+            "+test=slot_resync"]
 
 [[mode]]
 name = "func"

@@ -786,6 +786,7 @@ module naknek_csf_tb;
 `include "tb/csf_bench_slot_actions.svh"
 `include "tb/csf_bench_reset_cases.svh"
 `include "tb/csf_bench_slot_order.svh"
+`include "tb/csf_bench_mutant_cases.svh"
 
   initial begin
     harness_start();
@@ -810,6 +811,7 @@ module naknek_csf_tb;
       "slot_actions": run_slot_actions();
       "reset_ends": run_reset_ends();
       "slot_order": run_slot_order();
+      "slot_resync": run_slot_resync();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

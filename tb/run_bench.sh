@@ -29,6 +29,7 @@ if [ "${1:-}" = "--extra" ]; then
     "+test=short_updates"
     "+test=tributary_state"
     "+test=slot_actions"
+    "+test=slot_resync"
   )
 elif [ "${1:-}" = "--long" ]; then
   shift

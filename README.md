@@ -25,37 +25,38 @@ recorded in [runs/](runs/README.rst).
 ## Targets and results
 
 Figures come from the runs in [runs/](runs/README.rst); each names the commit
-it ran on. Nothing is signed off. The whole sign-off runs of the top
-(signoff-3) and of csf_port (signoff-4), the narrow ones and the project's
-own checks are in runs/signoff.rst and the route records, and the items
-below marked open stand in `signoff/pending`.
+it ran on. Nothing is signed off yet: neither level has had a whole sign-off
+run on its final layout (csf_port route-11 and the top's route-17, commit
+e2dbb89, with the RTL frozen at 3801823). signoff-6 is the narrow run of
+csf_port route-11 and the top's DRC on route-17; the items marked open stand
+in `signoff/pending`.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| throughput per port | 956 words in every 1,195-cycle frame | 956 (bench run workload) | signoff-3 goals and bench, 9172bdc | met in simulation |
-| core_clk setup, 977.1 ps, SS, 5% OCV | slack >= 0 | csf_port +61.4 ps; top +46.7 ps (slack check, partitions by their views); flat over both levels +33.3 ps | narrow runs on csf_port route-7 (3d88fb9) and the top's route-13 (dbb8aa1); own flat check on route-13 | met |
-| hold, FF and SS, functional mode | slack >= 0 | csf_port +4.2 ps at FF; top +35.4 ps; flat +5.5 ps at FF | as above | met |
-| hold, shift mode, flat | slack >= 0 | +5.5 ps at FF, +18.0 ps at SS (-37.3 and -40.5 ps on route-10, before csf_port's crossing allowance) | own flat check on route-13, dbb8aa1 | met |
-| csf_port size | about 26,000 cells; size bar 78,000 | 125,080 cells by the sign-off count | signoff-4; narrow run on route-7 | open |
-| naknek_csf size | about 12,000 cells and 10 SRAMs | passes the size check | signoff-3 | met |
-| partition utilization | 58% | 55.1% | own floorplan check, route-7, 3d88fb9 | open |
-| outline | about 4:1 | 1,252.99 x 335.62 um, 3.73:1 | own floorplan check, route-13 | met |
-| channels between partitions | at most 12 um | 10.03 um | own floorplan check, route-13 | met |
-| SLVT share | at most 25% | csf_port 6.7%, top 4.1% | own floorplan check, route-7 and route-13 | met |
-| core_clk skew | 50 ps in csf_port, 100 ps over the block | csf_port 22.0 ps SS, 20.4 ps FF (route-6); block 41.4 ps SS, 60.1 ps FF (route-13) | own clocks check, route-6 alone and route-13 flat | met |
-| lane clock skew in csf_port | 80 ps | at most 9.3 ps | own clocks check, route-6 | met |
-| insertion from the block pin | at most 595 ps | core_clk 557.4 ps at SS, lane clocks at most 325.6 ps | own clocks check, route-13 flat, dbb8aa1 | met |
-| clock slew, skew and pulse checks of sign-off | the locked limits | csf_port passes (25 of 25); top passes (10 of 10) | narrow runs on csf_port route-7 and the top's route-13 | met |
-| Gray buses | 250 ps spread, 900 ps launch to capture | all 64 buses flat: spread at most 29.5 ps, delay at most 456.1 ps (SS) | own gray check, route-13 flat; runs/gray_buses.rst | met |
+| throughput per port | 956 words in every 1,195-cycle frame | 956 (bench run workload) | bench check, 7c6b758 | met in simulation |
+| core_clk setup, 977.1 ps, SS, 5% OCV | slack >= 0 | csf_port +44.6 ps (sign-off); top +34.48 ps (layout stage) | signoff-6 on csf_port route-11; route-17, e2dbb89 | met at csf_port; the top's sign-off timing not run on route-17 |
+| hold, FF and SS, both modes | slack >= 0 | csf_port +0.8 ps (sign-off); top +11.27 ps (layout stage) | as above | met at csf_port; the top's sign-off timing not run on route-17 |
+| csf_port size | 125,000 cells; size bar 187,500 | 129,240 cells by the sign-off count | signoff-6 | met |
+| naknek_csf size | 24,000 cells and 10 SRAMs | 15,001 cells in synthesis | route-17 synthesis | the size check not run on 3801823 |
+| partition utilization | 58% | 57.9% | own floorplan check, route-11 | met |
+| die area | csf_port at most 42,100 um2, top at most 409,000 um2 | 41,614 um2 (139.104 x 299.16 um); 403,751 um2 | route-11 and route-17; runs/outline.rst | met |
+| outline | about 4:1 | 1,263.74 x 319.49 um, 3.96:1 | own floorplan check, route-17 | met |
+| channels between partitions | at most 12 um | 10.08 um | own floorplan check, route-17 | met |
+| SLVT share | at most 25% | csf_port 8.1%, top 18.4% | own floorplan check, route-11 and route-17 | met |
+| core_clk skew | 50 ps in csf_port, 100 ps over the block | csf_port 31.0 ps SS, 23.5 ps FF (route-11); block 41.4 ps SS, 60.1 ps FF (route-13) | own clocks check; the flat check was not run on route-17 | met at csf_port; open over the block |
+| lane clock skew in csf_port | 80 ps | at most 8.6 ps | own clocks check, route-11 | met |
+| insertion from the block pin | at most 595 ps | core_clk 568.5 ps at SS on route-15 (1,253 um wide), 557.4 ps on route-13 | own clocks check, flat; not run on route-17 | open on route-17 |
+| clock slew, skew and pulse checks of sign-off | the locked limits | csf_port passes (25 of 25) | signoff-6 | met at csf_port |
+| Gray buses | 250 ps spread, 900 ps launch to capture | route-13 flat: spread at most 29.5 ps, delay at most 456.1 ps (SS) | own gray check; runs/gray_buses.rst; not run on route-17 | open on route-17 |
 | latency, buffer read to output register | at most 10 cycles | 6 cycles on every port | own latency check, RTL of e90e583 | met in simulation |
-| deskew range | 4 blocks at +/-100 ppm | passes | switchover bench run deskew | met in simulation |
-| hitless switchover, every action | into and out of AIS, OCI, LCK, LF, NOS | passes | switchover bench runs switch | met in simulation |
-| coverage | 90% of lines and branches | both levels pass the coverage check (csf_port 9 of 9 items, top 11 of 11) | make bench-checks on 1c6bd58; signoff-3 | met |
-| mutants | 26 of 30, 14 of 20 control | top 26 of 30, 16 of 20; csf_port 29 of 30, 18 of 20 (12 and 10 in signoff-4) | make mutants on fc43da2; csf_port's mutant check on 73df264; runs/signoff.rst | met |
-| gate-level runs | every run passes from random and all-ones starts | top 16 of 16 on route-13 (8 of 8 on route-8); csf_port none ran (its nine runs take about 5.8 hours a start at gate level) | signoff-5 (top, route-13, eb209f3); signoff-3; signoff-4 | open at csf_port |
-| equivalence, RTL match, LVS | proved, traced | equiv, rtl and lvs pass at both levels | narrow runs on csf_port route-7 and the top's route-13 | met |
-| power and IR drop | measured; drop at most 1.5% | top 86.5 mW at TT, 1.15% drop (static); csf_port not measured, so the top's figures leave the partitions out | narrow run on the top's route-13, a348999, and signoff-5 (eb209f3) | met at the top without the partitions; open at csf_port |
-| DRC | no violation | top passes (857 windows; 13 rule classes that stock blocks break too are not judged); csf_port passes (90 windows) | signoff-3 (top, route-8); signoff-5 read 546 of the 857 windows of route-13 with no verdict when the session ended; narrow run on csf_port route-7 | met at csf_port; the top's route-13 not judged |
+| deskew range | 4 blocks at +/-100 ppm | passes | switchover bench run deskew, 5dd5e7e | met in simulation |
+| hitless switchover, every action | into and out of AIS, OCI, LCK, LF, NOS | passes, with entry on the first boundary allowed | switchover bench runs switch and whole_sweeps entry, 5dd5e7e | met in simulation |
+| coverage | 90% of lines and branches | top 98.4% / 96.1%, csf_port 99.1% / 96.1% with the extra benches; csf_port's own bench alone 92.5% / 86.4% | bench check, 7c6b758 | met; csf_port's own bench misses the branch bar that binds at a release |
+| mutants | 26 of 30, 14 of 20 control | see runs/signoff.rst (make mutants on 5dd5e7e) | make mutants | see runs/signoff.rst |
+| gate-level runs | every run passes from random and all-ones starts | top 16 of 16 on route-13; csf_port none on a final netlist | signoff-5 (top, route-13) | open at csf_port |
+| equivalence, RTL match, LVS | proved, traced | csf_port equiv, rtl and lvs pass | signoff-6 | met at csf_port; not run on the top's route-17 |
+| power and IR drop | measured; drop at most 1.5% | top 86.5 mW at TT, 1.15% drop on route-13, without the partitions; csf_port not measured | signoff-5 | open |
+| DRC | no violation | csf_port passes (route-11); the top, see runs/signoff.rst | signoff-6 | met at csf_port |
 
 ## Using it
 
