@@ -265,10 +265,12 @@ needs no test mode of its own for scan.
 Measured figures
 ----------------
 
-Figures at SS (0.63 V, 100 C) with 5% OCV unless marked. The top's figures
-are of its route-13 (commit dbb8aa1) with csf_port's route-7 (commit
-3d88fb9), by the project's own flat checks or by the sign-off command's
-narrow runs, as recorded in ``runs/naknek_csf_route.rst`` and
+Figures at SS (0.63 V, 100 C) with 5% OCV unless marked. The final layouts
+are csf_port's route-11 and the top's route-17 (commit e2dbb89). Figures
+marked route-13 are of the top's earlier layout (commit dbb8aa1) with
+csf_port's route-7 and were not measured again on route-17. They come from
+the project's own checks or the sign-off command's narrow runs, as recorded
+in ``runs/naknek_csf_route.rst``, ``runs/outline.rst`` and
 ``runs/signoff.rst``.
 
 .. list-table::
@@ -292,19 +294,19 @@ narrow runs, as recorded in ``runs/naknek_csf_route.rst`` and
      - top route-13, flat
    * - core_clk skew in csf_port
      - 50 ps
-     - 22.0 ps (SS), 20.4 ps (FF)
-     - csf_port route-6 (README)
+     - 31.0 ps (SS), 23.5 ps (FF)
+     - csf_port route-11, own clocks check
    * - lane clock skew in csf_port
      - 80 ps
-     - at most 9.3 ps
-     - csf_port route-6 (README)
+     - at most 8.6 ps
+     - csf_port route-11, own clocks check
    * - setup, functional, SS
      - 0 ps
-     - top +46.7 ps, csf_port +61.4 ps, flat +33.3 ps
-     - top route-13 and csf_port route-7, sign-off narrow runs; flat check
+     - csf_port +44.6 ps; top +46.7 ps and flat +33.3 ps on route-13
+     - csf_port route-11, sign-off narrow run (signoff-6); top route-13
    * - hold, both modes, FF
      - 0 ps
-     - top +35.4 ps, csf_port +4.2 ps, flat +5.5 ps
+     - csf_port +0.8 ps; top +35.4 ps and flat +5.5 ps on route-13
      - as above
    * - Gray pointer buses, worst spread and delay
      - 250 ps, 900 ps
@@ -312,12 +314,13 @@ narrow runs, as recorded in ``runs/naknek_csf_route.rst`` and
      - top route-13, flat (``runs/gray_buses.rst``)
    * - die
      - about 4:1
-     - 1,252.99 x 335.62 um, 3.73:1
-     - top route-13, floorplan check (README)
+     - 1,263.74 x 319.49 um, 3.96:1
+     - top route-17, own floorplan check
    * - csf_port scan chains
      - about equal
-     - 7,720 and 7,721 flops
-     - csf_port route-5 (``runs/csf_port_route.rst``)
+     - 7,747 (three chains) and 7,746 flops; the top's chains 32 and 33
+       hold 2,226 and 2,225
+     - csf_port route-11 and top route-17, own floorplan check
    * - power at TT, top alone
      - measured
      - 86.5 mW
@@ -327,8 +330,8 @@ narrow runs, as recorded in ``runs/naknek_csf_route.rst`` and
      - 1.11% VDD, 1.15% VSS
      - top route-13, sign-off IR run
 
-The lengths of chains 32 and 33, ring_clk's insertion and the partitions'
-power and IR drop are not recorded.
+ring_clk's insertion and the partitions' power and IR drop are not
+recorded.
 
 Known weaknesses
 ----------------

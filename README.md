@@ -73,6 +73,10 @@ top holds about 39 GB for a few minutes, so the test command needs a machine
 of 48 GB with nothing large beside it. `make model` runs the two Murphi
 models (outside CI; it needs the Debian package rumur).
 
+`make handoff` collects the GDS, LEF, netlist, timing views, SPEF and SDC
+of both levels from the finished layouts, with a manifest
+(doc/integration.rst, Hand-off views).
+
 `make signoff` rebuilds both levels from a clean checkout to GDS
 (`make csf_port-finish`, then `make naknek_csf-finish`), runs the whole
 sign-off of each level one after the other, and then the project's own
@@ -99,35 +103,33 @@ commit message.
 ## Status
 
 Closed: the specification, review table, reference and Murphi models, the RTL
-of both levels at full size, the testbench (coverage above 90% of lines and
-branches at both levels from the sign-off runs alone), long bench and
-switchover bench, synthesis and equivalence of csf_port, and both levels
-placed, clock-tree built, routed with no router violation and merged to GDS.
-The top's whole sign-off run (signoff-3, route-8) reached its verdict,
-SIGNOFF FAIL: 27 checks pass, DRC and LVS among them; record failed for want
-of runs/signoff.csv (now committed), and mutants and levels are open.
-csf_port's first whole run to a verdict (signoff-4, route-6) ended SIGNOFF
-FAIL: 21 checks pass, slack, clocks, DRC and LVS among them; mutants fails,
-and gatesim, size, power and IR are open.
+of both levels at full size and frozen at 3801823 after three fixes that
+failing tests called for (slot order, entry on the first boundary, the status
+timing at a boundary), the testbench with short sign-off runs and the long runs
+as extra benches (coverage above 90% of lines and branches at both levels with
+both), the switchover bench, the pin order files, the hand-off views
+(`make handoff`, runs/handoff.rst), and both levels laid out on the committed
+flow: csf_port route-11 (57.9% of its core, 41,614 um2) and the top's route-17
+(3.96:1, 403,751 um2), both with no router violation, and with 45,203 hold
+cells over the block where the earlier repair placed 73,278
+(runs/hold_buffers.rst).
 
-The committed flow builds csf_port route-7 and the top's route-13. csf_port's
-shift constraints give every crossing's capture registers a hold allowance
-for the top's separate clock roots, which closes the shift-mode hold flat
-over both levels, and the top has an ECO stage that repairs setup and hold
-again on the extracted routes. A narrow sign-off run of csf_port route-7
-passed 18 checks, slack, clocks, DRC and LVS among them (size is open); the
-top's route-13 passed every sign-off check that was run on it (all but DRC,
-gatesim and those that need whole runs), and every own flat timing, clocks
-and Gray check. Neither layout has had a
-whole run yet. The mutant checks pass at both levels with the bench's new
-runs (top 26 of 30 and 16 of 20, csf_port 29 of 30 and 18 of 20).
+csf_port route-11 passed every layout and timing check of the sign-off in a
+narrow run (signoff-6): slack, clocks, electrical, DRC, LVS, equivalence and
+rtl among them, with setup +44.6 ps and hold +0.8 ps.
 
 Open, with their figures above, in `signoff/pending` and in
-[doc/design_review.rst](doc/design_review.rst): csf_port is about 4.8 times
-its planned size (80 tributaries were kept, runs/first_synthesis.rst gives
-why, although the sizing rule asks for 40); its gate-level runs, power and
-IR drop have no figure (the gate-level runs take hours at this size), so the
-top's power leaves the partitions out; the partition fills 55.1% of its
-core against 58%; the bench's runs take 109 s together at csf_port and 74 s at
-the top, against the 40 s meant; and a slot written into a running tributary
-highest first is not tracked (`make misses`).
+[doc/design_review.rst](doc/design_review.rst):
+
+- No whole sign-off run has been made on route-11 or route-17, so levels,
+  record, goals and the top's sign-off timing, DRC and LVS on route-17 are
+  open. The top's DRC on route-17 was started twice and ended for memory
+  beside other runs.
+- csf_port has no gate-level, power or IR figure. Its gate-level runs are now
+  short enough (runs/gate_level.rst: two runs, about 7 minutes a start with
+  eight routed copies) but were not run on route-11.
+- The flat timing, clocks and Gray checks were not run on route-17.
+- The top's mutant check rests on simulation alone: its equivalence proofs
+  need more memory than the machine's 48 GB leaves them (see runs/signoff.rst).
+- csf_port's own bench reaches 86.4% of branches, below the 90% that binds at
+  a release, where the extra benches do not count.
