@@ -718,3 +718,28 @@ sign-off runs and csf_port's two, with the long runs as [[extra_bench]].
 Coverage with both benches is 98.4% of lines and 96.1% of branches at the
 top and 99.1% and 96.1% at csf_port. By its own bench alone, which is what
 binds at a release, csf_port reaches 92.5% of lines and 86.4% of branches.
+
+The top's mutant check on the new RTL
+-------------------------------------
+
+``make mutants`` in a clean clone, with nothing else on the machine but
+small bench builds. On 5dd5e7e it caught 25 of 30 in the whole draw (bar 26)
+and 17 of 20 in control logic. Its equivalence proof and its analysis of
+differences that no output uses run as two synthesis processes side by side,
+which grew to about 21 GB each and then past the machine's 48 GB, so the
+kernel ended one of them in each of the three runs; the proof that did end
+replaced no survivor. The count therefore rests on simulation alone.
+
+Survivor 25 wrote the hunting state of a restarted tributary into another
+tributary's entry. The run slot_resync, added to the extra bench at 42cf5f1,
+catches it. On 42cf5f1 (26 minutes, largest process 42.4 GB)::
+
+   all pass 86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+   control pass 85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+
+The whole draw passes with no margin. Its survivors: 6 (port 3's near-rise
+register stuck at 0, which only a run of two whole multiframes on port 3
+reaches), 12 and 29 (a comparator bit and a reset write address that no
+output depends on, by reading the mutated netlist; the proof that would
+replace them does not end in the memory), and 15 (a clock gate's test
+enable, which only scan reaches).

@@ -52,7 +52,7 @@ in `signoff/pending`.
 | deskew range | 4 blocks at +/-100 ppm | passes | switchover bench run deskew, 5dd5e7e | met in simulation |
 | hitless switchover, every action | into and out of AIS, OCI, LCK, LF, NOS | passes, with entry on the first boundary allowed | switchover bench runs switch and whole_sweeps entry, 5dd5e7e | met in simulation |
 | coverage | 90% of lines and branches | top 98.4% / 96.1%, csf_port 99.1% / 96.1% with the extra benches; csf_port's own bench alone 92.5% / 86.4% | bench check, 7c6b758 | met; csf_port's own bench misses the branch bar that binds at a release |
-| mutants | 26 of 30, 14 of 20 control | see runs/signoff.rst (make mutants on 5dd5e7e) | make mutants | see runs/signoff.rst |
+| mutants | 26 of 30, 14 of 20 control | top 26 of 30, 17 of 20; csf_port not run on 3801823 | make mutants on 42cf5f1; runs/signoff.rst | met at the top, with no margin; open at csf_port |
 | gate-level runs | every run passes from random and all-ones starts | top 16 of 16 on route-13; csf_port none on a final netlist | signoff-5 (top, route-13) | open at csf_port |
 | equivalence, RTL match, LVS | proved, traced | csf_port equiv, rtl and lvs pass | signoff-6 | met at csf_port; not run on the top's route-17 |
 | power and IR drop | measured; drop at most 1.5% | top 86.5 mW at TT, 1.15% drop on route-13, without the partitions; csf_port not measured | signoff-5 | open |
@@ -68,9 +68,11 @@ It runs the sign-off command's lock, design, bench and coverage checks at
 both levels, the mutant check of the top, the unit benches, the model's unit
 tests, the switchover bench, csf_port from synthesis through placement with
 its floorplan and scan check, the equivalence of that netlist with the RTL,
-and the early sign-off of both levels. The mutant check's synthesis of the
-top holds about 39 GB for a few minutes, so the test command needs a machine
-of 48 GB with nothing large beside it. `make model` runs the two Murphi
+and the early sign-off of both levels. The mutant check of the top runs two
+synthesis processes of over 21 GB each side by side, so the test command
+needs a machine of 48 GB with nothing large beside it; on such a machine the
+kernel ends one of them and the check's count rests on simulation
+(runs/signoff.rst). `make model` runs the two Murphi
 models (outside CI; it needs the Debian package rumur).
 
 `make handoff` collects the GDS, LEF, netlist, timing views, SPEF and SDC
