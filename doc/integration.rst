@@ -282,16 +282,16 @@ in ``runs/naknek_csf_route.rst``, ``runs/outline.rst`` and
      - run
    * - core_clk insertion from the block pin
      - 595 ps
-     - 557.4 ps (SS), 386.9 ps (FF)
-     - top route-13, flat
+     - 564.0 ps (SS), 381.2 ps (FF)
+     - top route-17, flat
    * - core_clk skew over the block
      - 100 ps
-     - 41.4 ps (SS), 60.1 ps (FF)
-     - top route-13, flat
+     - 48.7 ps (SS), 55.9 ps (FF)
+     - top route-17, flat
    * - lane clock insertion from the block pin, worst
      - 595 ps
-     - 325.6 ps (SS)
-     - top route-13, flat
+     - 327.3 ps (SS)
+     - top route-17, flat
    * - core_clk skew in csf_port
      - 50 ps
      - 31.0 ps (SS), 23.5 ps (FF)
@@ -310,8 +310,8 @@ in ``runs/naknek_csf_route.rst``, ``runs/outline.rst`` and
      - as above
    * - Gray pointer buses, worst spread and delay
      - 250 ps, 900 ps
-     - 29.5 ps, 456.1 ps
-     - top route-13, flat (``runs/gray_buses.rst``)
+     - 56.0 ps, 480.9 ps (SS)
+     - top route-17, flat, all 64 buses (``runs/gray_buses.rst``)
    * - die
      - about 4:1
      - 1,263.74 x 319.49 um, 3.96:1

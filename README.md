@@ -43,11 +43,11 @@ in `signoff/pending`.
 | outline | about 4:1 | 1,263.74 x 319.49 um, 3.96:1 | own floorplan check, route-17 | met |
 | channels between partitions | at most 12 um | 10.08 um | own floorplan check, route-17 | met |
 | SLVT share | at most 25% | csf_port 8.1%, top 18.4% | own floorplan check, route-11 and route-17 | met |
-| core_clk skew | 50 ps in csf_port, 100 ps over the block | csf_port 31.0 ps SS, 23.5 ps FF (route-11); block 41.4 ps SS, 60.1 ps FF (route-13) | own clocks check; the flat check was not run on route-17 | met at csf_port; open over the block |
+| core_clk skew | 50 ps in csf_port, 100 ps over the block | csf_port 31.0 ps SS, 23.5 ps FF (route-11); block 48.7 ps SS, 55.9 ps FF (route-17 flat) | own clocks check, e2dbb89 | met |
 | lane clock skew in csf_port | 80 ps | at most 8.6 ps | own clocks check, route-11 | met |
-| insertion from the block pin | at most 595 ps | core_clk 568.5 ps at SS on route-15 (1,253 um wide), 557.4 ps on route-13 | own clocks check, flat; not run on route-17 | open on route-17 |
+| insertion from the block pin | at most 595 ps | core_clk 564.0 ps at SS, 381.2 ps at FF; lane clocks at most 327.3 ps | own clocks check, route-17 flat, e2dbb89 | met |
 | clock slew, skew and pulse checks of sign-off | the locked limits | csf_port passes (25 of 25) | signoff-6 | met at csf_port |
-| Gray buses | 250 ps spread, 900 ps launch to capture | route-13 flat: spread at most 29.5 ps, delay at most 456.1 ps (SS) | own gray check; runs/gray_buses.rst; not run on route-17 | open on route-17 |
+| Gray buses | 250 ps spread, 900 ps launch to capture | all 64 buses flat at both corners: spread at most 56.0 ps, delay at most 480.9 ps (SS) | own gray check, route-17, e2dbb89 | met |
 | latency, buffer read to output register | at most 10 cycles | 6 cycles on every port | own latency check, RTL of e90e583 | met in simulation |
 | deskew range | 4 blocks at +/-100 ppm | passes | switchover bench run deskew, 5dd5e7e | met in simulation |
 | hitless switchover, every action | into and out of AIS, OCI, LCK, LF, NOS | passes, with entry on the first boundary allowed | switchover bench runs switch and whole_sweeps entry, 5dd5e7e | met in simulation |
@@ -130,7 +130,8 @@ Open, with their figures above, in `signoff/pending` and in
 - csf_port has no gate-level, power or IR figure. Its gate-level runs are now
   short enough (runs/gate_level.rst: two runs, about 7 minutes a start with
   eight routed copies) but were not run on route-11.
-- The flat timing, clocks and Gray checks were not run on route-17.
+- The flat timing check was not run on route-17 (its clocks and Gray checks
+  pass).
 - The top's mutant check rests on simulation alone: its equivalence proofs
   need more memory than the machine's 48 GB leaves them (see runs/signoff.rst).
 - csf_port's own bench reaches 86.4% of branches, below the 90% that binds at
