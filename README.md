@@ -37,7 +37,7 @@ in `signoff/pending`.
 | core_clk setup, 977.1 ps, SS, 5% OCV | slack >= 0 | csf_port +44.6 ps (sign-off); top +34.48 ps (layout stage) | signoff-6 on csf_port route-11; route-17, e2dbb89 | met at csf_port; the top's sign-off timing not run on route-17 |
 | hold, FF and SS, both modes | slack >= 0 | csf_port +0.8 ps (sign-off); top +11.27 ps (layout stage) | as above | met at csf_port; the top's sign-off timing not run on route-17 |
 | csf_port size | 125,000 cells; size bar 187,500 | 129,240 cells by the sign-off count | signoff-6 | met |
-| naknek_csf size | 24,000 cells and 10 SRAMs | 15,001 cells in synthesis | route-17 synthesis | the size check not run on 3801823 |
+| naknek_csf size | 24,000 cells and 10 SRAMs | 14,983 cells by the sign-off count | narrow size check on route-17's netlist, e2dbb89 | met |
 | partition utilization | 58% | 57.9% | own floorplan check, route-11 | met |
 | die area | csf_port at most 42,100 um2, top at most 409,000 um2 | 41,614 um2 (139.104 x 299.16 um); 403,751 um2 | route-11 and route-17; runs/outline.rst | met |
 | outline | about 4:1 | 1,263.74 x 319.49 um, 3.96:1 | own floorplan check, route-17 | met |
