@@ -83,11 +83,15 @@ set read_sync [registers_named *u_read_sync*meta*]
 set_max_delay 900 -ignore_clock_latency -from $read_gray -to $read_sync
 set_false_path -hold -from $read_gray -to $read_sync
 
-# The read side's clear flag and the overflow toggle are single bits into two-stage synchronizers.
+# The read side's clear request, its echo and the overflow toggle are single bits into two-stage synchronizers.
 set clearing [registers_named *read_clearing*]
 set clear_sync [registers_named *u_clear_sync*meta*]
 set_max_delay 900 -ignore_clock_latency -from $clearing -to $clear_sync
 set_false_path -hold -from $clearing -to $clear_sync
+set echo [registers_named *clear_echo*]
+set echo_sync [registers_named *u_echo_sync*meta*]
+set_max_delay 900 -ignore_clock_latency -from $echo -to $echo_sync
+set_false_path -hold -from $echo -to $echo_sync
 set overflow [registers_named *overflow_toggle*]
 set overflow_sync [registers_named *u_overflow_sync*meta*]
 set_max_delay 900 -ignore_clock_latency -from $overflow -to $overflow_sync

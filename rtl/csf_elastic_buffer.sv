@@ -23,12 +23,14 @@ module csf_elastic_buffer (
   logic [4:0] read_count;
   logic [4:0] read_gray;
   logic       read_clearing;
+  logic       clear_echo;
 
   // crossings
   logic [4:0] read_gray_synced;
   logic       clear_synced;
   logic [4:0] write_gray_synced;
   logic       overflow_toggle_synced;
+  logic       clear_echo_synced;
 
   csf_sync #(.WIDTH(5)) u_read_sync (
     .clk (write_clk),
@@ -54,6 +56,12 @@ module csf_elastic_buffer (
     .q   (overflow_toggle_synced)
   );
 
+  csf_sync #(.WIDTH(1)) u_echo_sync (
+    .clk (read_clk),
+    .d   (clear_echo),
+    .q   (clear_echo_synced)
+  );
+
   // write pointer
   logic [4:0] read_count_synced;
   logic [4:0] write_used;
@@ -72,15 +80,33 @@ module csf_elastic_buffer (
   assign write_accept = write_rst_n && write_enable && !full;
   assign write_count_step = write_count + 5'd1;
 
+  // clear, lowest set bit first
+  logic [4:0] write_gray_cleared;
+  logic [4:0] write_count_cleared;
+
+  always_comb begin
+    write_gray_cleared[0] = 1'b0;
+    for (int index = 1; index < 5; index++) begin
+      write_gray_cleared[index] = write_gray[index] && (write_gray & ((5'd1 << index) - 5'd1)) != '0;
+    end
+    for (int index = 0; index < 5; index++) begin
+      write_count_cleared[index] = ^(write_gray_cleared >> index);
+    end
+  end
+
   // A lane reset alone holds the write pointer, so the read side drains the
   // entries it holds and then sees the buffer empty. The pointer is cleared only
-  // while the core side is in reset too, because an active read side cannot
-  // follow a jump of several bits.
+  // while the read side asks for it and goes on following it, which it does
+  // until this echo of its request has come back and gone again.
+  always_ff @(posedge write_clk) begin
+    clear_echo <= clear_synced;
+  end
+
   always_ff @(posedge write_clk) begin
     if (!write_rst_n) begin
       if (clear_synced) begin
-        write_count <= '0;
-        write_gray <= '0;
+        write_count <= write_count_cleared;
+        write_gray <= write_gray_cleared;
         overflow_toggle <= 1'b0;
       end
     end else begin
@@ -129,7 +155,6 @@ module csf_elastic_buffer (
   logic [4:0]       level_step;
   logic [DEPTH-1:0] read_select;
   logic [DEPTH-1:0] select_step;
-  logic [DEPTH-1:0] select_synced;
   logic [DEPTH-1:0] marker_flags;
   logic             marker_stay;
   logic             marker_step;
@@ -145,7 +170,6 @@ module csf_elastic_buffer (
   always_comb begin
     for (int index = 0; index < DEPTH; index++) begin
       marker_flags[index] = entry_word[index][64];
-      select_synced[index] = write_count_synced[3:0] == 4'(index);
     end
   end
 
@@ -170,15 +194,86 @@ module csf_elastic_buffer (
   assign marker_stay = |(marker_flags & read_select);
   assign marker_step = |(marker_flags & select_step);
 
-  // In reset the read side follows the synchronized write pointer, one Gray step
-  // at a time, so the write side keeps seeing a valid pointer.
+  // following the write pointer
+  logic [4:0]       read_count_held;
+  logic [4:0]       read_distance;
+  logic [4:0]       follow_count_step;
+  logic [4:0]       follow_gray_step;
+  logic [4:0]       follow_gray_match;
+  logic [4:0]       follow_gray;
+  logic [4:0]       follow_count;
+  logic [DEPTH-1:0] follow_select;
+  logic             caught_up;
+  logic             near;
+  logic [3:0]       quiet;
+  logic             following;
+
+  always_comb begin
+    for (int index = 0; index < 5; index++) begin
+      read_count_held[index] = ^(read_gray >> index);
+    end
+  end
+
+  assign read_distance = write_count_synced - read_count_held;
+  assign caught_up = read_gray == write_gray_synced;
+  assign near = read_distance < 5'd4;
+  assign follow_count_step = read_count_held + 5'd1;
+  assign follow_gray_step = follow_count_step ^ {1'b0, follow_count_step[4:1]};
+
+  always_comb begin
+    for (int index = 0; index < 5; index++) begin
+      follow_gray_match[index] = ((read_gray ^ write_gray_synced) & ((5'd1 << index) - 5'd1)) == '0
+                                 ? write_gray_synced[index] : read_gray[index];
+    end
+  end
+
+  // The pointer steps one count a cycle toward a level that the buffer can
+  // hold, which drains it without reading. One found ahead of the write
+  // pointer, after a clear or from an unknown start, takes the write pointer's
+  // bits one an edge, lowest first.
+  always_comb begin
+    if (caught_up) begin
+      follow_gray = read_gray;
+    end else if (read_distance <= 5'd16) begin
+      follow_gray = follow_gray_step;
+    end else begin
+      follow_gray = follow_gray_match;
+    end
+    for (int index = 0; index < 5; index++) begin
+      follow_count[index] = ^(follow_gray >> index);
+    end
+    for (int index = 0; index < DEPTH; index++) begin
+      follow_select[index] = follow_count[3:0] == 4'(index);
+    end
+  end
+
+  // The read side asks for a clear from its reset on, and reads only once the
+  // echo has come and gone and it has kept near the write pointer for 15
+  // cycles, so no clear can land while it reads.
   always_ff @(posedge read_clk) begin
     if (!read_rst_n) begin
-      read_count <= write_count_synced;
-      read_gray <= write_gray_synced;
-      read_select <= select_synced;
-      level <= '0;
       read_clearing <= 1'b1;
+      quiet <= '0;
+      following <= 1'b1;
+    end else begin
+      read_clearing <= read_clearing && !clear_echo_synced;
+      if (read_clearing || clear_echo_synced || !near) begin
+        quiet <= '0;
+      end else if (quiet != 4'd15) begin
+        quiet <= quiet + 4'd1;
+      end
+      if (quiet == 4'd15 && caught_up) begin
+        following <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge read_clk) begin
+    if (!read_rst_n || following) begin
+      read_count <= follow_count;
+      read_gray <= follow_gray;
+      read_select <= follow_select;
+      level <= '0;
       underflow <= 1'b0;
     end else begin
       if (advance) begin
@@ -189,7 +284,6 @@ module csf_elastic_buffer (
       end else begin
         level <= level_stay;
       end
-      read_clearing <= 1'b0;
       underflow <= read_enable && level == '0;
     end
   end
@@ -222,7 +316,7 @@ module csf_elastic_buffer (
   end
 
   always_ff @(posedge read_clk) begin
-    if (!read_rst_n) begin
+    if (!read_rst_n || following) begin
       overflow <= 1'b0;
     end else begin
       overflow <= overflow_toggle_synced ^ overflow_toggle_seen;

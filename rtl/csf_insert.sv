@@ -81,7 +81,7 @@ module csf_insert (
     if (mfas == 8'd0) begin
       psi = (action == ACTION_FAULT) ? 8'h07 : 8'h05;
     end else if (mfas == 8'd2) begin
-      psi = 8'h02;
+      psi = 8'h80;
     end else begin
       psi = 8'h00;
     end

@@ -599,7 +599,7 @@ module csf_trib_tracker #(
       mfas_hit[lane] = d_ok && d_live[lane] && d_used[lane] && d_data_in[lane]
                        && lane_action[3*lane +: 3] == 3'd0 && d_position_in[14*lane +: 14] == 14'd6;
       stat_hit[lane] = d_ok && d_live[lane] && d_used[lane] && d_data_in[lane]
-                       && d_position_in[14*lane +: 14] == 14'd3826;
+                       && d_position_in[14*lane +: 14] == 14'd7659;
     end
   end
 

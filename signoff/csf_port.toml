@@ -79,8 +79,8 @@ reason = "Gray pointers of the elastic buffers, one bit changes a step"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*read_clearing*", "*overflow_toggle*", "*u_rx*locked*"]
-reason = "elastic buffer clear flag and overflow toggle, and each lane's lock flag, single bits"
+from = ["*read_clearing*", "*clear_echo*", "*overflow_toggle*", "*u_rx*locked*"]
+reason = "elastic buffer clear request, its echo and the overflow toggle, and each lane's lock flag, single bits"
 
 [[crossing]]
 scheme = "qualified"
