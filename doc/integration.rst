@@ -152,10 +152,11 @@ After a scan session every reset must be asserted again, since the registers
 then hold scan data.
 
 At power-up every reset is asserted while the clocks run, since the
-synchronizers sample them, and released in any order. A ring transaction may
-start five ring cycles after ring_rst_n rises (a header sent earlier meets
-the nodes in reset and is lost). After a core reset the engine clears its SRAMs for 128 cycles, and state and phase words
-answer error until register 0x0800 of the top reads 1. What each reset does
+synchronizers sample them, and released in any order. A ring header sampled
+at the first four rising edges of ring_clk after ring_rst_n rises meets the
+nodes in reset and is lost, and one sampled at the fifth is served. After a
+core reset the engine clears its SRAMs for 128 cycles, and state and phase
+words answer error until register 0x0800 of the top reads 1. What each reset does
 at the ports is tabled in ``interface.rst`` (Resets at the ports).
 
 Register ring

@@ -36,8 +36,8 @@ naknek_csf ports
      - in
      - 66
      - p<P>_lane<L>_clk
-     - one 64B/66B block a cycle, sync header in [65:64], payload byte 0 in
-       [7:0]
+     - one 64B/66B block a cycle, sync header in [65:64] read as a two-bit
+       value (2'b01 data, 2'b10 control), payload byte 0 in [7:0]
    * - p<P>_tx_data
      - out
      - 128
@@ -240,8 +240,8 @@ Each lane carries one block per lane_clk cycle. The block format, the
 striping, the markers and the lock rule are in the plan (Fabric lanes). A
 lane's blocks are ignored while its synchronized reset is low, which ends at
 the second rising edge of its lane_clk after the rise of p<P>_lane<L>_rst_n.
-Block lock then counts valid headers from the first block that the receiver
-samples, so the lane is locked after exactly 64 blocks of clean input. The
+The block on the pins at that edge is the first that block lock counts, so
+the lane is locked after exactly 64 blocks of clean input. The
 four lanes of a port may be skewed by up to four blocks (9.4 ns) and run
 +/-100 ppm apart.
 
@@ -318,9 +318,12 @@ SRAM words by the clear that follows it. A ring reset keeps them all.
      - tributary t: [13:0] incoming Cm in force, [16:14] STAT, [17] LO in
        frame, [20:18] action in force
 
-An alarm event and a write that clears the same bit in the same cycle leave
-the bit set. The tributary register is sampled within four core cycles of the
-core side taking the request.
+Each alarm bit is set by its event (for [9], the loss of the HO frame) and
+stays clear after a clear while its condition lasts. A lane reset sets that
+lane's lock-lost bit and [9], and no elastic-buffer bit. An alarm event and a
+write that clears the same bit in the same cycle leave the bit set. The
+tributary register is sampled within four core cycles of the core side taking
+the request.
 
 .. list-table:: naknek_csf registers (hop count 4)
    :header-rows: 1
@@ -397,7 +400,8 @@ word answers error, a read with data 0, and 0x0800 reads 0.
      - LO MFAS at its landing boundary
    * - 36
      - the record is current (its landing count is the port's multiframe
-       count or the next)
+       count or the next); a stale record has this bit cleared and keeps its
+       other fields
    * - 40:37
      - landing multiframe count
    * - 43:41
@@ -436,8 +440,8 @@ domain alone). At the ports:
      - ring_out words are 0; a transaction in flight is lost, and a write in
        it may or may not have been done
      - the nodes leave reset at the fourth rising edge of ring_clk; a header
-       at ring_in in the first three ring cycles after the rise is lost, one
-       in the fourth is served
+       sampled at the first four rising edges of ring_clk after the rise is
+       lost, one sampled at the fifth is served
    * - p<P>_lane<L>_rst_n
      - the lane's blocks are ignored, and the port loses the HO frame and
        keeps its output cadence with ODUk-AIS on every tributary
@@ -447,9 +451,9 @@ domain alone). At the ports:
      - as above
      - the first cycle after the rise (synchronous inputs)
 
-A ring controller therefore starts its first transaction at least five ring
-cycles after ring_rst_n rises, and ignores ring_out around its own ring
-reset, since a reset cuts an answer short.
+A ring controller therefore presents its first header for the fifth rising
+edge of ring_clk after ring_rst_n rises or later, and ignores ring_out around
+its own ring reset, since a reset cuts an answer short.
 
 Where requests meet
 -------------------

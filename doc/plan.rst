@@ -105,7 +105,7 @@ Ring reset
    (slot map, SRAM contents, alarms) is kept.
 
 Lane reset
-   Clears the lane receiver and the write side of that lane's elastic buffer.
+   Clears the lane receiver and stops the writes to that lane's elastic buffer.
    The read side sees the buffer empty, the deskew drops alignment, the HO
    frame is lost and the port flywheels (see `HO frame lost`_). When the lane
    leaves reset it locks, the deskew realigns on the next common marker, and
@@ -124,9 +124,9 @@ Fabric lanes
 ------------
 
 Each lane carries 64B/66B blocks, one block per lane_clk cycle, already
-block-aligned by the SerDes. lane<L>_data[65:64] is the sync header and
-lane<L>_data[63:0] the payload, bit 0 first on the line and byte 0 in bits
-[7:0].
+block-aligned by the SerDes. lane<L>_data[65:64] is the sync header, read as
+the two-bit value [65:64] (2'b01 data, 2'b10 control), and lane<L>_data[63:0]
+the payload, bit 0 first on the line and byte 0 in bits [7:0].
 
 .. list-table:: Block kinds
    :header-rows: 1
@@ -194,11 +194,22 @@ and overflow drop alignment without a deskew error; deskew_error marks only a
 marker at some heads and data at others while aligned.
 
 A lane reset holds the write pointer, so the core side drains what is held
-and then sees the buffer empty. During a core reset the read pointer follows
-the synchronized write pointer, so nothing overflows. The write pointer is
-cleared only while the core side is also in reset. The depth
-covers four blocks of skew, a marker and a run of idles on each side, and the
-read cadence (256 bits every 2.5 cycles on average).
+and then sees the buffer empty. During a core reset the read side drains the
+buffer without reading. Its pointer steps one count a cycle toward the
+synchronized write pointer, so every pointer that crosses changes one bit an
+edge and nothing overflows. The write pointer is cleared only while its lane
+is in reset and the read side asks for it, and the clear takes the Gray
+pointer to zero one bit an edge, lowest set bit first. The read side asks
+from the start of its reset and goes on following until the write side has
+echoed the request back through its own synchronizer and then dropped the
+echo. It starts reading only once its pointer has stayed within three entries
+of the write pointer for 15 core cycles and equals it. A clear therefore
+never lands on a read side that is reading, whatever the order and length of
+the resets. A read pointer found ahead of the write pointer (after a clear,
+or from an unknown start) moves to it one bit an edge, lowest bit first.
+
+The depth covers four blocks of skew, a marker and a run of idles on each
+side, and the read cadence (256 bits every 2.5 cycles on average).
 
 The read side counts the buffer's level: up when the synchronized Gray write
 pointer changes, down on a read. The count is exact because lane_clk's period
@@ -246,6 +257,7 @@ tributary's justification control is carried in the overhead of its
 highest-numbered slot. The MSI byte of a slot is {used, tributary[6:0]}.
 
 The frame tracker searches FAS at all 16 byte offsets of the 128-bit stream.
+All six FAS bytes must match, in the search and in frame.
 Two FAS at the same offset one frame apart declare in-frame; five missing FAS
 in a row declare out-of-frame. In frame, the stream is rotated so that the
 FAS starts in byte lane 0 of word 0, and a flywheel keeps the row, word,
@@ -278,9 +290,11 @@ expects other data words for one multiframe; a core reset or a lost HO frame
 is not hitless. After a core reset the first output word is a generated FAS
 word.
 
-When the HO frame is found again at a new phase, the words in flight go out
-as lost, every LO position restarts at 0, and every tributary's LO frame is
-searched again.
+When the HO frame is found at a new phase, the first find after a core reset
+included, the words in flight go out as generated words, the declaring FAS
+word among them. The output then continues with word 3 or 4 of the declaring
+frame without tx_frame, and tx_frame next marks the following FAS. Every LO
+position restarts at 0, and every tributary's LO frame is searched again.
 
 Tributaries and GMP
 -------------------
@@ -336,10 +350,18 @@ others. After a core reset every tributary's position, MFAS and Cm values are
 0. They are latched only at boundaries, so a tributary in traffic has output
 Cm 0 until the first boundary after the frame is found. A found LO FAS sets
 the position to 6 and counts as the first of the two that declare the LO
-frame. The LO MFAS is taken at position 6 and steps at the wrap. The LO frame of a tributary is searched by a few hunters that
-the tributaries share, so after the HO frame is found every tributary's LO
-frame is found within about 2 ms with 80 tributaries hunting at once. The STAT field (row 1, column 3, bits 2 to 0 of the PM byte) is kept for
-status.
+frame. The LO MFAS is taken at position 6 and steps at the wrap.
+
+Each port has four LO FAS hunters. Hunter h takes the tributaries t with
+t mod 4 = h one at a time, each until its FAS is found or for at most 2^18
+cycles (about 256 us). After the HO frame is found, every tributary's LO
+frame is found within about 2 ms with 80 tributaries hunting at once. The
+2 ms holds for tributaries that carry their LO FAS, and each one without it
+delays the others of its hunter by up to 256 us a turn.
+
+The STAT field is kept for status. It is bits 6 to 8 of the third PM byte
+(ITU-T G.709, ODU path monitoring overhead), bits 2 to 0 as this document
+numbers a byte, at LO row 2, column 12 (position 2 x 3,824 + 11 = 7,659).
 
 Replacement signals
 -------------------
@@ -347,7 +369,8 @@ Replacement signals
 While a tributary has an action, csf_insert replaces every byte of its slots.
 Data bytes take the replacement byte of the LO position p (row p / 3,824,
 column p mod 3,824 + 1) and the replacement MFAS, stuff bytes take zero, and
-the JC bytes take the inserted JC.
+the JC bytes in the overhead of its highest slot take the inserted JC. The
+slot overhead of its other slots passes unchanged.
 
 .. list-table:: Replacement byte at LO row 0 to 3, column 1 to 3,824
    :header-rows: 1
@@ -372,7 +395,7 @@ the JC bytes take the inserted JC.
      - 0x00
    * - row 3, column 15 (PSI)
      - pattern
-     - PSI[0] = client payload type, PSI[2] = 0x02 (CSF), else 0
+     - PSI[0] = client payload type, PSI[2] = 0x80 (CSF), else 0
    * - row 3, column 16
      - pattern
      - 0x00
@@ -386,7 +409,8 @@ repeats 0xBC 0x55 0xBF 0x45 (period 4). The client pattern is aligned to the
 OPU payload of each row, so its phase follows from the LO position, and the
 phase word needs only the position and MFAS. The replacement MFAS steps when
 the position wraps from 15,295 to 0. The client payload type is 0x07 for a
-local-fault tributary and 0x05 for a NOS tributary.
+local-fault tributary and 0x05 for a NOS tributary. CSF is bit 1 of PSI[2],
+its most significant bit (ITU-T G.709, OPU client signal fail).
 
 Consequent-action engine
 ------------------------
@@ -406,6 +430,9 @@ local fault for an Ethernet client and NOS for a Fibre Channel client. Fail
 is the status fail bit (HO frame lost, or loss of the LO frame). It is
 integrated when seen on 3 sweep visits in a row and cleared after 8 clean
 sweep visits in a row. A revisit leaves the counts unchanged. A channel whose enable bit is clear has no action.
+Fail integration runs on every channel, enabled or not, so a channel enabled
+while its fail is integrated starts entering its failure action at its next
+visit.
 
 Updates and landing
 ~~~~~~~~~~~~~~~~~~~
@@ -465,8 +492,8 @@ restart after a change of its slots), so that the position and MFAS latched
 at the boundary are real. After a port
 starts, the first landing therefore comes one multiframe later, at the
 latched position. The
-fraction accumulator steps on every update sent and is not wound back when
-the update is dropped.
+fraction accumulator steps on each update sent whose Cm its carry chooses,
+and is not wound back when the update is dropped.
 
 The engine sends at most one update per tributary per multiframe. An update
 that enters or leaves an action is sent only after status_next_seen, since
@@ -477,8 +504,9 @@ an action, and the partition's own ODUk-AIS covers the tributary. After a
 dropped update the engine takes the base Cm from status_cm_out and sends
 again for a later boundary. The phase word keeps the last update (Cm,
 position, MFAS, landing count, action, pass-through flag); a record whose
-landing count is neither the current nor the next multiframe is stale and is
-cleared, so the 4-bit count cannot match an old record.
+landing count is neither the current nor the next multiframe is stale. A
+stale record has its current bit [36] cleared and keeps its other fields, so
+the 4-bit count cannot match an old record.
 
 Revisits
 ~~~~~~~~
@@ -512,10 +540,13 @@ would overlap in the read-modify-write pipeline.
 The last revisit takes its status just before the NEAR_CYCLES window, so a
 held channel gets its update whenever its JC arrives more than n + 12 cycles
 before that window. Every waiting channel is held, however many share a
-port, so a multiframe that is a whole number of sweeps leaves none of them
-out. At the default sizes only the tributary with its JC in the last frame
-can need a revisit. Until a port has passed its first boundary after reset
-and status_near has risen once, there are no revisits.
+port, so a multiframe that is a whole number of sweeps leaves out none whose
+JC comes in time. At the default sizes only the tributary with its JC in the
+last frame can need a revisit. With ROW_WORDS 24 the JC of the last frame
+arrives inside the NEAR_CYCLES window, so a tributary whose highest slot
+index is MULTIFRAME - 1 gets no update and takes no action. Until a port has passed
+its first boundary after reset and status_near has risen once, there are no
+revisits.
 
 Pipeline
 ~~~~~~~~
