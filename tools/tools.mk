@@ -38,7 +38,8 @@ synthesize = mkdir -p $(2) && \
 pin_view = $(GATESYN) ports --top $(1) -o $(2).json $(call design_files,$(1)) > $(2).log 2>&1 && \
   python3 tools/box_liberty.py $(2).json $(1) > $(2)
 
-# equivalence of a synthesized LEVEL with its RTL, run in the real folder OUT, scan outputs left out
+# equivalence of a netlist of LEVEL, synthesized or placed, with its RTL, run in the real folder OUT, scan outputs
+# and taps left out
 # $(call prove,LEVEL,NETLIST,STAGES,OUT,CLOCKS)
 empty :=
 space := $(empty) $(empty)
