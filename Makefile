@@ -18,7 +18,8 @@ help:
 	@echo "make test        what CI runs: lock, design and bench sign-off of both levels, mutants,"
 	@echo "                 the unit benches, the model's tests, the switchover bench, csf_port"
 	@echo "                 through global placement with its floorplan and scan check, the"
-	@echo "                 equivalence of that netlist with the RTL, and the early sign-off"
+	@echo "                 equivalence of its placed and stitched netlist with the RTL, and the"
+	@echo "                 early sign-off"
 	@echo "make model       the Murphi models (outside CI)"
 	@echo "make synth       both levels' netlists"
 	@echo "make csf_port    csf_port through placement, check and picture (also naknek_csf)"
@@ -29,7 +30,7 @@ help:
 	@echo "make handoff     GDS, LEF, timing views, netlist, SPEF and SDC of both levels with a"
 	@echo "                 manifest, in build/handoff from the finished layouts"
 
-test: bench-checks mutants unit model-unit switchover ci equivalence-csf_port sign-early
+test: bench-checks mutants unit model-unit switchover ci equivalence-csf_port-placed sign-early
 
 # the sign-off command's own checks, one out folder a level
 bench-checks:

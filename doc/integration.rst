@@ -188,10 +188,17 @@ the stitched netlists, since a chain may shift its bits out inverted.
 
 To shift, the functional clocks are held low and scan_mode is set to 1,
 which selects scan_clk at all 34 roots, holds the synchronized resets
-inactive and blocks the SRAMs' read and write enables. With scan_en at 1,
-scan_in is applied and scan_out sampled on the falling edge of scan_clk at
-100 MHz, half a period from the rising edge that shifts. scan_mode is static
-and changes only with the clocks stopped.
+inactive and blocks the SRAMs' read and write enables. scan_clk runs at
+100 MHz, and with scan_en at 1 every chain shifts on its rising edge. The
+tester's timing is that of the shift-mode budgets under `Port budgets`_,
+which count from the rising edge at the mean register arrival, that is, the
+block's insertion delay after the edge at the scan_clk pin. scan_in and
+scan_en may change from 0 ps to 4,000 ps after a rising edge, and each value
+is then held until the next rising edge, which shifts it in. scan_out is
+valid 4,000 ps before the next rising edge and holds until that edge, where
+the tester samples it with 4,000 ps of setup and no hold time. The other
+inputs and outputs have the same budgets. scan_mode is static and changes
+only with the clocks stopped.
 
 The shift-mode constraints (``constraints/naknek_csf_shift.sdc``) create
 scan_clk at 10 ns with 30 ps setup and 8 ps hold uncertainty, set scan_mode

@@ -39,7 +39,7 @@ route_FILES = flow/route.tcl flow/figures.tcl $(wildcard flow/$(1)/route.tcl flo
 eco_FILES = flow/eco.tcl flow/figures.tcl $(wildcard flow/$(1)/route.tcl flow/$(1)/budgets.tcl)
 finish_FILES = flow/finish.tcl flow/figures.tcl $(wildcard flow/$(1)/finish.tcl)
 
-.PHONY: FORCE ci csf_port-views $(FLOW_LEVELS) $(foreach level,$(FLOW_LEVELS),$(level)-check $(level)-check-faults $(level)-image \
+.PHONY: FORCE ci equivalence-csf_port-placed csf_port-views $(FLOW_LEVELS) $(foreach level,$(FLOW_LEVELS),$(level)-check $(level)-check-faults $(level)-image \
   $(level)-gds $(addprefix $(level)-,$(STAGES)))
 
 # A stage reruns only when the hash of what it reads changes, so an unchanged
@@ -133,6 +133,13 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call finish_rules,$(level))))
 
 # CI: the main partition from synthesis through placement with timing repair, stitching and its floorplan check
 ci: csf_port-check
+
+# the last netlist of the CI flow, placed and stitched, against the RTL
+$(BUILD)/csf_port/stitch/csf_port.v: $(BUILD)/csf_port/stitch/csf_port.def ;
+
+equivalence-csf_port-placed: $(BUILD)/csf_port/stitch/csf_port.v
+	@echo "equivalence: csf_port placed"
+	@$(call prove,csf_port,$<,$(PORT_SYNTH)/stages,$(BUILD)/csf_port/equivalence-placed,$(PORT_CLOCKS))
 
 # floorplan and scan targets held against the placed design
 define level_rules
