@@ -655,8 +655,8 @@ The top has no register on the lane data and counts them from the lane clock
 at the partition's pin, while the partition's SDC counts them from its lane
 registers, about 240 ps (SS) further down its own tree. The partition's layout
 therefore also holds each lane's data against the clock at its pin, and pads
-the inputs by that tree's delay. The same holds at the top for ring_in_*,
-which the top's layout holds against u_port0's ring_clk pin.
+the inputs by that tree's delay. At the top, ring_in_* reach only u_port0, and
+the top's SDC counts them from the clock at u_port0's ring_clk pin.
 
 .. list-table:: csf_port port budgets
    :header-rows: 1
