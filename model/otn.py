@@ -4,6 +4,10 @@ from fractions import Fraction
 FAS = bytes([0xF6, 0xF6, 0xF6, 0x28, 0x28, 0x28])
 LO_COLUMNS = 3824
 LO_FRAME_BYTES = 4 * LO_COLUMNS
+# LO overhead by LO position: the PM byte that holds STAT in bits 2 to 0 (row 3,
+# column 12 counted from 1), and the PM & TCM byte (row 2, column 3)
+PM_STAT_POSITION = 2 * LO_COLUMNS + 11
+PM_TCM_POSITION = LO_COLUMNS + 2
 SLOTS = 80
 MF_COUNT_MODULUS = 16
 
@@ -21,6 +25,8 @@ CLIENT_PATTERN = {
     NOS: bytes([0xBC, 0x55, 0xBF, 0x45]),
 }
 CLIENT_PAYLOAD_TYPE = {LOCAL_FAULT: 0x07, NOS: 0x05}
+# PSI[2] of a client replacement: CSF is bit 1 of the byte, its most significant
+CLIENT_SIGNAL_FAIL = 0x80
 HO_PAYLOAD_TYPE = 0x21
 
 # tributary type in the state word
@@ -160,7 +166,7 @@ def replacement_byte(action, position, mfas):
             if mfas % 256 == 0:
                 return CLIENT_PAYLOAD_TYPE[action]
             if mfas % 256 == 2:
-                return 0x02
+                return CLIENT_SIGNAL_FAIL
         return 0x00
     pattern = CLIENT_PATTERN[action]
     return pattern[(3808 * row + column - 17) % len(pattern)]

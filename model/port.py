@@ -1,11 +1,10 @@
 from dataclasses import dataclass
 
-from model.otn import (FAS, HO_PAYLOAD_TYPE, JC_PLACE, LO_COLUMNS, LO_FRAME_BYTES,
-                       MF_COUNT_MODULUS, NONE, ODU_AIS, SLOTS, Geometry, gmp_is_data,
+from model.otn import (FAS, HO_PAYLOAD_TYPE, JC_PLACE, LO_FRAME_BYTES, MF_COUNT_MODULUS,
+                       NONE, ODU_AIS, PM_STAT_POSITION, SLOTS, Geometry, gmp_is_data,
                        jc_decode, jc_encode, replacement_byte, slot_index)
 
 JC_AT = {place: number for number, place in JC_PLACE.items()}
-STAT_POSITION = LO_COLUMNS + 2
 IN_FRAME_AFTER = 2
 OUT_OF_FRAME_AFTER = 5
 
@@ -93,7 +92,7 @@ class Tributary:
             self.fas_match = True
         elif position == 6:
             self.in_mfas = value
-        elif position == STAT_POSITION:
+        elif position == PM_STAT_POSITION:
             self.stat = value & 7
 
         self.window = self.window[1:] + bytes([value])

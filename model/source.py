@@ -2,7 +2,8 @@ import random
 from dataclasses import dataclass, field
 
 from model.otn import (FAS, HO_PAYLOAD_TYPE, JC_PLACE, LO_COLUMNS, LO_FRAME_BYTES,
-                       SLOTS, Geometry, gmp_is_data, jc_encode)
+                       PM_STAT_POSITION, PM_TCM_POSITION, SLOTS, Geometry, gmp_is_data,
+                       jc_encode)
 
 AVOID = (0xF6, 0x28)
 
@@ -10,10 +11,12 @@ AVOID = (0xF6, 0x28)
 class LoSource:
     """An LO ODUk frame stream with FAS, MFAS, STAT and a counting payload."""
 
-    def __init__(self, position=0, mfas=0, stat=1, payload_type=0x03):
+    def __init__(self, position=0, mfas=0, stat=1, payload_type=0x03, pm_tcm=None):
         self.position = position
         self.mfas = mfas
         self.stat = stat
+        # unless given, the PM & TCM byte differs from STAT in each of bits 2 to 0
+        self.pm_tcm = stat ^ 0x07 if pm_tcm is None else pm_tcm
         self.payload_type = payload_type
         self.count = 0
 
@@ -24,9 +27,11 @@ class LoSource:
             return FAS[column - 1]
         if row == 0 and column == 7:
             return self.mfas
+        if position == PM_STAT_POSITION:
+            return self.stat
+        if position == PM_TCM_POSITION:
+            return self.pm_tcm
         if column <= 16:
-            if row == 1 and column == 3:
-                return self.stat
             if row == 3 and column == 15 and self.mfas == 0:
                 return self.payload_type
             return 0x00

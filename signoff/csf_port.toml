@@ -21,7 +21,7 @@ files = ["rtl/csf_clock_mux.sv", "rtl/csf_pipe.sv", "rtl/csf_sram_128x64.sv", "r
          "rtl/csf_engine_phase.sv", "rtl/csf_engine.sv", "rtl/naknek_csf.sv", "tb/csf_bench_pkg.sv", "tb/naknek_csf_tb.sv"]
 plusargs = ["+test=workload", "+test=ring_core", "+test=model +case=slots", "+test=short_multiframes",
             "+test=lo_frames", "+test=lane_faults", "+test=tributary_state", "+test=slot_actions", "+test=slot_order",
-            "+test=reset_ends"]
+            "+test=reset_ends", "+test=client_psi", "+test=reset_overlap"]
 
 [[mode]]
 name = "func"

@@ -16,7 +16,7 @@ gds = "build/naknek_csf/finish/naknek_csf.gds"
 top = "naknek_csf_tb"
 files = ["tb/csf_bench_pkg.sv", "tb/naknek_csf_tb.sv"]
 plusargs = ["+test=ring_core", "+test=short_multiframes", "+test=lo_frames", "+test=lane_faults", "+test=short_updates",
-            "+test=slot_resync"]
+            "+test=slot_resync", "+test=client_psi", "+test=reset_overlap"]
 
 [[mode]]
 name = "func"

@@ -124,10 +124,19 @@
   // output checks
   int core_reset_cycles;
   bit checking;
+  // The partitions' outputs stop some cycles after core_rst_n falls, so after
+  // a reset of four or five cycles they stop only once it has risen again.
+  // The checkers are fed again from the first run of two idle cycles after
+  // the fall, which the output cadence never has.
+  bit outputs_stopped;
+  int idle_run;
 
   always @(posedge core_clk) begin
+    idle_run = (tx_valid[0] === 1'b1) ? 0 : idle_run + 1;
+    if (idle_run >= 2) outputs_stopped = 1;
     if (!core_rst_n) begin
       if (core_reset_cycles == 0) begin
+        outputs_stopped = idle_run >= 2;
         for (int p = 0; p < PORTS; p++) begin
           if (checkers[p] != null) begin
             checkers[p].restart();
@@ -153,7 +162,7 @@
         end
       end
       for (int p = 0; p < PORTS; p++) begin
-        if (checkers[p] != null) checkers[p].cycle(tx_valid[p] === 1'b1, tx_frame[p] === 1'b1, tx_data[p]);
+        if (checkers[p] != null && outputs_stopped) checkers[p].cycle(tx_valid[p] === 1'b1, tx_frame[p] === 1'b1, tx_data[p]);
       end
     end
   end
@@ -452,10 +461,10 @@
     $finish;
   endtask
 
-  // watchdog
+  // watchdog, whose limit a run may move on while it runs
   initial begin
     if (!$value$plusargs("limit_us=%f", time_limit)) time_limit = WATCHDOG_US;
-    #(time_limit * 1000.0);
+    while ($realtime < time_limit * 1000.0) #(time_limit * 1000.0 - $realtime);
     $display("BENCH FAIL: watchdog at %0.1f us", time_limit);
     $finish;
   end
@@ -465,6 +474,8 @@
     bench_errors = 0;
     checking = 0;
     core_reset_cycles = 0;
+    outputs_stopped = 0;
+    idle_run = 0;
     ring_abort = 0;
     wait_for_clear = 1;
     case_active = 0;

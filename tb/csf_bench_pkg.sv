@@ -5,6 +5,14 @@ package csf_bench_pkg;
   localparam int LO_FRAME_BYTES = 15296;
   localparam int LO_ROW_BYTES = 3824;
   localparam int SLOTS = 80;
+  // LO positions of the PSI byte (row 3, column 15 counted from 1), of the PM
+  // byte whose bits 2 to 0 are STAT (row 3, column 12) and of the PM & TCM
+  // byte (row 2, column 3)
+  localparam int PSI_POSITION = 3 * LO_ROW_BYTES + 14;
+  localparam int PM_STAT_POSITION = 2 * LO_ROW_BYTES + 11;
+  localparam int PM_TCM_POSITION = LO_ROW_BYTES + 2;
+  // PSI[2] of a client replacement: CSF is bit 1 of the byte, its most significant
+  localparam bit [7:0] CLIENT_SIGNAL_FAIL = 8'h80;
 
   localparam int MODE_TRAFFIC = 0;
   localparam int MODE_AIS = 1;
@@ -65,7 +73,7 @@ package csf_bench_pkg;
     if (column <= 16) begin
       if (row == 3 && column == 15) begin
         if (mfas % 256 == 0) return (mode == MODE_LOCAL_FAULT) ? 8'h07 : 8'h05;
-        if (mfas % 256 == 2) return 8'h02;
+        if (mfas % 256 == 2) return CLIENT_SIGNAL_FAIL;
       end
       return 8'h00;
     end
@@ -143,7 +151,9 @@ package csf_bench_pkg;
     return 0;
   endfunction
 
-  // content of an incoming LO frame: FAS, MFAS, STAT and a counting payload
+  // Content of an incoming LO frame: FAS, MFAS, STAT and a counting payload.
+  // The PM & TCM byte differs from STAT in each of bits 2 to 0, so that a
+  // STAT read from it shows.
   function automatic byte unsigned lo_byte(int index, int at, int frame_number, int broken_from, int broken_until, int stat);
     int row;
     int column;
@@ -154,7 +164,8 @@ package csf_bench_pkg;
       return (column <= 3) ? 8'hF6 : 8'h28;
     end
     if (row == 0 && column == 7) return 8'(frame_number);
-    if (row == 1 && column == 3) return 8'(stat);
+    if (at == PM_STAT_POSITION) return 8'(stat);
+    if (at == PM_TCM_POSITION) return 8'(stat ^ 7);
     return 8'(at + 3 * frame_number + 29 * index + 1);
   endfunction
 
@@ -697,6 +708,9 @@ package csf_bench_pkg;
     int log_mode[$];
     int log_cm[$];
     int lost_mode_seen[SLOTS];
+    // PSI[2] bytes of a client replacement compared while it was the only
+    // signal expected
+    int csf_checked[SLOTS];
     // multiframes after a release in which the output Cm and the incoming Cm differed
     int unequal_after_release[SLOTS];
     // a replacement whose LO phase the bench cannot know (an input without LO
@@ -731,6 +745,7 @@ package csf_bench_pkg;
       quiet_after = 20;
       foreach (slot_owner[slot]) slot_owner[slot] = -1;
       foreach (allowed[t]) allowed[t] = 0;
+      foreach (csf_checked[t]) csf_checked[t] = 0;
       allow_lost = 1;
       allow_mixed = 1;
       allow_normal = 1;
@@ -985,6 +1000,11 @@ package csf_bench_pkg;
             end
             else if (data_word) expected = replacement_byte(m, position[owner], lo_mfas[owner]);
             else expected = 0;
+            if (data_word && m >= MODE_LOCAL_FAULT && set == (1 << m) && position[owner] == PSI_POSITION && lo_mfas[owner] % 256 == 2) begin
+              csf_checked[owner]++;
+              if (got != expected)
+                fail($sformatf("tributary %0d %s: PSI[2] reads %02x at LO MFAS %0d, expected %02x", owner, mode_name(m), got, lo_mfas[owner], expected));
+            end
             if (got != expected) begin
               if (((miss_normal[owner] >> m) & 1) == 0 && verbose)
                 $display("%t %s: tributary %0d leaves %s at byte %0d of frame MFAS %02x, %s, LO position %0d: expected %02x, got %02x",
@@ -1037,8 +1057,8 @@ package csf_bench_pkg;
         MODE_AIS: return value == 8'hFF;
         MODE_OCI: return value == 8'h66;
         MODE_LCK: return value == 8'h55;
-        MODE_LOCAL_FAULT: return value == 8'h4B || value == 8'h01 || value == 8'h07 || value == 8'h02;
-        MODE_NOS: return value == 8'hBC || value == 8'h55 || value == 8'hBF || value == 8'h45 || value == 8'h05 || value == 8'h02;
+        MODE_LOCAL_FAULT: return value == 8'h4B || value == 8'h01 || value == 8'h07 || value == CLIENT_SIGNAL_FAIL;
+        MODE_NOS: return value == 8'hBC || value == 8'h55 || value == 8'hBF || value == 8'h45 || value == 8'h05 || value == CLIENT_SIGNAL_FAIL;
         default: return 0;
       endcase
     endfunction

@@ -144,3 +144,87 @@
     check_alarms(0, SLOT_PHASE_ALARM, 13'h0);
     wait_frame_place(0, 1, 8, 2);
   endtask
+
+  // Port 0 alone, with the jumps of slot_actions in the first two
+  // multiframes only. Tributary 13, an Ethernet client on slots 35 to 58 and
+  // 60 to 76, and tributary 67, a Fibre Channel client on slots 0 to 34 and
+  // 77, both at the full rate and without an LO frame, enter local fault and
+  // NOS at the third boundary at LO position 0 and MFAS 0, as in
+  // slot_actions. The third multiframe is whole, and in it both replacements
+  // reach the PSI byte of their LO frame with MFAS 2 within seven frames.
+  int client_index [2] = '{13, 67};
+  int client_mode [2] = '{MODE_LOCAL_FAULT, MODE_NOS};
+  localparam int CLIENT_FRAMES = 10;
+
+  task automatic run_client_psi();
+    int slots[$];
+    int base;
+    csf_tributary made;
+    bit [63:0] value;
+    layout = new(ROW_WORDS, MULTIFRAME, AM_PERIOD);
+    for (int p = 1; p < PORTS; p++) port_running[p] = 0;
+    sources[0] = new(layout, SLOT_FIRST_OMFI);
+    for (int i = 0; i < SLOT_JUMPS; i++) begin
+      if (slot_jump_multiframe[i] > 2) continue;
+      base = MULTIFRAME * slot_jump_multiframe[i];
+      sources[0].jump_after[base + slot_jump_from[i]] = base + slot_jump_to[i];
+    end
+    foreach (client_index[i]) begin
+      slots.delete();
+      if (i == 0) begin
+        slot_range(slots, 35, 58);
+        slot_range(slots, 60, 76);
+      end
+      else begin
+        slot_range(slots, 0, 34);
+        slots.push_back(77);
+      end
+      made = tributary(sources[0], client_index[i], slots, real'(layout.pm), 0, 0);
+      made.broken_fas_from = 0;
+      made.client_type = (client_mode[i] == MODE_LOCAL_FAULT) ? 1 : 2;
+    end
+    lanes[0] = new(sources[0], LANE_PERIOD, core_period, 0.0);
+    for (int l = 0; l < LANE_COUNT; l++) lanes[0].lane_skew[l] = LANE_PERIOD * ((3 * l) % 5);
+    checkers[0] = new("port 0", sources[0]);
+    checkers[0].verbose = $test$plusargs("verbose");
+
+    ring_period = config_ring_period;
+    power_up();
+    foreach (client_index[i]) begin
+      map_tributary(0, client_index[i]);
+      set_channel(0, client_index[i], 1, 0, 0);
+      checkers[0].allowed[client_index[i]] = 1 << client_mode[i];
+    end
+    wait_normal(0, 0, 1, 4);
+    strict(0, 0, 1);
+
+    // entry at the third boundary, at LO position 0 and MFAS 0
+    wait_slot_updates(2);
+    foreach (client_index[i]) begin
+      ring_read(4, 16'h0400 + 16'(8 * client_index[i]), value);
+      if (value[35:14] != 0 || int'(value[13:0]) != layout.pm)
+        bench_fail($sformatf("port 0 tributary %0d: update lands at position %0d, MFAS %0d, announcing Cm %0d; expected 0, 0 and %0d",
+                             client_index[i], value[27:14], value[35:28], value[13:0], layout.pm));
+      checkers[0].landing_position[client_index[i]] = 0;
+      checkers[0].landing_mfas[client_index[i]] = 0;
+    end
+    for (int waited = 0; waited < 8 * layout.frame_cycles && checkers[0].multiframes < 3; waited++) @(posedge core_clk);
+    if (checkers[0].multiframes < 3) bench_fail($sformatf("port 0: %0d boundaries seen, 3 expected", checkers[0].multiframes));
+    wait_frame_place(0, 0, 2 * layout.row_words, 1);
+    foreach (client_index[i]) check_tributary(0, client_index[i], client_mode[i]);
+
+    // PSI[2] of both replacements
+    for (int waited = 0; waited < CLIENT_FRAMES * layout.frame_cycles; waited++) begin
+      if (checkers[0].csf_checked[client_index[0]] > 0 && checkers[0].csf_checked[client_index[1]] > 0) break;
+      @(posedge core_clk);
+    end
+    foreach (client_index[i]) begin
+      $display("port 0 tributary %0d, %s: PSI[2] at LO MFAS 2 checked %0d times", client_index[i], mode_name(client_mode[i]),
+               checkers[0].csf_checked[client_index[i]]);
+      if (checkers[0].csf_checked[client_index[i]] == 0)
+        bench_fail($sformatf("port 0 tributary %0d: no PSI[2] of the %s replacement checked within %0d frames of the boundary",
+                             client_index[i], mode_name(client_mode[i]), CLIENT_FRAMES));
+      expect_mode(0, client_index[i], client_mode[i]);
+    end
+    wait_frames(1);
+  endtask

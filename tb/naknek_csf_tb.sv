@@ -796,6 +796,7 @@ module naknek_csf_tb;
     if (!$value$plusargs("sweep_step_ns=%f", sweep_step_ns)) sweep_step_ns = RING_PERIOD;
     if (!$value$plusargs("ring_ns=%f", config_ring_period)) config_ring_period = CONFIG_RING_PERIOD;
     if (!$value$plusargs("lead_frames=%d", lead_frames)) lead_frames = 7;
+    if (!$value$plusargs("trials=%d", overlap_trials)) overlap_trials = 8;
     $display("test %s, core period %0.4f ns", test_name, core_period);
     case (test_name)
       "workload": run_workload();
@@ -809,7 +810,9 @@ module naknek_csf_tb;
       "short_updates": run_short_updates();
       "tributary_state": run_tributary_state();
       "slot_actions": run_slot_actions();
+      "client_psi": run_client_psi();
       "reset_ends": run_reset_ends();
+      "reset_overlap": run_reset_overlap();
       "slot_order": run_slot_order();
       "slot_resync": run_slot_resync();
       default: bench_fail($sformatf("unknown test %s", test_name));

@@ -30,6 +30,8 @@ if [ "${1:-}" = "--extra" ]; then
     "+test=tributary_state"
     "+test=slot_actions"
     "+test=slot_resync"
+    "+test=client_psi"
+    "+test=reset_overlap"
   )
 elif [ "${1:-}" = "--long" ]; then
   shift

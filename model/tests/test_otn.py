@@ -129,7 +129,9 @@ class ReplacementBytes(unittest.TestCase):
         psi = 3 * 3824 + 14
         self.assertEqual(replacement_byte(LOCAL_FAULT, psi, 0), CLIENT_PAYLOAD_TYPE[LOCAL_FAULT])
         self.assertEqual(replacement_byte(NOS, psi, 0), 0x05)
-        self.assertEqual(replacement_byte(NOS, psi, 2), 0x02)
+        self.assertEqual(replacement_byte(NOS, psi, 2), 0x80)
+        self.assertEqual(replacement_byte(LOCAL_FAULT, psi, 2), 0x80)
+        self.assertEqual(replacement_byte(LOCAL_FAULT, psi, 258), 0x80)
         self.assertEqual(replacement_byte(NOS, psi, 1), 0x00)
         self.assertEqual(replacement_byte(NOS, psi + 1, 0), 0x00)
         self.assertEqual(replacement_byte(LOCAL_FAULT, 3824 + 2, 0), 0x00)

@@ -2,8 +2,9 @@ import unittest
 
 from model import gen_cases
 from model.engine import ChannelConfig, ChannelState, visit
-from model.otn import (FAS, HO_PAYLOAD_TYPE, JC_PLACE, LO_FRAME_BYTES, NONE, ODU_LCK, SLOTS, TYPE_ODU,
-                       Geometry, crc8, jc_decode, replacement_byte)
+from model.otn import (FAS, HO_PAYLOAD_TYPE, JC_PLACE, LO_FRAME_BYTES, NONE, ODU_LCK,
+                       PM_STAT_POSITION, PM_TCM_POSITION, SLOTS, TYPE_ODU, Geometry, crc8,
+                       jc_decode, replacement_byte)
 from model.port import Port, Update, output_valid
 from model.source import HoSender, LoSource, TributaryPlan
 from model.system import Demapper
@@ -188,6 +189,36 @@ class Refound(unittest.TestCase):
                 position, mfas = 0, (mfas + 1) & 0xFF
         self.assertEqual(bytes(demapper.data), bytes(expected))
         self.assertEqual((tributary.out_position, tributary.out_mfas), (position, mfas))
+
+
+class Stat(unittest.TestCase):
+    """STAT comes from the PM byte, whatever the PM & TCM byte carries."""
+
+    SLOTS = [3, 12, 25, 41, 50, 63, 70, 77]
+
+    def test_stat_from_the_pm_byte(self):
+        sources = {9: LoSource(position=500, stat=5, pm_tcm=2), 4: LoSource(position=9000)}
+        self.assertEqual(PM_STAT_POSITION, 7659)
+        self.assertEqual(PM_TCM_POSITION, 3826)
+        self.assertEqual([sources[9].byte_at(PM_STAT_POSITION), sources[9].byte_at(PM_TCM_POSITION)],
+                         [5, 2])
+        self.assertEqual([sources[4].byte_at(PM_STAT_POSITION), sources[4].byte_at(PM_TCM_POSITION)],
+                         [1, 6])
+        plans = [TributaryPlan(9, self.SLOTS, [14000] * 3, sources[9]),
+                 TributaryPlan(4, [5, 6, 7, 8, 9, 10, 11, 78], [14000] * 3, sources[4])]
+        sender = HoSender(plans, GEOMETRY, mfas=0, omfi=60, seed=7)
+        port = Port(sender.msi, GEOMETRY)
+        tributaries = [port.tributaries[9], port.tributaries[4]]
+        for _ in range(80):
+            if all(tributary.in_frame for tributary in tributaries):
+                break
+            port.frame(sender.frame())
+        self.assertTrue(all(tributary.in_frame for tributary in tributaries))
+
+        # a whole LO frame more, past the PM byte of each
+        for _ in range(12):
+            port.frame(sender.frame())
+        self.assertEqual((port.status(9).stat, port.status(4).stat), (5, 1))
 
 
 class JcAlarm(unittest.TestCase):

@@ -54,6 +54,19 @@ module csf_lane_path_tb;
     $display("%0t ps: FAIL %s", $time / 1000, message);
   endtask
 
+  // Gray pointer steps of each lane (write, read), and steps of more than one bit
+  int gray_steps [4][2];
+  int gray_faults = 0;
+  string reset_step = "power-up";
+
+  task automatic gray_fault(input int lane, input string pointer, input logic [4:0] from_value,
+                            input logic [4:0] to_value);
+    gray_faults++;
+    if (gray_faults <= 10) begin
+      fail($sformatf("%s: lane %0d %s moves from %05b to %05b in one edge", reset_step, lane, pointer, from_value, to_value));
+    end
+  endtask
+
   // core clock and reset
   logic core_clk = 1'b0;
   logic core_rst_n;
@@ -236,6 +249,35 @@ module csf_lane_path_tb;
       .d   (lane_locked[lane]),
       .q   (lane_locked_synced[lane])
     );
+
+    // The pointers that cross are sampled ahead of each edge of their own
+    // clock, so two samples in a row differ by what one edge changed.
+    logic [4:0] write_gray_before;
+    logic [4:0] read_gray_before;
+    bit         write_gray_known = 1'b0;
+    bit         read_gray_known = 1'b0;
+
+    always @(posedge clock) begin
+      if (write_gray_known && u_buffer.write_gray != write_gray_before) begin
+        gray_steps[lane][0]++;
+        if ($countones(u_buffer.write_gray ^ write_gray_before) > 1) begin
+          gray_fault(lane, "write_gray", write_gray_before, u_buffer.write_gray);
+        end
+      end
+      write_gray_before = u_buffer.write_gray;
+      write_gray_known = !$isunknown(u_buffer.write_gray);
+    end
+
+    always @(posedge core_clk) begin
+      if (read_gray_known && u_buffer.read_gray != read_gray_before) begin
+        gray_steps[lane][1]++;
+        if ($countones(u_buffer.read_gray ^ read_gray_before) > 1) begin
+          gray_fault(lane, "read_gray", read_gray_before, u_buffer.read_gray);
+        end
+      end
+      read_gray_before = u_buffer.read_gray;
+      read_gray_known = !$isunknown(u_buffer.read_gray);
+    end
   end
 
   // core side
@@ -398,10 +440,10 @@ module csf_lane_path_tb;
   endtask
 
   // steady traffic: no event of any kind and no missing word
-  task automatic quiet(input string step);
+  task automatic quiet(input string step, input int cycles = QUIET_CYCLES);
     longint words;
     mark();
-    repeat (QUIET_CYCLES) @(posedge core_clk);
+    repeat (cycles) @(posedge core_clk);
     words = word_count - mark_words;
     if (drop_count != mark_drop) fail($sformatf("%s: alignment dropped", step));
     if (gap_count != mark_gap) fail($sformatf("%s: %0d takes without a word", step, gap_count - mark_gap));
@@ -412,13 +454,45 @@ module csf_lane_path_tb;
       if (errored_since_mark(lane) != 0) fail($sformatf("%s: lane %0d errored", step, lane));
       if (lock_drop_count[lane] != mark_lock_drop[lane]) fail($sformatf("%s: lane %0d lost lock", step, lane));
     end
-    if (words < longint'(QUIET_CYCLES) * 4 / 5 - 2) fail($sformatf("%s: %0d words in %0d cycles", step, words, QUIET_CYCLES));
-    $display("%s: %0d words in %0d cycles, levels %0d %0d %0d %0d", step, words, QUIET_CYCLES,
+    if (words < longint'(cycles) * 4 / 5 - 2) fail($sformatf("%s: %0d words in %0d cycles", step, words, cycles));
+    $display("%s: %0d words in %0d cycles, levels %0d %0d %0d %0d", step, words, cycles,
              read_level[4:0], read_level[9:5], read_level[14:10], read_level[19:15]);
   endtask
 
   task automatic wait_lane_cycles(input int lane, input int count);
     repeat (count) @(posedge lane_clk[lane]);
+  endtask
+
+  function automatic string levels_text();
+    return $sformatf("%0d %0d %0d %0d", read_level[4:0], read_level[9:5], read_level[14:10], read_level[19:15]);
+  endfunction
+
+  // A lane reset, a core reset of four or five cycles 50 cycles later, and the
+  // lane released one or two cycles after the core reset or 200 cycles after
+  // it. The lane locks again, the deskew aligns at a marker and the words go
+  // on from the stripe after it, without a buffer alarm.
+  localparam int OVERLAP_QUIET = 4_000;
+
+  task automatic overlapped_resets(input int lane, input int core_cycles, input bit late, input int trial);
+    string step;
+    step = $sformatf("lane %0d reset over a %0d-cycle core reset, released as it ends", lane, core_cycles);
+    if (late) step = $sformatf("lane %0d reset over a %0d-cycle core reset, released 200 cycles later", lane, core_cycles);
+    reset_step = step;
+    mark();
+    repeat (1 + 3 * trial) @(posedge core_clk);
+    lane_reset_request[lane] = 1'b1;
+    repeat (50) @(posedge core_clk);
+    core_reset_request = 1'b1;
+    repeat (core_cycles) @(posedge core_clk);
+    core_reset_request = 1'b0;
+    repeat (late ? 200 : 1 + trial % 2) @(posedge core_clk);
+    lane_reset_request[lane] = 1'b0;
+    wait_aligned(step);
+    if (relock_cycles[lane] != LOCK_HEADERS) fail($sformatf("%s: locked %0d cycles after reset", step, relock_cycles[lane]));
+    if (overflows_since_mark() != 0 || underflows_since_mark() != 0)
+      fail($sformatf("%s: %0d overflows, %0d underflows", step, overflows_since_mark(), underflows_since_mark()));
+    if (deskew_error_count != mark_deskew_error) fail($sformatf("%s: deskew error", step));
+    quiet($sformatf("after %s", step), OVERLAP_QUIET);
   endtask
 
   initial begin
@@ -439,6 +513,7 @@ module csf_lane_path_tb;
     lane_reset_request = 4'h0;
     core_reset_request = 1'b0;
     wait_aligned("bring-up");
+    reset_step = "traffic";
     for (int lane = 0; lane < 4; lane++) begin
       if (relock_cycles[lane] != LOCK_HEADERS) begin
         fail($sformatf("lane %0d locked %0d cycles after reset", lane, relock_cycles[lane]));
@@ -509,6 +584,7 @@ module csf_lane_path_tb;
     quiet("after underflow");
 
     // lane reset alone in mid-traffic
+    reset_step = "lane reset";
     mark();
     lane_reset_request[1] = 1'b1;
     wait_lane_cycles(1, 30);
@@ -521,9 +597,16 @@ module csf_lane_path_tb;
     if (deskew_error_count != mark_deskew_error) fail("lane reset: deskew error");
     quiet("after lane reset");
 
-    // core reset alone in mid-traffic, and a take in the first cycle after it
+    // Core reset alone in mid-traffic, and a take in the first cycle after it.
+    // The buffers hold several entries as it starts, so a read pointer that
+    // jumps to the write pointer moves more than one bit.
+    reset_step = "core reset";
     mark();
     @(posedge core_clk);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (read_level[5*lane +: 5] < 5'd3) fail($sformatf("core reset: lane %0d holds %0d entries as it starts", lane, read_level[5*lane +: 5]));
+    end
+    $display("core reset starts with levels %s", levels_text());
     core_reset_request = 1'b1;
     repeat (8) @(posedge core_clk);
     core_reset_request = 1'b0;
@@ -540,6 +623,18 @@ module csf_lane_path_tb;
     if (overflows_since_mark() != 0 || underflows_since_mark() != 0) fail("core reset: buffer alarm");
     if (deskew_error_count != mark_deskew_error) fail("core reset: deskew error");
     quiet("after core reset");
+
+    // lane resets over short core resets on every lane, at phases that the
+    // trial number moves
+    for (int trial = 0; trial < 16; trial++) begin
+      overlapped_resets(trial % 4, 4 + (trial / 4) % 2, trial >= 8, trial);
+    end
+
+    for (int lane = 0; lane < 4; lane++) begin
+      $display("lane %0d: write_gray %0d steps, read_gray %0d steps", lane, gray_steps[lane][0], gray_steps[lane][1]);
+      if (gray_steps[lane][0] == 0 || gray_steps[lane][1] == 0) fail($sformatf("lane %0d: a Gray pointer never moved", lane));
+    end
+    if (gray_faults != 0) fail($sformatf("%0d Gray pointer steps of more than one bit", gray_faults));
 
     if (errors == 0) begin
       $display("LANE PATH PASS: %0d words checked", word_count);

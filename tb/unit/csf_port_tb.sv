@@ -14,6 +14,10 @@ module csf_port_tb;
   localparam int PM = MF * PASSES;
   localparam int LO_BYTES = 15296;
   localparam int LO_ROW = 3824;
+  // PSI, the PM byte with STAT in bits 2 to 0, and the PM & TCM byte
+  localparam int PSI_POSITION = 3 * LO_ROW + 14;
+  localparam int PM_STAT_POSITION = 2 * LO_ROW + 11;
+  localparam int PM_TCM_POSITION = LO_ROW + 2;
   localparam int TRIBS = 3;
   localparam int FIRST_OMFI = 66;
   localparam int FIRST_WORD = 37;
@@ -133,6 +137,8 @@ module csf_port_tb;
   int broken = 0;
   int replaced_bytes = 0;
   int inserted_jc = 0;
+  // PSI[2] bytes of a client replacement checked
+  int csf_checked = 0;
   int lost_checked = 0;
   int lost_jc = 0;
 
@@ -193,7 +199,8 @@ module csf_port_tb;
     if (row == 0 && column <= 3) return 8'hF6;
     if (row == 0 && column <= 6) return 8'h28;
     if (row == 0 && column == 7) return 8'(frame);
-    if (row == 1 && column == 3) return 8'(8'h40 + t + 1);
+    if (position == PM_STAT_POSITION) return 8'(8'h40 + t + 1);
+    if (position == PM_TCM_POSITION) return 8'((8'h40 + t + 1) ^ 7);
     return 8'(position + 3 * frame + 29 * t + 1);
   endfunction
 
@@ -214,7 +221,7 @@ module csf_port_tb;
     end
     if (column <= 16) begin
       if (row == 3 && column == 15 && mfas % 256 == 0) return (mode == FAULT) ? 8'h07 : 8'h05;
-      if (row == 3 && column == 15 && mfas % 256 == 2) return 8'h02;
+      if (row == 3 && column == 15 && mfas % 256 == 2) return 8'h80;
       return 8'h00;
     end
     offset = 3808 * row + column - 17;
@@ -456,6 +463,9 @@ module csf_port_tb;
         if (act[t] != NONE) begin
           data_out = gmp(pass_number, cm_out[t]);
           value = data_out ? replacement(act[t], p_out[t], mfas_out[t]) : 8'h00;
+          if (data_out && checking && act[t] >= FAULT && p_out[t] == PSI_POSITION && mfas_out[t] == 2) begin
+            csf_checked++;
+          end
           if (data_out) begin
             step_out(t);
           end
@@ -900,10 +910,11 @@ module csf_port_tb;
     if (dropped_alarms != 1) fail($sformatf("%0d dropped-update alarms", dropped_alarms));
     if (jc_alarms != 0) fail($sformatf("%0d JC alarms", jc_alarms));
     if (frame_alarms != 3) fail($sformatf("%0d out-of-frame alarms", frame_alarms));
-    if (replaced_bytes < 10000 || inserted_jc < 6 || lost_checked != 4 * FRAME_WORDS || lost_jc < 1)
+    if (replaced_bytes < 10000 || inserted_jc < 6 || lost_checked != 4 * FRAME_WORDS || lost_jc < 1 || csf_checked == 0)
       fail("a case was not reached");
     $display("csf_port_tb: %0d words checked (%0d while lost), %0d bytes replaced, %0d JC words inserted",
              checked, lost_checked, replaced_bytes, inserted_jc);
+    $display("csf_port_tb: %0d PSI[2] bytes of a client replacement checked", csf_checked);
     if (near_checked < 10) fail("status_near not checked");
     $display("csf_port_tb: alarms: %0d phase, %0d dropped update, %0d JC, %0d out of frame",
              phase_alarms, dropped_alarms, jc_alarms, frame_alarms);
