@@ -6,7 +6,7 @@ reviewers who had no part in it, and again later by reading the plan alone.
 Each row gives the failing case that was shown, its severity, the fix taken
 into the specification and the test or run that covers it. The status column
 says whether that cover has been run and what it gave, on the RTL of commits
-90ee51c to f655bb5.
+90ee51c to f655bb5, and of 2e6c5a9 for DR-18 to DR-21.
 
 .. list-table::
    :header-rows: 1
@@ -173,6 +173,48 @@ says whether that cover has been run and what it gave, on the RTL of commits
        seen the synchronized request low.
      - ring unit bench; bench run ``ring_core``
      - passes: ring unit bench, eight-cycle reset at 245 offsets; bench run ring_core
+   * - DR-18
+     - A lane reset overlapping a core reset of 4 or 5 cycles: the write side
+       saw the read side's clear flag two lane cycles late and cleared its
+       pointer after the read side had left reset, so the port locked but
+       never deskewed and showed the lane's elastic-buffer alarm.
+     - serious
+     - The write side echoes the clear request through its own
+       synchronizer, and the read side follows the write pointer until the
+       echo has come and gone and it has stayed near the pointer for 15
+       cycles (plan, Elastic buffer and deskew).
+     - bench run ``reset_overlap``; lane path unit bench, overlap steps
+     - passes on 2e6c5a9 (8 trials, 64 port-trials); fails before it in 61
+       of 64
+   * - DR-19
+     - The read pointer loaded the synchronized write pointer on the first
+       cycle of a core reset, several Gray bits in one edge, and the write
+       side's first stage could resolve a pointer ahead of its own, so full
+       was set and an overflow alarm followed a short core reset.
+     - serious
+     - In reset the read pointer steps one count a cycle toward the write
+       pointer, or takes its bits one an edge when ahead of it, and the
+       write pointer's clear takes its Gray code to zero one bit an edge.
+     - lane path unit bench: at most one bit of write_gray and read_gray
+       changes at any edge, through lane, core and overlapping resets
+     - passes on 2e6c5a9; fails before it (read_gray 01001 to 10100)
+   * - DR-20
+     - STAT was read from the PM & TCM byte (row 2, column 3 of the ODU
+       overhead counted from 1), not from the PM byte's third byte (row 3,
+       column 12) that ITU-T G.709, ODU path monitoring overhead, gives.
+     - serious
+     - STAT is taken at LO position 7,659.
+     - bench sources carry different values in the two bytes: runs
+       ``workload`` and ``tributary_state``, port unit bench, model tests
+     - passes on 2e6c5a9; fails before it
+   * - DR-21
+     - A client replacement set PSI[2] to 0x02, while CSF is bit 1 of
+       PSI[2], its most significant bit (ITU-T G.709, OPU client signal
+       fail).
+     - serious
+     - PSI[2] = 0x80 at replacement MFAS 2.
+     - bench run ``client_psi``; port unit bench; model tests
+     - passes on 2e6c5a9; fails before it (PSI[2] reads 02)
 
 Reset cases
 -----------
@@ -246,6 +288,16 @@ on csf_port's pins.
        dropped once, no buffer alarm.
      - passes; lanes 0 to 2 of u_port0 and the lanes of ports 4 and 7 are
        not reset at the top
+   * - p<P>_lane<L>_rst_n with core_rst_n
+     - lane reset overlapping a core reset of 4 or 5 cycles, the lane
+       released 1 to 2 or 200 cycles after the core reset
+     - ``reset_overlap``: every (lane, release) pair on some port in each of
+       8 trials, phases moved by quarter blocks: locked within 68 blocks,
+       deskewed within 16 blocks of the next marker, in frame within two
+       frames, no elastic-buffer alarm, output matching the input. Lane
+       path unit bench: the same 16 cases on one port, no multi-bit Gray
+       step.
+     - passes
    * - p<P>_lane<L>_rst_n
      - first cycle after
      - Lane path unit bench: the lane locks exactly 64 cycles after its
