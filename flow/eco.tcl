@@ -14,6 +14,7 @@ if {[file exists $flow_dir/$level/route.tcl]} {
 }
 
 # timing on the extracted wires of the routed layout, read back as the finish stage reads them
+source $flow_dir/via_resistance.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(OUT)/${level}_routed.spef
 read_spef $::env(OUT)/${level}_routed.spef
