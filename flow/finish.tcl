@@ -13,10 +13,11 @@ write_abstract_lef -bloat_occupied_layers $::env(OUT)/$level.lef
 source $flow_dir/save.tcl
 
 # The kit has one set of extraction rules, so the three corners' files hold the same parasitics.
-source $flow_dir/via_resistance.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 foreach corner {slow typical fast} {
   write_spef $::env(OUT)/${level}_$corner.spef
 }
-read_spef $::env(OUT)/${level}_slow.spef
+foreach corner $corners {
+  read_spef -corner $corner $::env(OUT)/${level}_slow.spef
+}
 source $flow_dir/figures.tcl

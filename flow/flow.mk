@@ -36,8 +36,8 @@ place_FILES = flow/place.tcl $(wildcard flow/$(1)/pipes.tcl)
 stitch_FILES = flow/stitch.tcl flow/scan_stitch.tcl
 cts_FILES = flow/cts.tcl flow/figures.tcl flow/$(1)/clock_tree.tcl $(wildcard flow/$(1)/budgets.tcl)
 route_FILES = flow/route.tcl flow/figures.tcl $(wildcard flow/$(1)/route.tcl flow/$(1)/budgets.tcl)
-eco_FILES = flow/eco.tcl flow/via_resistance.tcl flow/figures.tcl $(wildcard flow/$(1)/route.tcl flow/$(1)/budgets.tcl)
-finish_FILES = flow/finish.tcl flow/via_resistance.tcl flow/figures.tcl $(wildcard flow/$(1)/finish.tcl)
+eco_FILES = flow/eco.tcl flow/figures.tcl $(wildcard flow/$(1)/route.tcl flow/$(1)/budgets.tcl)
+finish_FILES = flow/finish.tcl flow/figures.tcl $(wildcard flow/$(1)/finish.tcl)
 
 .PHONY: FORCE ci equivalence-csf_port-placed csf_port-views $(FLOW_LEVELS) $(foreach level,$(FLOW_LEVELS),$(level)-check $(level)-check-faults $(level)-image \
   $(level)-gds $(addprefix $(level)-,$(STAGES)))
