@@ -66,7 +66,16 @@ set_output_delay {*}$core -min 0 $south
 set ring [at_mean_arrival ring_clk]
 set ring_in [list -clock ring_clk]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-  lappend ring_in -reference_pin [get_pins u_port0/ring_clk]
+  set ring_reference [get_pins u_port0/ring_clk]
+  # Read with the partitions' netlists, that pin is a module's, and the leaf load on its net inside stands in.
+  if {[get_property $ring_reference is_hierarchical]} {
+    foreach pin [get_pins -of_objects [get_nets u_port0/ring_clk] -filter "direction == input"] {
+      if {![get_property $pin is_hierarchical]} {
+        set ring_reference $pin
+      }
+    }
+  }
+  lappend ring_in -reference_pin $ring_reference
 }
 set_input_delay {*}$ring_in -max 4000 [get_ports ring_in_*]
 set_input_delay {*}$ring_in -min 0 [get_ports ring_in_*]

@@ -16,9 +16,7 @@ if {[file exists $flow_dir/$level/route.tcl]} {
 # timing on the extracted wires of the routed layout, read back as the finish stage reads them
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(OUT)/${level}_routed.spef
-foreach corner $corners {
-  read_spef -corner $corner $::env(OUT)/${level}_routed.spef
-}
+read_spef $::env(OUT)/${level}_routed.spef
 report_worst_slack -max
 report_worst_slack -min
 
@@ -80,9 +78,7 @@ source $flow_dir/save.tcl
 # figures on extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(OUT)/${level}_eco.spef
-foreach corner $corners {
-  read_spef -corner $corner $::env(OUT)/${level}_eco.spef
-}
+read_spef $::env(OUT)/${level}_eco.spef
 source $flow_dir/figures.tcl
 set rpt [open $figures_file a]
 puts $rpt "eco: [dict size $touched] nets routed again"

@@ -17,7 +17,5 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 foreach corner {slow typical fast} {
   write_spef $::env(OUT)/${level}_$corner.spef
 }
-foreach corner $corners {
-  read_spef -corner $corner $::env(OUT)/${level}_slow.spef
-}
+read_spef $::env(OUT)/${level}_slow.spef
 source $flow_dir/figures.tcl

@@ -80,9 +80,10 @@ set setup_margin 20
 # On global routes some parameter pipes read 25 to 30 ps more hold slack than the sign-off gives them
 # (route-10, route-12). The ECO stage repairs those on the extracted wires, so this margin only keeps it small.
 set hold_margin 15
-# The ECO stage's timing on its SPEF read hold 4.6 ps above the sign-off's (route-13, +39.99 against +35.4 ps
-# at FF), and the margin is about twice that.
-set eco_hold_margin 10
+# The ECO stage's timing on its SPEF read hold 4.6 ps above the sign-off's on route-13 and 18.7 ps above it on
+# route-18 (+11.0 against -7.7 ps at FF, parameter pipes whose capture clock runs the length of the trunk), and the
+# margin covers the larger.
+set eco_hold_margin 30
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # scan chains
