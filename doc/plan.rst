@@ -827,7 +827,7 @@ own.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 3801823. It was first frozen at e90e583, after
+The RTL is frozen at commit 2e6c5a9. It was first frozen at e90e583, after
 the changes that the first routed runs called for (the tracker holds
 status_next_seen low until a whole multiframe has been tracked, and
 csf_gmp_sweep keeps its accumulators packed). Commit 3801823 fixed three
@@ -836,6 +836,8 @@ running tributary (switchover run with highest-first slots, bench run
 slot_order), channels that entered an action late or never when the
 multiframe is a whole number of sweeps (switchover run whole_sweeps entry),
 and the status timing at a boundary that the engine's new revisits exposed
-(switchover run near). A later change needs a reason from a sign-off report,
+(switchover run near). Commit 2e6c5a9 fixed four review findings in csf_port
+(DR-18 to DR-21): the elastic buffer's clear and pointers in reset, the STAT
+byte and the CSF bit of PSI[2]. A later change needs a reason from a sign-off report,
 a review finding or a failing test. The die outline at 58% partition
 utilization is derived under Sizes.

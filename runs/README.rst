@@ -404,3 +404,47 @@ TNS at placement are with ideal clocks, and before timing repair up to place-2.
      - 0
      - 339,420 um2, 84% of the core
      - outline.rst, hold_buffers.rst, signoff.rst
+   * - route-12
+     - 2e6c5a9
+     - csf_port
+     - routed, GDS, narrow sign-off (signoff-7)
+     - +57.21
+     - 0
+     - +6.35 (FF)
+     - not recorded
+     - 0
+     - 23,654 um2, 58.0% of the core, 41,744 um2 die
+     - csf_port_route.rst, signoff.rst
+   * - route-18
+     - fee8008
+     - naknek_csf
+     - ECO stage, GDS, narrow sign-off
+     - +95.70
+     - 0
+     - +11.02 (FF); sign-off -7.7 (FF)
+     - not recorded
+     - 0
+     - 340,408 um2, 84% of the core
+     - naknek_csf_route.rst, signoff.rst
+   * - route-19
+     - 6361210
+     - naknek_csf
+     - ECO stage, GDS, narrow sign-off (stopped)
+     - -23.74 (stage), sign-off passes
+     - -0.024 (stage)
+     - -89.77 (stage, shift); sign-off passes
+     - not recorded
+     - 0
+     - 340,448 um2, 84% of the core
+     - naknek_csf_route.rst, signoff.rst
+   * - route-20
+     - c619c73
+     - naknek_csf
+     - ECO stage, GDS, narrow sign-off (signoff-7)
+     - +95.62
+     - 0
+     - +29.25 (FF)
+     - not recorded
+     - 0
+     - 340,566 um2, 85% of the core
+     - naknek_csf_route.rst, signoff.rst

@@ -395,3 +395,37 @@ runs/naknek_csf_route.rst. The whole flat shift-mode check passes on the
 top's route-13 (the own check, +5.5 ps at FF and +18.0 ps at SS, both inside
 the partitions). The sign-off's narrow run on route-7 is in runs/signoff.rst.
 runs/csf_port_routed.png is route-7, drawn by flow/image.tcl.
+
+route-12: the RTL of 2e6c5a9
+----------------------------
+
+The elastic buffer's reset handshake, the STAT byte and the CSF bit
+(runs/function_fixes.rst) grew synthesis to 129,700 cells (129,245), and the
+floorplan, sized from the scan netlist at 1.09 growth, to 139.536 x 299.16 um
+(41,744 um2, within the 42,100 um2 goal). The flow was not changed for it.
+The whole flow took 7 minutes 53 seconds on 8 threads, and later commits
+that touch only the top's stages and SDC rebuilt an identical DEF, netlist
+and views (c619c73).
+
+.. list-table:: route-12
+   :header-rows: 1
+
+   * - figure
+     - stage (finish)
+     - sign-off (signoff-7)
+   * - setup, SS
+     - +57.21 ps
+     - +64.3 ps
+   * - hold, FF
+     - +6.35 ps
+     - +5.0 ps
+   * - utilization
+     - 58%
+     - 57.97%
+   * - router violations
+     - 0
+     - DRC passes (3 of 3)
+
+The new echo synchronizer's crossing is bounded like the other single bits
+(max_delay 344.7 ps of slack at SS on the buffers' synchronizers).
+runs/csf_port_routed.png is route-12, drawn by flow/image.tcl.

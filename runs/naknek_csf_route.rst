@@ -551,3 +551,54 @@ extracted hold lay between +23 and +40 ps. The own flat checks on route-13:
 Every own timing, clocks and Gray check passed on route-13. The shift-mode
 miss of route-10 and the crossings' hold are closed by csf_port's allowance.
 runs/naknek_csf_routed.png is route-13, drawn by flow/image.tcl.
+
+route-18 to route-20: csf_port route-12, and the ECO stage's hold margin
+-----------------------------------------------------------------------
+
+On csf_port route-12 the top's flow ran unchanged (route-18, fee8008): stage
+setup +95.70 ps at SS, hold +11.02 ps at FF, 5 hold buffers from the ECO.
+The sign-off's slack check failed hold at FF by 7.7 ps on five parameter-pipe
+endpoints (runs/signoff.rst), 18.7 ps below the stage's reading, on paths
+whose capture clock runs the length of the trunk while the launch clock takes
+a chain of delay buffers near the root.
+
+Two changes were tried on the stages' timing. Via resistances set on the cut
+layers before extraction (813f771) left every figure of the ECO stage as it
+was. Reading the SPEF once for each corner (6361210, route-19) made the
+stages disagree with the sign-off the other way: the ECO read hold down to
+-92.5 ps on scan-enable pins in shift mode and inserted 515 hold buffers, and
+the finish stage reported -89.8 ps of shift hold and -23.7 ps of func setup,
+where the sign-off passed slack (36 of 36). Both were taken back. route-20
+(c619c73) reads one SPEF as before and raises the ECO's hold margin from 10
+to 30 ps.
+
+.. list-table:: the top on csf_port route-12
+   :header-rows: 1
+
+   * - figure
+     - route-18
+     - route-19
+     - route-20
+   * - ECO hold buffers
+     - 5
+     - 515
+     - 2,660
+   * - stage setup, SS
+     - +95.70 ps
+     - -23.74 ps
+     - +95.62 ps
+   * - stage hold, FF
+     - +11.02 ps
+     - +14.40 ps (func), -75.87 ps (shift)
+     - +29.25 ps
+   * - cell area
+     - 340,408 um2
+     - 340,448 um2
+     - 340,566 um2
+   * - sign-off slack
+     - fails, hold -7.7 ps at FF
+     - passes (36 of 36)
+     - passes (36 of 36)
+
+The route-20 figures of the own checks are in the README's targets table.
+runs/naknek_csf_routed.png is route-20, drawn by flow/image.tcl.
