@@ -61,10 +61,12 @@ set south [get_ports {p*_tx_* scan_out*}]
 set_output_delay {*}$core -max 490 $south
 set_output_delay {*}$core -min 0 $south
 
-# Ring. ring_in reaches no register at this level, only u_port0, so once the tree stands its data count from the
-# clock's arrival at u_port0's ring_clk pin, which is earlier than at the ring registers here.
+# Ring. ring_in reaches no register at this level, only u_port0. Its budget counts from the clock's mean arrival at
+# the registers, and once the tree stands a second minimum counts from the clock's arrival at u_port0's ring_clk
+# pin, which is earlier, so that the hold at that pin is checked.
 set ring [at_mean_arrival ring_clk]
-set ring_in [list -clock ring_clk]
+set_input_delay {*}$ring -max 4000 [get_ports ring_in_*]
+set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set ring_reference [get_pins u_port0/ring_clk]
   # Read with the partitions' netlists, that pin is a module's, and the leaf load on its net inside stands in.
@@ -75,10 +77,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
       }
     }
   }
-  lappend ring_in -reference_pin $ring_reference
+  set_input_delay -clock ring_clk -min 0 -add_delay -reference_pin $ring_reference [get_ports ring_in_*]
 }
-set_input_delay {*}$ring_in -max 4000 [get_ports ring_in_*]
-set_input_delay {*}$ring_in -min 0 [get_ports ring_in_*]
 set_output_delay {*}$ring -max 4000 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
