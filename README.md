@@ -67,8 +67,9 @@ The test command, which CI runs from `.ci/run`:
 It runs the sign-off command's lock, design, bench and coverage checks at
 both levels, the mutant check of the top, the unit benches, the model's unit
 tests, the switchover bench, csf_port from synthesis through placement with
-its floorplan and scan check, the equivalence of that netlist with the RTL,
-and the early sign-off of both levels. The mutant check of the top runs two
+its floorplan and scan check, the equivalence of its placed and stitched
+netlist with the RTL, and the early sign-off of both levels. In a clean clone
+of fee8008 the parts took 70 minutes, 48 of them the mutant check. The mutant check of the top runs two
 synthesis processes of over 21 GB each side by side, so the test command
 needs a machine of 48 GB with nothing large beside it; on such a machine the
 kernel ends one of them and the check's count rests on simulation
@@ -97,8 +98,8 @@ and Python 3.11. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 ## RTL freeze
 
-The RTL is frozen at commit 3801823 (first frozen at e90e583; the later
-fixes are listed in doc/plan.rst, RTL freeze). A later change to `rtl/` needs a reason
+The RTL is frozen at commit 2e6c5a9 (first frozen at e90e583; the later
+fixes, 3801823 and 2e6c5a9, are listed in doc/plan.rst, RTL freeze). A later change to `rtl/` needs a reason
 from a sign-off report, a review finding or a failing test, named in its
 commit message.
 
