@@ -743,3 +743,114 @@ reaches), 12 and 29 (a comparator bit and a reset write address that no
 output depends on, by reading the mutated netlist; the proof that would
 replace them does not end in the memory), and 15 (a clock gate's test
 enable, which only scan reaches).
+
+signoff-7: the RTL of 2e6c5a9 at both levels
+--------------------------------------------
+
+csf_port route-12 (commit 2e6c5a9; the later commits rebuild the same DEF,
+netlist and views), ``signoff run signoff/csf_port.toml --only`` every layout
+and timing check, -j 4, its own out folder, 50 minutes::
+
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  design       14 of 14 items passed, 38 s
+   PASS  placement    4 of 4 items passed, 56 s
+   PASS  structure    7 of 7 items passed, 68 s
+   PASS  grid         7 of 7 items passed, 155 s
+   PASS  crossings    10 of 10 items passed, 231 s
+   PASS  lvs          7 of 7 items passed, 502 s
+   PASS  electrical   13 of 13 items passed, 1213 s
+   PASS  parasitics   3 of 3 items passed, 1216 s
+   PASS  slack        30 of 30 items passed, 1226 s
+   PASS  corners      11 of 11 items passed, 1226 s
+   PASS  equiv        5 of 5 items passed, 2185 s
+   PASS  exceptions   3 of 3 items passed, 2819 s
+   PASS  constrained  19 of 19 items passed, 2819 s
+   PASS  clocks       25 of 25 items passed, 2819 s
+   PASS  sdc          27 of 27 items passed, 2820 s
+   PASS  routing      6 of 6 items passed, 2866 s
+   PASS  rtl          6 of 6 items passed, 2956 s
+   PASS  drc          3 of 3 items passed, 3016 s
+   SIGNOFF PARTIAL csf_port (not signed off): 20 passed; not applicable: macros, antenna
+
+Setup is +64.3 ps at SS and hold +5.0 ps at FF, against the stage's +57.21
+and +6.35 ps. The echo synchronizer of the new clear handshake passed the
+crossings check with the other single bits.
+
+The top took three layouts on csf_port route-12:
+
+- route-18 (fee8008): the same narrow run passed 15 checks, and slack failed
+  hold at FF on five parameter-pipe endpoints, which the ECO stage had read at
+  +11.0 ps::
+
+     fail hold/func/FF: -0.007736 ns (at least 0), u_param_pipe_shared.stage[0][10]$_DFF_P_/QN to u_param_pipe_port4.stage[0][10]$_DFF_P_/D; 5 of 12830 endpoints miss, by 0.02593 ns in all
+
+  The capture clock runs the length of the trunk (about 95 ps after the
+  launch). Giving the cuts ASAP7's via resistances before the stages'
+  extraction (813f771) changed none of the stage's figures, since the
+  router's extraction ignores them.
+- route-19 (6361210): the stages read the SPEF once for each corner. Slack
+  then passed (36 of 36) with electrical, lvs, rtl and routing, but the
+  stage's own report disagreed with sign-off in the other direction (shift
+  hold -89.8 ps, func setup -23.7 ps), the ECO put 515 hold buffers on paths
+  that needed none, and the own flat check read the same -23.7 ps of setup.
+  The run was stopped and the change taken back.
+- route-20 (c619c73): one SPEF read again, and the ECO's hold margin raised
+  from 10 to 30 ps to cover the 18.7 ps that route-18 showed. The ECO found
+  3,835 endpoints under the margin and inserted 2,660 hold buffers; the stage
+  reads setup +95.62 ps at SS and hold +29.25 ps at FF.
+
+route-20, ``signoff run signoff/naknek_csf.toml --only`` every layout and
+timing check but drc, -j 4, its own out folder, 39 minutes::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 37 s
+   PASS  structure    7 of 7 items passed, 39 s
+   PASS  placement    4 of 4 items passed, 42 s
+   PASS  design       14 of 14 items passed, 52 s
+   PASS  grid         7 of 7 items passed, 80 s
+   PASS  equiv        6 of 6 items passed, 190 s
+   PASS  macros       11 of 11 items passed, 287 s
+   PASS  parasitics   3 of 3 items passed, 684 s
+   PASS  routing      6 of 6 items passed, 717 s
+   PASS  electrical   13 of 13 items passed, 742 s
+   PASS  slack        36 of 36 items passed, 742 s
+   PASS  crossings    8 of 8 items passed, 750 s
+   PASS  corners      11 of 11 items passed, 751 s
+   PASS  rtl          7 of 7 items passed, 961 s
+   PASS  lvs          7 of 7 items passed, 1052 s
+   PASS  exceptions   3 of 3 items passed, 2316 s
+   PASS  clocks       10 of 10 items passed, 2316 s
+   PASS  constrained  19 of 19 items passed, 2316 s
+   FAIL  sdc          55 of 56 items passed, 2320 s
+           fail input_delay/func: ring_in_data[0], ring_in_data[10], ring_in_data[11] and 14 more: [-0.2256, 3.774] ns against the mean clock arrival at SS (min at most 0, max at least 4)
+   SIGNOFF FAIL naknek_csf (not signed off): 19 passed; failed: sdc; not applicable: antenna; not run: bench, coverage, mutants, gatesim, frozen, power, ir, drc, rebuilt, levels, goals, faults, record
+
+Setup is +108.8 ps at SS and hold +7.0 ps at FF, against the stage's +95.62
+and +29.25 ps: the ECO's 30 ps margin left 7 ps at sign-off. The sdc check
+failed because both of ring_in's limits counted from u_port0's ring_clk pin,
+about 225 ps before the mean register arrival, so the maximum read 3.774 ns
+against the 4 ns budget. Commit 8c59c49 counts the budget from the mean
+arrival again and adds a second minimum from the pin; the layout rebuilt with
+it is the same as route-20 at every stage of both levels, so the other
+figures here stand for it. ``signoff run signoff/naknek_csf.toml --only sdc`` on 8c59c49 had not ended
+at the stop, so the sdc check of the mended SDC is not run.
+
+The top's DRC on route-20 (``--only drc -j 9``, its own out folder): PASS, 3 of 3 items, 4,339 s, on 813 of the die's 4,064 windows as the
+check draws them::
+
+   PASS  drc          3 of 3 items passed, 4339 s
+           note: the deck ran on 813 of the die's 4064 windows; --seed draws others
+           note: 362858 markers lie in 13 rules that stock blocks break too, and are not judged
+
+The test command's parts in a clean clone of fee8008, one after another:
+bench-checks 378 s, unit 105 s, model-unit 21 s, switchover 261 s, ci 162 s,
+equivalence-csf_port-placed 56 s, sign-early 308 s, all passing, and
+``make mutants`` 48 minutes::
+
+   PASS  mutants      2 of 2 items passed, 2894 s
+
+with the same survivors as on 42cf5f1 (6, 12, 15 and 29 of the whole draw,
+93, 103 and 105 of the control draw): 26 of 30 and 17 of 20. The kernel again
+ended one of the two synthesis processes of the proofs (22.7 GB), so the count
+rests on simulation. runs/signoff.csv is not rewritten: no whole run was made.

@@ -13,7 +13,7 @@ in ASAP7 at 1.0234 GHz: eight hardened copies of `csf_port` and the top
 
 ![naknek_csf routed](runs/naknek_csf_routed.png)
 
-naknek_csf routed (run route-13 of the top, commit dbb8aa1, drawn by flow/image.tcl): the eight csf_port
+naknek_csf routed (run route-20 of the top, commit c619c73, drawn by flow/image.tcl): the eight csf_port
 copies in a row, the top column with the ten register files between u_port3
 and u_port4, and the south strip with the bus pipeline and the clock trunk.
 
@@ -26,37 +26,37 @@ recorded in [runs/](runs/README.rst).
 
 Figures come from the runs in [runs/](runs/README.rst); each names the commit
 it ran on. Nothing is signed off yet: neither level has had a whole sign-off
-run on its final layout (csf_port route-11 and the top's route-17, commit
-e2dbb89, with the RTL frozen at 3801823). signoff-6 is the narrow run of
-csf_port route-11 and the top's DRC on route-17; the items marked open stand
-in `signoff/pending`.
+run on its final layout (csf_port route-12, RTL of 2e6c5a9, and the top's
+route-20, commit c619c73). signoff-7 is the narrow run of each level on those
+layouts (runs/signoff.rst); the items marked open stand in `signoff/pending`.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
-| throughput per port | 956 words in every 1,195-cycle frame | 956 (bench run workload) | bench check, 7c6b758 | met in simulation |
-| core_clk setup, 977.1 ps, SS, 5% OCV | slack >= 0 | csf_port +44.6 ps (sign-off); top +34.48 ps (layout stage) | signoff-6 on csf_port route-11; route-17, e2dbb89 | met at csf_port; the top's sign-off timing not run on route-17 |
-| hold, FF and SS, both modes | slack >= 0 | csf_port +0.8 ps (sign-off); top +11.27 ps (layout stage) | as above | met at csf_port; the top's sign-off timing not run on route-17 |
-| csf_port size | 125,000 cells; size bar 187,500 | 129,240 cells by the sign-off count | signoff-6 | met |
-| naknek_csf size | 24,000 cells and 10 SRAMs | 14,983 cells by the sign-off count | narrow size check on route-17's netlist, e2dbb89 | met |
-| partition utilization | 58% | 57.9% | own floorplan check, route-11 | met |
-| die area | csf_port at most 42,100 um2, top at most 409,000 um2 | 41,614 um2 (139.104 x 299.16 um); 403,751 um2 | route-11 and route-17; runs/outline.rst | met |
-| outline | about 4:1 | 1,263.74 x 319.49 um, 3.96:1 | own floorplan check, route-17 | met |
-| channels between partitions | at most 12 um | 10.08 um | own floorplan check, route-17 | met |
-| SLVT share | at most 25% | csf_port 8.1%, top 18.4% | own floorplan check, route-11 and route-17 | met |
-| core_clk skew | 50 ps in csf_port, 100 ps over the block | csf_port 31.0 ps SS, 23.5 ps FF (route-11); block 48.7 ps SS, 55.9 ps FF (route-17 flat) | own clocks check, e2dbb89 | met |
-| lane clock skew in csf_port | 80 ps | at most 8.6 ps | own clocks check, route-11 | met |
-| insertion from the block pin | at most 595 ps | core_clk 564.0 ps at SS, 381.2 ps at FF; lane clocks at most 327.3 ps | own clocks check, route-17 flat, e2dbb89 | met |
-| clock slew, skew and pulse checks of sign-off | the locked limits | csf_port passes (25 of 25) | signoff-6 | met at csf_port |
-| Gray buses | 250 ps spread, 900 ps launch to capture | all 64 buses flat at both corners: spread at most 56.0 ps, delay at most 480.9 ps (SS) | own gray check, route-17, e2dbb89 | met |
+| throughput per port | 956 words in every 1,195-cycle frame | 956 (bench run workload) | bench check, fee8008 | met in simulation |
+| core_clk setup, 977.1 ps, SS, 5% OCV | slack >= 0 | csf_port +64.3 ps; top +108.8 ps | signoff-7 (csf_port route-12, top route-20) | met in the narrow sign-off runs of both levels |
+| hold, FF and SS, both modes | slack >= 0 | csf_port +5.0 ps; top +7.0 ps | signoff-7 | met in the narrow sign-off runs of both levels |
+| csf_port size | 125,000 cells; size bar 187,500 | 129,700 cells by the sign-off count | signoff-7 | met |
+| naknek_csf size | 24,000 cells and 10 SRAMs | 14,983 cells by the sign-off count | signoff-7 | met |
+| partition utilization | 58% | 57.97% | signoff-7 placement figures, route-12 | met |
+| die area | csf_port at most 42,100 um2, top at most 409,000 um2 | 41,744 um2 (139.536 x 299.16 um); 404,733 um2 (1,266.82 x 319.49 um) | signoff-7 | met |
+| outline | about 4:1 | 1,266.82 x 319.49 um, 3.97:1 | signoff-7, route-20 | met |
+| channels between partitions | at most 12 um | 10.03 um | own floorplan check, route-20 | met |
+| SLVT share | at most 25% | csf_port 9.8%, top 14.4% | own floorplan check, route-12 and route-20 | met |
+| core_clk skew | 50 ps in csf_port, 100 ps over the block | csf_port 23.5 ps SS, 17.7 ps FF; block 47.8 ps SS, 58.9 ps FF (flat) | own clocks check, route-12 and route-20, c619c73 | met |
+| lane clock skew in csf_port | 80 ps | at most 11.0 ps | own clocks check, route-12 and route-20, c619c73 | met |
+| insertion from the block pin | at most 595 ps | core_clk 581.5 ps at SS, 400.7 ps at FF; lane clocks at most 351.9 ps | own clocks check, route-12 and route-20, c619c73 | met |
+| clock slew, skew and pulse checks of sign-off | the locked limits | csf_port passes (25 of 25); top passes (10 of 10) | signoff-7 | met |
+| Gray buses | 250 ps spread, 900 ps launch to capture | all 64 buses flat at both corners: spread at most 60.1 ps, delay at most 526.8 ps (SS) | own gray check, route-20, c619c73 | met |
 | latency, buffer read to output register | at most 10 cycles | 6 cycles on every port | own latency check, RTL of e90e583 | met in simulation |
-| deskew range | 4 blocks at +/-100 ppm | passes | switchover bench run deskew, 5dd5e7e | met in simulation |
-| hitless switchover, every action | into and out of AIS, OCI, LCK, LF, NOS | passes, with entry on the first boundary allowed | switchover bench runs switch and whole_sweeps entry, 5dd5e7e | met in simulation |
-| coverage | 90% of lines and branches | top 98.4% / 96.1%, csf_port 99.1% / 96.1% with the extra benches; csf_port's own bench alone 92.5% / 86.4% | bench check, 7c6b758 | met; csf_port's own bench misses the branch bar that binds at a release |
-| mutants | 26 of 30, 14 of 20 control | top 26 of 30, 17 of 20; csf_port not run on 3801823 | make mutants on 42cf5f1; runs/signoff.rst | met at the top, with no margin; open at csf_port |
-| gate-level runs | every run passes from random and all-ones starts | top 16 of 16 on route-13; csf_port none on a final netlist | signoff-5 (top, route-13) | open at csf_port |
-| equivalence, RTL match, LVS | proved, traced | csf_port equiv, rtl and lvs pass | signoff-6 | met at csf_port; not run on the top's route-17 |
+| deskew range | 4 blocks at +/-100 ppm | passes | switchover bench run deskew, fee8008 | met in simulation |
+| hitless switchover, every action | into and out of AIS, OCI, LCK, LF, NOS | passes, with entry on the first boundary allowed | switchover bench runs switch and whole_sweeps entry, fee8008 | met in simulation |
+| resets in any order | lock, deskew and frame after any overlap of lane and core resets | passes (bench run reset_overlap, 64 port-trials) | bench extra list, fee8008 | met in simulation |
+| coverage | 90% of lines and branches | top 98.4% / 96.5%, csf_port 99.1% / 96.5% with the extra benches; csf_port's own bench alone 92.5% / 86.5% | bench check, fee8008 | met; csf_port's own bench misses the branch bar that binds at a release |
+| mutants | 26 of 30, 14 of 20 control | top 26 of 30, 17 of 20; csf_port not run on 2e6c5a9 | make mutants on fee8008; runs/signoff.rst | met at the top, with no margin; open at csf_port |
+| gate-level runs | every run passes from random and all-ones starts | top 16 of 16 on route-13; none on route-12 or route-20 | signoff-5 (top, route-13) | open |
+| equivalence, RTL match, LVS | proved, traced | csf_port and top: equiv, rtl and lvs pass | signoff-7 | met |
 | power and IR drop | measured; drop at most 1.5% | top 86.5 mW at TT, 1.15% drop on route-13, without the partitions; csf_port not measured | signoff-5 | open |
-| DRC | no violation | csf_port passes (route-11); the top, see runs/signoff.rst | signoff-6 | met at csf_port |
+| DRC | no violation | csf_port passes (route-12); the top passes on route-20 (813 windows) | signoff-7 | met |
 
 ## Using it
 
@@ -106,34 +106,46 @@ commit message.
 ## Status
 
 Closed: the specification, review table, reference and Murphi models, the RTL
-of both levels at full size and frozen at 3801823 after three fixes that
-failing tests called for (slot order, entry on the first boundary, the status
-timing at a boundary), the testbench with short sign-off runs and the long runs
-as extra benches (coverage above 90% of lines and branches at both levels with
-both), the switchover bench, the pin order files, the hand-off views
-(`make handoff`, runs/handoff.rst), and both levels laid out on the committed
-flow: csf_port route-11 (57.9% of its core, 41,614 um2) and the top's route-17
-(3.96:1, 403,751 um2), both with no router violation, and with 45,203 hold
-cells over the block where the earlier repair placed 73,278
-(runs/hold_buffers.rst).
+of both levels at full size and frozen at 2e6c5a9 after the fixes that failing
+tests and review findings called for (slot order, entry on the first boundary,
+the status timing at a boundary; the elastic buffer's reset handshake and
+pointers, the STAT byte and the CSF bit, DR-18 to DR-21), the testbench with
+short sign-off runs and the long runs as extra benches (coverage above 90% of
+lines and branches at both levels with both), the switchover bench, the pin
+order files, the hand-off views (`make handoff`, runs/handoff.rst), and both
+levels laid out on the committed flow: csf_port route-12 (57.97% of its core,
+41,744 um2) and the top's route-20 (3.97:1, 404,733 um2), both with no router
+violation. The layouts have no ECO script or metal patch of their own: the
+top's ECO stage is part of the flow and reruns with it.
 
-csf_port route-11 passed every layout and timing check of the sign-off in a
-narrow run (signoff-6): slack, clocks, electrical, DRC, LVS, equivalence and
-rtl among them, with setup +44.6 ps and hold +0.8 ps.
+signoff-7 ran every layout and timing check of both levels. csf_port
+route-12 passed all 20 (slack, clocks, electrical, DRC, LVS, equivalence and
+rtl among them, setup +64.3 ps and hold +5.0 ps), and the top's route-20
+passed 20 of 21 (slack, clocks, electrical, DRC, LVS, equivalence and rtl among them,
+setup +108.8 ps and hold +7.0 ps). Its sdc check failed on c619c73's ring_in
+references, which 8c59c49 mends without changing the layout; the sdc check of 8c59c49 (`--only sdc`) had not ended at the stop, so it stays open. The test command's parts passed in a clean clone of
+fee8008 (runs/signoff.rst), the top's mutant check among them (26 of 30, 17
+of 20, 48 minutes).
 
 Open, with their figures above, in `signoff/pending` and in
 [doc/design_review.rst](doc/design_review.rst):
 
-- No whole sign-off run has been made on route-11 or route-17, so levels,
-  record, goals and the top's sign-off timing, DRC and LVS on route-17 are
-  open. The top's DRC on route-17 was started twice and ended for memory
-  beside other runs.
-- csf_port has no gate-level, power or IR figure. Its gate-level runs are now
+- No whole sign-off run has been made on route-12 or route-20, so levels,
+  record, goals, faults and the gate-level, power and IR checks of both levels
+  are open on them.
+- csf_port has no gate-level, power or IR figure. Its gate-level runs are
   short enough (runs/gate_level.rst: two runs, about 7 minutes a start with
-  eight routed copies) but were not run on route-11.
-- The flat timing check was not run on route-17 (its clocks and Gray checks
-  pass).
+  eight routed copies) but were not run on route-12.
+- The own flat timing, scan shift, four-state and latency checks were not
+  run on route-20: the scan shift and four-state runs passed on route-18's
+  netlists, and flat timing of route-19 read -23.7 ps of setup at SS on a
+  parameter pipe behind its ECO's hold buffers (runs/naknek_csf_route.rst).
 - The top's mutant check rests on simulation alone: its equivalence proofs
-  need more memory than the machine's 48 GB leaves them (see runs/signoff.rst).
-- csf_port's own bench reaches 86.4% of branches, below the 90% that binds at
+  need more memory than the machine's 48 GB leaves them (runs/signoff.rst),
+  and the whole draw passes with no margin.
+- csf_port's own bench reaches 86.5% of branches, below the 90% that binds at
   a release, where the extra benches do not count.
+- The layout stages read one SPEF for all scenes and read the top's hold up
+  to 18.7 ps above the sign-off on trunk-long paths (route-18); the ECO stage
+  covers it with a 30 ps margin and 2,660 hold buffers rather than by matching
+  the sign-off's timing.
