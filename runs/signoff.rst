@@ -833,8 +833,16 @@ about 225 ps before the mean register arrival, so the maximum read 3.774 ns
 against the 4 ns budget. Commit 8c59c49 counts the budget from the mean
 arrival again and adds a second minimum from the pin; the layout rebuilt with
 it is the same as route-20 at every stage of both levels, so the other
-figures here stand for it. ``signoff run signoff/naknek_csf.toml --only sdc`` on 8c59c49 had not ended
-at the stop, so the sdc check of the mended SDC is not run.
+figures here stand for it. ``signoff run signoff/naknek_csf.toml --only sdc`` on 8c59c49 (28 minutes)
+failed the same way::
+
+   FAIL  sdc          55 of 56 items passed, 1660 s
+           fail input_delay/func: ring_in_data[0], ring_in_data[10], ring_in_data[11] and 14 more: [-0.2256, 3.774] ns against the mean clock arrival at SS (min at most 0, max at least 4)
+
+The check reads the added pin-referenced minimum as setting the window's
+maximum too. Not yet tried: keeping the pin reference out of the SDC (as
+budgets.tcl held it up to b1652e5), or giving the pin-referenced delay its own
+maximum of 4,225 ps.
 
 The top's DRC on route-20 (``--only drc -j 9``, its own out folder): PASS, 3 of 3 items, 4,339 s, on 813 of the die's 4,064 windows as the
 check draws them::

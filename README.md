@@ -123,7 +123,7 @@ route-12 passed all 20 (slack, clocks, electrical, DRC, LVS, equivalence and
 rtl among them, setup +64.3 ps and hold +5.0 ps), and the top's route-20
 passed 20 of 21 (slack, clocks, electrical, DRC, LVS, equivalence and rtl among them,
 setup +108.8 ps and hold +7.0 ps). Its sdc check failed on c619c73's ring_in
-references, which 8c59c49 mends without changing the layout; the sdc check of 8c59c49 (`--only sdc`) had not ended at the stop, so it stays open. The test command's parts passed in a clean clone of
+references, which 8c59c49 meant to mend without changing the layout; on 8c59c49 (`--only sdc`, 28 minutes) the check still reads the same window, [-0.2256, 3.774] ns, so it stays open. The test command's parts passed in a clean clone of
 fee8008 (runs/signoff.rst), the top's mutant check among them (26 of 30, 17
 of 20, 48 minutes).
 
