@@ -61,12 +61,11 @@ set south [get_ports {p*_tx_* scan_out*}]
 set_output_delay {*}$core -max 490 $south
 set_output_delay {*}$core -min 0 $south
 
-# Ring. ring_in reaches no register at this level, only u_port0. Its budget counts from the clock's mean arrival at
-# the registers, and once the tree stands a second minimum counts from the clock's arrival at u_port0's ring_clk
-# pin, which is earlier, so that the hold at that pin is checked.
-set ring [at_mean_arrival ring_clk]
-set_input_delay {*}$ring -max 4000 [get_ports ring_in_*]
-set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
+# Ring. ring_in reaches no register at this level, only u_port0. Before the tree its budget counts from the clock.
+# Once the tree stands it counts from the clock's arrival at u_port0's ring_clk pin, so that the hold at that pin
+# is checked. The timer keeps one reference for each clock edge of a port, so the maximum counts from that pin too:
+# 4,300 ps there is at least the 4,000 ps budget from the mean arrival at the top's ring registers while the tree
+# from the pin to that mean stays under 300 ps (about 225 ps at SS).
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set ring_reference [get_pins u_port0/ring_clk]
   # Read with the partitions' netlists, that pin is a module's, and the leaf load on its net inside stands in.
@@ -77,8 +76,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
       }
     }
   }
-  set_input_delay -clock ring_clk -min 0 -add_delay -reference_pin $ring_reference [get_ports ring_in_*]
+  set_input_delay -clock ring_clk -reference_pin $ring_reference -max 4300 [get_ports ring_in_*]
+  set_input_delay -clock ring_clk -reference_pin $ring_reference -min 0 [get_ports ring_in_*]
+} else {
+  set ring [at_mean_arrival ring_clk]
+  set_input_delay {*}$ring -max 4000 [get_ports ring_in_*]
+  set_input_delay {*}$ring -min 0 [get_ports ring_in_*]
 }
+set ring [at_mean_arrival ring_clk]
 set_output_delay {*}$ring -max 4000 [get_ports ring_out_*]
 set_output_delay {*}$ring -min 0 [get_ports ring_out_*]
 
