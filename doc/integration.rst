@@ -56,12 +56,12 @@ Port budgets
 Port budgets count from the mean clock arrival at the registers that the port
 reaches, so the chip balances its framers' and its SerDes interface's clocks
 to that arrival. The lane inputs and ring_in, which reach no register at the
-top, count from the clock at the partition pin that they feed. The SDC also
-counts ring_in's maximum from the mean arrival at the top's ring registers,
-about 225 ps (SS) after that pin, which is the stricter of the two. The budgets
-hold at SS (0.63 V, 100 C) with 5% OCV, with a setup uncertainty of 30 ps on
-core_clk, ring_clk and scan_clk and 70 ps on the lane clocks, and a hold
-uncertainty of 8 ps on every clock.
+top, count from the clock at the partition pin that they feed. ring_in's
+maximum of 4,300 ps at u_port0's pin is at least 4,000 ps from the mean
+arrival at the top's ring registers, which lies about 225 ps (SS) after that
+pin. The budgets hold at SS (0.63 V, 100 C) with 5% OCV, with a setup
+uncertainty of 30 ps on core_clk, ring_clk and scan_clk and 70 ps on the lane
+clocks, and a hold uncertainty of 8 ps on every clock.
 
 .. list-table:: Functional mode
    :header-rows: 1
@@ -80,9 +80,8 @@ uncertainty of 8 ps on every clock.
      - output delay 490 ps maximum, 0 ps minimum
    * - ring_in_data, ring_in_frame
      - west
-     - ring_clk at u_port0's ring_clk pin; the maximum also from the mean
-       register arrival
-     - input delay 4,000 ps maximum, 0 ps minimum
+     - ring_clk at u_port0's ring_clk pin
+     - input delay 4,300 ps maximum, 0 ps minimum
    * - ring_out_data, ring_out_frame
      - east
      - ring_clk, mean register arrival
