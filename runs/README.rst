@@ -448,3 +448,14 @@ TNS at placement are with ideal clocks, and before timing repair up to place-2.
      - 0
      - 340,566 um2, 85% of the core
      - naknek_csf_route.rst, signoff.rst
+   * - route-21
+     - d3f38d1
+     - naknek_csf
+     - ECO stage, GDS, narrow sign-off (signoff-8)
+     - +70.10 (stage); sign-off +79.7
+     - 0
+     - +28.95 (FF, stage); sign-off +7.6 (FF)
+     - not recorded
+     - DRC_PENDING
+     - 340,587 um2, 85% of the core
+     - naknek_csf_route.rst, signoff.rst

@@ -600,5 +600,38 @@ to 30 ps.
      - passes (36 of 36)
      - passes (36 of 36)
 
-The route-20 figures of the own checks are in the README's targets table.
-runs/naknek_csf_routed.png is route-20, drawn by flow/image.tcl.
+route-21: ring_in counted from u_port0's pin
+--------------------------------------------
+
+d3f38d1 counts ring_in's whole window from u_port0's ring_clk pin once the
+tree stands (4,300 ps maximum, 0 ps minimum), because the timer keeps one
+reference for each clock edge of a port (runs/signoff.rst, signoff-8).
+csf_port's layout came out the same as route-12 (its route and finish DEFs
+are identical). The top's layout differs from the clock tree stage on, where
+the SDC is read again behind the tree and the repair sees the new ring_in
+window; the ECO inserted 2,659 hold buffers against 2,660 on route-20.
+
+.. list-table:: route-20 and route-21
+   :header-rows: 1
+
+   * - figure
+     - route-20
+     - route-21
+   * - ECO hold buffers
+     - 2,660
+     - 2,659
+   * - stage setup, SS
+     - +95.62 ps
+     - +70.10 ps
+   * - stage hold, FF
+     - +29.25 ps
+     - +28.95 ps
+   * - cell area
+     - 340,566 um2
+     - 340,587 um2
+   * - sign-off slack (narrow run)
+     - +108.8 / +7.0 ps
+     - +79.7 / +7.6 ps
+
+The route-21 figures of the own checks are in the README's targets table.
+runs/naknek_csf_routed.png is route-21, drawn by flow/image.tcl.

@@ -839,10 +839,15 @@ failed the same way::
    FAIL  sdc          55 of 56 items passed, 1660 s
            fail input_delay/func: ring_in_data[0], ring_in_data[10], ring_in_data[11] and 14 more: [-0.2256, 3.774] ns against the mean clock arrival at SS (min at most 0, max at least 4)
 
-The check reads the added pin-referenced minimum as setting the window's
-maximum too. Not yet tried: keeping the pin reference out of the SDC (as
-budgets.tcl held it up to b1652e5), or giving the pin-referenced delay its own
-maximum of 4,225 ps.
+The sign-off's effective SDC of that run (timing/func/SS/effective.sdc in its
+out folder) shows the cause: the timer keeps one input delay reference for each
+clock edge of a port, so the minimum added with ``-add_delay -reference_pin``
+moved the reference of the 4.0 ns maximum to u_port0's ring_clk pin as well::
+
+   set_input_delay 0.000000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_port0/ring_clk}] [get_ports {ring_in_data[0]}]
+   set_input_delay 4.000000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_port0/ring_clk}] [get_ports {ring_in_data[0]}]
+
+signoff-8 below mends it.
 
 The top's DRC on route-20 (``--only drc -j 9``, its own out folder): PASS, 3 of 3 items, 4,339 s, on 813 of the die's 4,064 windows as the
 check draws them::
@@ -862,3 +867,49 @@ with the same survivors as on 42cf5f1 (6, 12, 15 and 29 of the whole draw,
 93, 103 and 105 of the control draw): 26 of 30 and 17 of 20. The kernel again
 ended one of the two synthesis processes of the proofs (22.7 GB), so the count
 rests on simulation. runs/signoff.csv is not rewritten: no whole run was made.
+
+
+signoff-8: the top's route-21 with ring_in counted from u_port0's pin
+---------------------------------------------------------------------
+
+d3f38d1 counts ring_in's whole window from u_port0's ring_clk pin once the
+tree stands: 4,300 ps maximum, which is at least the 4,000 ps budget from the
+mean ring register arrival while the tree from that pin to the mean stays
+under 300 ps, and 0 ps minimum. The top was laid out again on it (route-21,
+runs/naknek_csf_route.rst; csf_port's layout is route-12's, byte for byte).
+
+route-21, ``signoff run signoff/naknek_csf.toml --only`` every layout and
+timing check but drc, -j 4, its own out folder, 34 minutes::
+
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 25 s
+   PASS  structure    7 of 7 items passed, 26 s
+   PASS  placement    4 of 4 items passed, 33 s
+   PASS  design       14 of 14 items passed, 37 s
+   PASS  grid         7 of 7 items passed, 79 s
+   PASS  equiv        6 of 6 items passed, 210 s
+   PASS  crossings    8 of 8 items passed, 218 s
+   PASS  parasitics   3 of 3 items passed, 527 s
+   PASS  electrical   13 of 13 items passed, 546 s
+   PASS  slack        36 of 36 items passed, 547 s
+   PASS  routing      6 of 6 items passed, 547 s
+   PASS  corners      11 of 11 items passed, 554 s
+   PASS  macros       11 of 11 items passed, 554 s
+   PASS  rtl          7 of 7 items passed, 693 s
+   PASS  lvs          7 of 7 items passed, 774 s
+   PASS  exceptions   3 of 3 items passed, 2015 s
+   PASS  clocks       10 of 10 items passed, 2016 s
+   PASS  constrained  19 of 19 items passed, 2016 s
+   FAIL  sdc          56 of 57 items passed, 2018 s
+           fail pending/*: nothing fails under the pending row naknek_csf:sdc: remove the row
+   figures: ... setup_slack_ns=0.079663 hold_slack_ns=0.007589 ...
+
+Every sdc item passed, ring_in's window among them; the one failure is the
+pending row naknek_csf:sdc, which the run found nothing under and which is
+removed with this record. Setup is +79.7 ps at SS and hold +7.6 ps at FF
+(u_param_pipe_shared to u_param_pipe_port4, the path that failed on route-18;
+route-20's worst was u_engine.slot_channel),
+against the stage's +70.10 and +28.95 ps.
+

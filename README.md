@@ -13,7 +13,7 @@ in ASAP7 at 1.0234 GHz: eight hardened copies of `csf_port` and the top
 
 ![naknek_csf routed](runs/naknek_csf_routed.png)
 
-naknek_csf routed (run route-20 of the top, commit c619c73, drawn by flow/image.tcl): the eight csf_port
+naknek_csf routed (run route-21 of the top, commit d3f38d1, drawn by flow/image.tcl): the eight csf_port
 copies in a row, the top column with the ten register files between u_port3
 and u_port4, and the south strip with the bus pipeline and the clock trunk.
 
@@ -27,36 +27,37 @@ recorded in [runs/](runs/README.rst).
 Figures come from the runs in [runs/](runs/README.rst); each names the commit
 it ran on. Nothing is signed off yet: neither level has had a whole sign-off
 run on its final layout (csf_port route-12, RTL of 2e6c5a9, and the top's
-route-20, commit c619c73). signoff-7 is the narrow run of each level on those
-layouts (runs/signoff.rst); the items marked open stand in `signoff/pending`.
+route-21, commit d3f38d1). signoff-7 is the narrow run of csf_port and
+signoff-8 that of the top on those layouts (runs/signoff.rst); the items
+marked open stand in `signoff/pending`.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
 | throughput per port | 956 words in every 1,195-cycle frame | 956 (bench run workload) | bench check, fee8008 | met in simulation |
-| core_clk setup, 977.1 ps, SS, 5% OCV | slack >= 0 | csf_port +64.3 ps; top +108.8 ps | signoff-7 (csf_port route-12, top route-20) | met in the narrow sign-off runs of both levels |
-| hold, FF and SS, both modes | slack >= 0 | csf_port +5.0 ps; top +7.0 ps | signoff-7 | met in the narrow sign-off runs of both levels |
+| core_clk setup, 977.1 ps, SS, 5% OCV | slack >= 0 | csf_port +64.3 ps; top +79.7 ps | signoff-7 (csf_port route-12), signoff-8 (top route-21) | met in the narrow sign-off runs of both levels |
+| hold, FF and SS, both modes | slack >= 0 | csf_port +5.0 ps; top +7.6 ps | signoff-7, signoff-8 | met in the narrow sign-off runs of both levels |
 | csf_port size | 125,000 cells; size bar 187,500 | 129,700 cells by the sign-off count | signoff-7 | met |
-| naknek_csf size | 24,000 cells and 10 SRAMs | 14,983 cells by the sign-off count | signoff-7 | met |
+| naknek_csf size | 24,000 cells and 10 SRAMs | 14,983 cells by the sign-off count | signoff-8 | met |
 | partition utilization | 58% | 57.97% | signoff-7 placement figures, route-12 | met |
-| die area | csf_port at most 42,100 um2, top at most 409,000 um2 | 41,744 um2 (139.536 x 299.16 um); 404,733 um2 (1,266.82 x 319.49 um) | signoff-7 | met |
-| outline | about 4:1 | 1,266.82 x 319.49 um, 3.97:1 | signoff-7, route-20 | met |
-| channels between partitions | at most 12 um | 10.03 um | own floorplan check, route-20 | met |
-| SLVT share | at most 25% | csf_port 9.8%, top 14.4% | own floorplan check, route-12 and route-20 | met |
-| core_clk skew | 50 ps in csf_port, 100 ps over the block | csf_port 23.5 ps SS, 17.7 ps FF; block 47.8 ps SS, 58.9 ps FF (flat) | own clocks check, route-12 and route-20, c619c73 | met |
-| lane clock skew in csf_port | 80 ps | at most 11.0 ps | own clocks check, route-12 and route-20, c619c73 | met |
-| insertion from the block pin | at most 595 ps | core_clk 581.5 ps at SS, 400.7 ps at FF; lane clocks at most 351.9 ps | own clocks check, route-12 and route-20, c619c73 | met |
-| clock slew, skew and pulse checks of sign-off | the locked limits | csf_port passes (25 of 25); top passes (10 of 10) | signoff-7 | met |
-| Gray buses | 250 ps spread, 900 ps launch to capture | all 64 buses flat at both corners: spread at most 60.1 ps, delay at most 526.8 ps (SS) | own gray check, route-20, c619c73 | met |
-| latency, buffer read to output register | at most 10 cycles | 6 cycles on every port | own latency check, RTL of e90e583 | met in simulation |
+| die area | csf_port at most 42,100 um2, top at most 409,000 um2 | 41,744 um2 (139.536 x 299.16 um); 404,733 um2 (1,266.82 x 319.49 um) | signoff-7, signoff-8 | met |
+| outline | about 4:1 | 1,266.82 x 319.49 um, 3.97:1 | signoff-8, route-21 | met |
+| channels between partitions | at most 12 um | 10.03 um | own floorplan check, route-21 | met |
+| SLVT share | at most 25% | csf_port 9.8%, top 5.8% | own floorplan check, route-12 and route-21 | met |
+| core_clk skew | 50 ps in csf_port, 100 ps over the block | csf_port 23.5 ps SS, 17.7 ps FF; block 47.4 ps SS, 58.2 ps FF (flat) | own clocks check, route-12 and route-21, d3f38d1 | met |
+| lane clock skew in csf_port | 80 ps | at most 11.0 ps | own clocks check, route-12 and route-21, d3f38d1 | met |
+| insertion from the block pin | at most 595 ps | core_clk 581.5 ps at SS, 400.4 ps at FF; lane clocks at most 351.9 ps | own clocks check, route-12 and route-21, d3f38d1 | met |
+| clock slew, skew and pulse checks of sign-off | the locked limits | csf_port passes (25 of 25); top passes (10 of 10) | signoff-7, signoff-8 | met |
+| Gray buses | 250 ps spread, 900 ps launch to capture | all 64 buses flat at both corners: spread at most 60.1 ps, delay at most 526.8 ps (SS) | own gray check, route-21, d3f38d1 | met |
+| latency, buffer read to output register | at most 10 cycles | 6 cycles on every port | own latency check, d3f38d1 | met in simulation |
 | deskew range | 4 blocks at +/-100 ppm | passes | switchover bench run deskew, fee8008 | met in simulation |
 | hitless switchover, every action | into and out of AIS, OCI, LCK, LF, NOS | passes, with entry on the first boundary allowed | switchover bench runs switch and whole_sweeps entry, fee8008 | met in simulation |
 | resets in any order | lock, deskew and frame after any overlap of lane and core resets | passes (bench run reset_overlap, 64 port-trials) | bench extra list, fee8008 | met in simulation |
 | coverage | 90% of lines and branches | top 98.4% / 96.5%, csf_port 99.1% / 96.5% with the extra benches; csf_port's own bench alone 92.5% / 86.5% | bench check, fee8008 | met; csf_port's own bench misses the branch bar that binds at a release |
 | mutants | 26 of 30, 14 of 20 control | top 26 of 30, 17 of 20; csf_port not run on 2e6c5a9 | make mutants on fee8008; runs/signoff.rst | met at the top, with no margin; open at csf_port |
 | gate-level runs | every run passes from random and all-ones starts | top 16 of 16 on route-13; none on route-12 or route-20 | signoff-5 (top, route-13) | open |
-| equivalence, RTL match, LVS | proved, traced | csf_port and top: equiv, rtl and lvs pass | signoff-7 | met |
+| equivalence, RTL match, LVS | proved, traced | csf_port and top: equiv, rtl and lvs pass | signoff-7, signoff-8 | met |
 | power and IR drop | measured; drop at most 1.5% | top 86.5 mW at TT, 1.15% drop on route-13, without the partitions; csf_port not measured | signoff-5 | open |
-| DRC | no violation | csf_port passes (route-12); the top passes on route-20 (813 windows) | signoff-7 | met |
+| DRC | no violation | csf_port passes (route-12); the top passes on route-21 (813 windows) | signoff-7, signoff-8 | met |
 
 ## Using it
 
@@ -114,32 +115,35 @@ short sign-off runs and the long runs as extra benches (coverage above 90% of
 lines and branches at both levels with both), the switchover bench, the pin
 order files, the hand-off views (`make handoff`, runs/handoff.rst), and both
 levels laid out on the committed flow: csf_port route-12 (57.97% of its core,
-41,744 um2) and the top's route-20 (3.97:1, 404,733 um2), both with no router
+41,744 um2) and the top's route-21 (3.97:1, 404,733 um2), both with no router
 violation. The layouts have no ECO script or metal patch of their own: the
 top's ECO stage is part of the flow and reruns with it.
 
-signoff-7 ran every layout and timing check of both levels. csf_port
-route-12 passed all 20 (slack, clocks, electrical, DRC, LVS, equivalence and
-rtl among them, setup +64.3 ps and hold +5.0 ps), and the top's route-20
-passed 20 of 21 (slack, clocks, electrical, DRC, LVS, equivalence and rtl among them,
-setup +108.8 ps and hold +7.0 ps). Its sdc check failed on c619c73's ring_in
-references, which 8c59c49 meant to mend without changing the layout; on 8c59c49 (`--only sdc`, 28 minutes) the check still reads the same window, [-0.2256, 3.774] ns, so it stays open. The test command's parts passed in a clean clone of
-fee8008 (runs/signoff.rst), the top's mutant check among them (26 of 30, 17
-of 20, 48 minutes).
+signoff-7 and signoff-8 ran every layout and timing check of both levels.
+csf_port route-12 passed all 20 (slack, clocks, electrical, DRC, LVS,
+equivalence and rtl among them, setup +64.3 ps and hold +5.0 ps). The top's
+route-21 passed 19 in one run (setup +79.7 ps and hold +7.6 ps) and DRC on 813
+windows in another; its sdc check passed every item of the SDC, ring_in's
+window among them, and failed only on the pending row naknek_csf:sdc, which
+the run found nothing under and which is removed. The top's SDC now counts
+ring_in from u_port0's ring_clk pin (d3f38d1), which mended route-20's sdc
+failure. The own
+checks (`make own-checks`) passed on route-21, 641 items: flat timing of both
+modes at both corners (core_clk setup +57.2 ps at SS, hold +6.4 ps at FF, the
+same inside every partition), clocks, Gray buses, floorplan, latency, the scan
+shift of every chain and the four-state run on the final netlists. The test
+command's parts passed in a clean clone of fee8008 (runs/signoff.rst), the
+top's mutant check among them (26 of 30, 17 of 20, 48 minutes).
 
 Open, with their figures above, in `signoff/pending` and in
 [doc/design_review.rst](doc/design_review.rst):
 
-- No whole sign-off run has been made on route-12 or route-20, so levels,
+- No whole sign-off run has been made on route-12 or route-21, so levels,
   record, goals, faults and the gate-level, power and IR checks of both levels
   are open on them.
 - csf_port has no gate-level, power or IR figure. Its gate-level runs are
   short enough (runs/gate_level.rst: two runs, about 7 minutes a start with
   eight routed copies) but were not run on route-12.
-- The own flat timing, scan shift, four-state and latency checks were not
-  run on route-20: the scan shift and four-state runs passed on route-18's
-  netlists, and flat timing of route-19 read -23.7 ps of setup at SS on a
-  parameter pipe behind its ECO's hold buffers (runs/naknek_csf_route.rst).
 - The top's mutant check rests on simulation alone: its equivalence proofs
   need more memory than the machine's 48 GB leaves them (runs/signoff.rst),
   and the whole draw passes with no margin.
@@ -147,5 +151,5 @@ Open, with their figures above, in `signoff/pending` and in
   a release, where the extra benches do not count.
 - The layout stages read one SPEF for all scenes and read the top's hold up
   to 18.7 ps above the sign-off on trunk-long paths (route-18); the ECO stage
-  covers it with a 30 ps margin and 2,660 hold buffers rather than by matching
-  the sign-off's timing.
+  covers it with a 30 ps margin and 2,659 hold buffers rather than by matching
+  the sign-off's timing (route-21: stage +28.95 ps, sign-off +7.6 ps).
