@@ -276,9 +276,9 @@ Measured figures
 ----------------
 
 Figures at SS (0.63 V, 100 C) with 5% OCV unless marked. The final layouts
-are csf_port's route-11 and the top's route-17 (commit e2dbb89). Figures
+are csf_port's route-12 and the top's route-21 (commit d3f38d1). Figures
 marked route-13 are of the top's earlier layout (commit dbb8aa1) with
-csf_port's route-7 and were not measured again on route-17. They come from
+csf_port's route-7 and were not measured again on route-21. They come from
 the project's own checks or the sign-off command's narrow runs, as recorded
 in ``runs/naknek_csf_route.rst``, ``runs/outline.rst`` and
 ``runs/signoff.rst``.
@@ -292,45 +292,50 @@ in ``runs/naknek_csf_route.rst``, ``runs/outline.rst`` and
      - run
    * - core_clk insertion from the block pin
      - 595 ps
-     - 564.0 ps (SS), 381.2 ps (FF)
-     - top route-17, flat
+     - 581.5 ps (SS), 400.4 ps (FF)
+     - top route-21, flat
    * - core_clk skew over the block
      - 100 ps
-     - 48.7 ps (SS), 55.9 ps (FF)
-     - top route-17, flat
+     - 47.4 ps (SS), 58.2 ps (FF)
+     - top route-21, flat
    * - lane clock insertion from the block pin, worst
      - 595 ps
-     - 327.3 ps (SS)
-     - top route-17, flat
+     - 351.9 ps (SS)
+     - top route-21, flat
+   * - ring_clk insertion from the block pin, longest
+     - none
+     - 745.0 ps (SS), 517.3 ps (FF); skew 38.9 ps (SS)
+     - top route-21, flat
    * - core_clk skew in csf_port
      - 50 ps
-     - 31.0 ps (SS), 23.5 ps (FF)
-     - csf_port route-11, own clocks check
+     - 23.5 ps (SS), 17.7 ps (FF)
+     - csf_port route-12, own clocks check
    * - lane clock skew in csf_port
      - 80 ps
-     - at most 8.6 ps
-     - csf_port route-11, own clocks check
+     - at most 11.0 ps
+     - csf_port route-12, own clocks check
    * - setup, functional, SS
      - 0 ps
-     - csf_port +44.6 ps; top +46.7 ps and flat +33.3 ps on route-13
-     - csf_port route-11, sign-off narrow run (signoff-6); top route-13
+     - csf_port +64.3 ps; top +79.7 ps; flat +57.2 ps
+     - csf_port route-12 (signoff-7), top route-21 (signoff-8), flat top
+       route-21 (own timing check)
    * - hold, both modes, FF
      - 0 ps
-     - csf_port +0.8 ps; top +35.4 ps and flat +5.5 ps on route-13
+     - csf_port +5.0 ps; top +7.6 ps; flat +6.4 ps
      - as above
    * - Gray pointer buses, worst spread and delay
      - 250 ps, 900 ps
-     - 56.0 ps, 480.9 ps (SS)
-     - top route-17, flat, all 64 buses (``runs/gray_buses.rst``)
+     - 60.1 ps, 526.8 ps (SS)
+     - top route-21, flat, all 64 buses
    * - die
      - about 4:1
-     - 1,263.74 x 319.49 um, 3.96:1
-     - top route-17, own floorplan check
+     - 1,266.82 x 319.49 um, 3.97:1
+     - top route-21, own floorplan check
    * - csf_port scan chains
      - about equal
-     - 7,747 (three chains) and 7,746 flops; the top's chains 32 and 33
+     - 7,755 (three chains) and 7,754 flops; the top's chains 32 and 33
        hold 2,226 and 2,225
-     - csf_port route-11 and top route-17, own floorplan check
+     - csf_port route-12 and top route-21, own floorplan check
    * - power at TT, top alone
      - measured
      - 86.5 mW
@@ -340,8 +345,7 @@ in ``runs/naknek_csf_route.rst``, ``runs/outline.rst`` and
      - 1.11% VDD, 1.15% VSS
      - top route-13, sign-off IR run
 
-ring_clk's insertion and the partitions' power and IR drop are not
-recorded.
+The partitions' power and IR drop are not recorded.
 
 Known weaknesses
 ----------------
