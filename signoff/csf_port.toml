@@ -6,7 +6,7 @@ patience = 3
 # frames and one lane clock for all ports, so that it ends at 8.8 us. All eight copies of the partition are routed
 # netlists in it, which simulate at about 60 ns a second in the gate-level check's build (runs/gate_level.rst), and the
 # run's time-out is 40 minutes.
-power.workload = "test=workload +ring_ns=10 +port0_only +lead_frames=5 +shared_lane_clock +limit_us=12"
+power.workload = "+test=workload +ring_ns=10 +port0_only +lead_frames=5 +shared_lane_clock +limit_us=12"
 
 [files]
 synth = "build/csf_port/synth/csf_port.v"
