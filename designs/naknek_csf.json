@@ -389,7 +389,14 @@
       "+test=resets",
       "+test=model +case=slots",
       "+test=slot_order",
-      "+test=reset_ends"
+      "+test=reset_ends",
+      "+test=ring_core",
+      "+test=short_multiframes",
+      "+test=lo_frames",
+      "+test=lane_faults",
+      "+test=short_updates",
+      "+test=slot_resync",
+      "+test=client_psi"
     ],
     "data": [
       "tests/cases"

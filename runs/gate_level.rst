@@ -207,3 +207,27 @@ netlist was not built with eight copies, and only one random start of each
 new run was simulated at gate level. A port-level bench with
 one copy of csf_port under a model of the engine would cut the gate-level
 model, its build and its runs by about eight.
+
+The top's list takes the extra runs back
+----------------------------------------
+
+The top's gate-level model holds its own netlist under csf_port's RTL, so
+its runs cost about what they cost at RTL. Its sign-off list now holds
+twelve runs, the most that the bench may have: the five above and ring_core,
+short_multiframes, lo_frames, lane_faults, short_updates, slot_resync and
+client_psi. Only reset_overlap (64 port-trials) stays in its extra bench.
+``signoff run signoff/naknek_csf.toml --only design,bench,coverage,gatesim
+-j 4`` on route-21 with that list, its own out folder::
+
+   PASS  design       14 of 14 items passed, 23 s
+   PASS  bench        49 of 49 items passed, 471 s
+           note: the runs took 93 s in all; over 40 s makes gatesim and mutants slow
+   PASS  coverage     11 of 11 items passed, 509 s
+           note: lines: 98.4% by the design's own bench alone, which is what binds at a release
+           note: branches: 96.5% by the design's own bench alone, which is what binds at a release
+   PASS  gatesim      24 of 24 items passed, 687 s
+
+The runs took 3.9 to 14.5 CPU seconds each at RTL, while three other
+sign-off runs shared the machine. csf_port's list is unchanged, since its
+gate-level model holds eight routed copies.
+

@@ -11,12 +11,12 @@ synth = "build/naknek_csf/synth/naknek_csf.v"
 def = "build/naknek_csf/finish/naknek_csf.def"
 gds = "build/naknek_csf/finish/naknek_csf.gds"
 
-# the runs that carry actions across multiframe boundaries, for coverage and mutants only
+# The reset overlap run (64 port-trials, about 54 s with coverage) counts for coverage and mutants only; the bench
+# holds twelve runs at most.
 [[extra_bench]]
 top = "naknek_csf_tb"
 files = ["tb/csf_bench_pkg.sv", "tb/naknek_csf_tb.sv"]
-plusargs = ["+test=ring_core", "+test=short_multiframes", "+test=lo_frames", "+test=lane_faults", "+test=short_updates",
-            "+test=slot_resync", "+test=client_psi", "+test=reset_overlap"]
+plusargs = ["+test=reset_overlap"]
 
 [[mode]]
 name = "func"

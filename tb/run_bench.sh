@@ -17,6 +17,13 @@ runs=(
   "+test=model +case=slots"
   "+test=slot_order"
   "+test=reset_ends"
+  "+test=ring_core"
+  "+test=short_multiframes"
+  "+test=lo_frames"
+  "+test=lane_faults"
+  "+test=short_updates"
+  "+test=slot_resync"
+  "+test=client_psi"
 )
 if [ "${1:-}" = "--extra" ]; then
   shift

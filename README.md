@@ -52,9 +52,9 @@ marked open stand in `signoff/pending`.
 | deskew range | 4 blocks at +/-100 ppm | passes | switchover bench run deskew, fee8008 | met in simulation |
 | hitless switchover, every action | into and out of AIS, OCI, LCK, LF, NOS | passes, with entry on the first boundary allowed | switchover bench runs switch and whole_sweeps entry, fee8008 | met in simulation |
 | resets in any order | lock, deskew and frame after any overlap of lane and core resets | passes (bench run reset_overlap, 64 port-trials) | bench extra list, fee8008 | met in simulation |
-| coverage | 90% of lines and branches | top 98.4% / 96.5%, csf_port 99.1% / 96.5% with the extra benches; csf_port's own bench alone 92.5% / 86.5% | bench check, fee8008 | met; csf_port's own bench misses the branch bar that binds at a release |
+| coverage | 90% of lines and branches | top 98.4% / 96.5% by its own bench alone (route-21 list); csf_port 99.1% / 96.5% with the extra benches, its own bench alone 92.5% / 86.5% | bench check: top on the twelve-run list (runs/gate_level.rst), csf_port on fee8008 | met; csf_port's own bench misses the branch bar that binds at a release |
 | mutants | 26 of 30, 14 of 20 control | top 26 of 30, 17 of 20; csf_port not run on 2e6c5a9 | make mutants on fee8008; runs/signoff.rst | met at the top, with no margin; open at csf_port |
-| gate-level runs | every run passes from random and all-ones starts | top 16 of 16 on route-13; none on route-12 or route-20 | signoff-5 (top, route-13) | open |
+| gate-level runs | every run passes from random and all-ones starts | top 24 of 24 on route-21 (twelve runs, both netlists); csf_port 4 of 4 on route-12 | runs/gate_level.rst, runs/signoff.rst | met |
 | equivalence, RTL match, LVS | proved, traced | csf_port and top: equiv, rtl and lvs pass | signoff-7, signoff-8 | met |
 | power and IR drop | measured; drop at most 1.5% | top 86.5 mW at TT, 1.15% drop on route-13, without the partitions; csf_port not measured | signoff-5 | open |
 | DRC | no violation | csf_port passes (route-12); the top passes on route-21 (813 windows) | signoff-7, signoff-8 | met |
@@ -149,6 +149,12 @@ Open, with their figures above, in `signoff/pending` and in
   and the whole draw passes with no margin.
 - csf_port's own bench reaches 86.5% of branches, below the 90% that binds at
   a release, where the extra benches do not count.
+- At a release the top's mutant draw counts the design's own bench alone,
+  which catches 16 of 30 and 13 of 20 (53.3% and 65.0%; make mutants on
+  fee8008), below the 26 and 14 that bind. The runs that catch the rest
+  (short_updates, ring_core, lo_frames, short_multiframes, slot_resync) are
+  extra benches, kept out of the own bench because they take 10 to 31 us each
+  and the gate-level check repeats every own run on eight routed partitions.
 - The layout stages read one SPEF for all scenes and read the top's hold up
   to 18.7 ps above the sign-off on trunk-long paths (route-18); the ECO stage
   covers it with a 30 ps margin and 2,659 hold buffers rather than by matching
