@@ -149,12 +149,11 @@ Open, with their figures above, in `signoff/pending` and in
   and the whole draw passes with no margin.
 - csf_port's own bench reaches 86.5% of branches, below the 90% that binds at
   a release, where the extra benches do not count.
-- At a release the top's mutant draw counts the design's own bench alone,
-  which catches 16 of 30 and 13 of 20 (53.3% and 65.0%; make mutants on
-  fee8008), below the 26 and 14 that bind. The runs that catch the rest
-  (short_updates, ring_core, lo_frames, short_multiframes, slot_resync) are
-  extra benches, kept out of the own bench because they take 10 to 31 us each
-  and the gate-level check repeats every own run on eight routed partitions.
+- At a release the top's mutant draw counts the design's own bench alone.
+  With the five-run list of fee8008 that caught 16 of 30 and 13 of 20 (53.3%
+  and 65.0%), below the 26 and 14 that bind. The runs that caught the rest
+  now stand in the twelve-run list, on which the mutant check has not been
+  run yet.
 - The layout stages read one SPEF for all scenes and read the top's hold up
   to 18.7 ps above the sign-off on trunk-long paths (route-18); the ECO stage
   covers it with a 30 ps margin and 2,659 hold buffers rather than by matching
