@@ -913,3 +913,35 @@ removed with this record. Setup is +79.7 ps at SS and hold +7.6 ps at FF
 route-20's worst was u_engine.slot_channel),
 against the stage's +70.10 and +28.95 ps.
 
+Gate-level, power and IR runs on route-12 and route-21, each with its own out
+folder, from d3f38d1:
+
+- ``signoff run signoff/csf_port.toml --only gatesim -j 4``, 1,837 s: both
+  runs pass on the synthesized and the routed netlist (eight routed copies)
+  from three random starts and from all ones, 4 of 4 items; the fifth item
+  failed only because nothing failed under the pending row csf_port:gatesim,
+  which is removed.
+- ``signoff run signoff/naknek_csf.toml --only gatesim -j 4``, 287 s: the five
+  runs of the list then pass on both netlists, 10 of 10. On the twelve-run
+  list it passes 24 of 24 (runs/gate_level.rst).
+- ``signoff run signoff/naknek_csf.toml --only power,ir -j 2``: power 36 of 36
+  (338 s), 87.3 mW at TT on test=workload +ring_ns=10 +lead_frames=52
+  +limit_us=100 (76.4 mW of it in the macros, as their Liberty views state);
+  IR 2 of 2 (677 s), 1.15% on VDD (8.02 mV) and 1.11% on VSS, both at
+  u_engine.u_state_ram2.
+- ``signoff run signoff/csf_port.toml --only power,ir -j 2`` stopped before
+  simulating: its power.workload named the run 'test=workload', which the
+  csf_port list no longer has (its workload run carries four plusargs since
+  7c6b758). 729f483 gives it as plusargs, and the run then passed every item
+  but the pending rows, which it found nothing under and which are removed:
+  power 8 of 9 (4,524 s, most of it the build of eight routed copies and
+  530 s of simulation for 8.8 us), 37.33 mW at TT on +test=workload
+  +ring_ns=10 +port0_only +lead_frames=5 +shared_lane_clock +limit_us=12
+  (9.86 mW of it in the clock network, 0.28 mW leakage); IR 2 of 3 (4,864 s),
+  0.285% on VDD (1.99 mV) and 0.275% on VSS, at core_clk tree buffers, fed
+  over the 55 M6 pin shapes of each supply.
+- One further run of csf_port's layout and timing checks with ``--record``
+  was ended by the kernel for memory (a whole-run process of 10.7 GB) while
+  three other sign-off runs and a gate-level build shared the machine; it was
+  started again alone with the power run beside it.
+

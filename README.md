@@ -56,7 +56,7 @@ marked open stand in `signoff/pending`.
 | mutants | 26 of 30, 14 of 20 control | top 26 of 30, 17 of 20; csf_port not run on 2e6c5a9 | make mutants on fee8008; runs/signoff.rst | met at the top, with no margin; open at csf_port |
 | gate-level runs | every run passes from random and all-ones starts | top 24 of 24 on route-21 (twelve runs, both netlists); csf_port 4 of 4 on route-12 | runs/gate_level.rst, runs/signoff.rst | met |
 | equivalence, RTL match, LVS | proved, traced | csf_port and top: equiv, rtl and lvs pass | signoff-7, signoff-8 | met |
-| power and IR drop | measured; drop at most 1.5% | top 86.5 mW at TT, 1.15% drop on route-13, without the partitions; csf_port not measured | signoff-5 | open |
+| power and IR drop | measured; drop at most 1.5% | top 87.3 mW at TT, 1.15% drop (VDD) on route-21, the partitions counted as their Liberty views state; csf_port 37.3 mW at TT with port 0 alone in traffic, 0.29% drop (VDD) on route-12 | signoff-8 | met |
 | DRC | no violation | csf_port passes (route-12); the top passes on route-21 (813 windows) | signoff-7, signoff-8 | met |
 
 ## Using it
@@ -111,7 +111,8 @@ of both levels at full size and frozen at 2e6c5a9 after the fixes that failing
 tests and review findings called for (slot order, entry on the first boundary,
 the status timing at a boundary; the elastic buffer's reset handshake and
 pointers, the STAT byte and the CSF bit, DR-18 to DR-21), the testbench with
-short sign-off runs and the long runs as extra benches (coverage above 90% of
+sign-off runs (twelve at the top, two short ones at csf_port, whose gate-level
+model holds eight routed partitions) and the longer runs as extra benches (coverage above 90% of
 lines and branches at both levels with both), the switchover bench, the pin
 order files, the hand-off views (`make handoff`, runs/handoff.rst), and both
 levels laid out on the committed flow: csf_port route-12 (57.97% of its core,
@@ -139,11 +140,8 @@ Open, with their figures above, in `signoff/pending` and in
 [doc/design_review.rst](doc/design_review.rst):
 
 - No whole sign-off run has been made on route-12 or route-21, so levels,
-  record, goals, faults and the gate-level, power and IR checks of both levels
-  are open on them.
-- csf_port has no gate-level, power or IR figure. Its gate-level runs are
-  short enough (runs/gate_level.rst: two runs, about 7 minutes a start with
-  eight routed copies) but were not run on route-12.
+  goals, faults and rebuilt are open on them; the gate-level, power and IR
+  checks ran on their own (runs/signoff.rst, signoff-8).
 - The top's mutant check rests on simulation alone: its equivalence proofs
   need more memory than the machine's 48 GB leaves them (runs/signoff.rst),
   and the whole draw passes with no margin.
