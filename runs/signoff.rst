@@ -945,3 +945,42 @@ folder, from d3f38d1:
   three other sign-off runs and a gate-level build shared the machine; it was
   started again alone with the power run beside it.
 
+The main figures in runs/signoff.csv
+------------------------------------
+
+runs/signoff.csv held csf_port's figures of route-6 and the top's of route-9.
+It is written again by the sign-off command with ``--record``, each level's
+layout and timing checks but drc, -j 4, its own out folder, from the commit
+of 729f483's tree:
+
+- the top, route-21: 20 checks pass, as in signoff-8 above (sdc 56 of 56, the
+  pending row being gone), and ``--only power --record`` adds power_mw
+  (87.30 mW);
+- csf_port, route-12, 50 minutes::
+
+     PASS  lock         2 of 2 items passed, 0 s
+     PASS  size         2 of 2 items passed, 34 s
+     PASS  design       14 of 14 items passed, 34 s
+     PASS  placement    4 of 4 items passed, 54 s
+     PASS  structure    7 of 7 items passed, 61 s
+     PASS  grid         7 of 7 items passed, 153 s
+     PASS  crossings    10 of 10 items passed, 222 s
+     PASS  lvs          7 of 7 items passed, 372 s
+     PASS  equiv        5 of 5 items passed, 838 s
+     PASS  parasitics   3 of 3 items passed, 1070 s
+     PASS  electrical   13 of 13 items passed, 1071 s
+     PASS  slack        30 of 30 items passed, 1082 s
+     PASS  corners      11 of 11 items passed, 1082 s
+     PASS  rtl          6 of 6 items passed, 1842 s
+     PASS  exceptions   3 of 3 items passed, 2793 s
+     PASS  constrained  19 of 19 items passed, 2793 s
+     PASS  clocks       25 of 25 items passed, 2794 s
+     PASS  sdc          27 of 27 items passed, 2795 s
+     PASS  routing      6 of 6 items passed, 2966 s
+     N/A   record       12 figures were written to runs/signoff.csv, not compared
+     figures: synth_cells=1.297e+05 die_area_um2=41744 core_area_um2=40801 cell_area_um2=23510
+              setup_slack_ns=0.064307 hold_slack_ns=0.005001
+
+  the same slack as signoff-7 (+64.3 and +5.0 ps). csf_port's power_mw is not
+  recorded: its power run (75 minutes) ran without ``--record``.
+
