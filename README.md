@@ -53,7 +53,7 @@ marked open stand in `signoff/pending`.
 | hitless switchover, every action | into and out of AIS, OCI, LCK, LF, NOS | passes, with entry on the first boundary allowed | switchover bench runs switch and whole_sweeps entry, fee8008 | met in simulation |
 | resets in any order | lock, deskew and frame after any overlap of lane and core resets | passes (bench run reset_overlap, 64 port-trials) | bench extra list, fee8008 | met in simulation |
 | coverage | 90% of lines and branches | top 98.4% / 96.5% by its own bench alone (route-21 list); csf_port 99.1% / 96.5% with the extra benches, its own bench alone 92.5% / 86.5% | bench check: top on the twelve-run list (runs/gate_level.rst), csf_port on fee8008 | met; csf_port's own bench misses the branch bar that binds at a release |
-| mutants | 26 of 30, 14 of 20 control | top 26 of 30, 17 of 20; csf_port not run on 2e6c5a9 | make mutants on fee8008; runs/signoff.rst | met at the top, with no margin; open at csf_port |
+| mutants | 26 of 30, 14 of 20 control | top 26 of 30, 17 of 20, by its own bench alone (twelve-run list); csf_port not run on 2e6c5a9 | top: signoff run --only mutants on 50c3f94, runs/signoff.rst | met at the top, with no margin in the whole draw; open at csf_port |
 | gate-level runs | every run passes from random and all-ones starts | top 24 of 24 on route-21 (twelve runs, both netlists); csf_port 4 of 4 on route-12 | runs/gate_level.rst, runs/signoff.rst | met |
 | equivalence, RTL match, LVS | proved, traced | csf_port and top: equiv, rtl and lvs pass | signoff-7, signoff-8 | met |
 | power and IR drop | measured; drop at most 1.5% | top 87.3 mW at TT, 1.15% drop (VDD) on route-21, the partitions counted as their Liberty views state; csf_port 37.3 mW at TT with port 0 alone in traffic, 0.29% drop (VDD) on route-12 | signoff-8 | met |
@@ -147,11 +147,11 @@ Open, with their figures above, in `signoff/pending` and in
   and the whole draw passes with no margin.
 - csf_port's own bench reaches 86.5% of branches, below the 90% that binds at
   a release, where the extra benches do not count.
-- At a release the top's mutant draw counts the design's own bench alone.
-  With the five-run list of fee8008 that caught 16 of 30 and 13 of 20 (53.3%
-  and 65.0%), below the 26 and 14 that bind. The runs that caught the rest
-  now stand in the twelve-run list, on which the mutant check has not been
-  run yet.
+- The top's mutant draw passes by its own bench alone (26 of 30, 17 of 20
+  on the twelve-run list), but with no margin in the whole draw: the four
+  survivors (a bit of the engine's near count, the slot scan's bound, a
+  clock gate's test enable, a tributary index write) have no test that
+  catches them yet.
 - The layout stages read one SPEF for all scenes and read the top's hold up
   to 18.7 ps above the sign-off on trunk-long paths (route-18); the ECO stage
   covers it with a 30 ps margin and 2,659 hold buffers rather than by matching
