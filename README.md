@@ -53,7 +53,7 @@ marked open stand in `signoff/pending`.
 | hitless switchover, every action | into and out of AIS, OCI, LCK, LF, NOS | passes, with entry on the first boundary allowed | switchover bench runs switch and whole_sweeps entry, fee8008 | met in simulation |
 | resets in any order | lock, deskew and frame after any overlap of lane and core resets | passes (bench run reset_overlap, 64 port-trials) | bench extra list, fee8008 | met in simulation |
 | coverage | 90% of lines and branches | top 98.4% / 96.5% by its own bench alone (route-21 list); csf_port 99.1% / 96.5% with the extra benches, its own bench alone 92.5% / 86.5% | bench check: top on the twelve-run list (runs/gate_level.rst), csf_port on fee8008 | met; csf_port's own bench misses the branch bar that binds at a release |
-| mutants | 26 of 30, 14 of 20 control | top 26 of 30, 17 of 20, by its own bench alone (twelve-run list); csf_port not run on 2e6c5a9 | top: signoff run --only mutants on 50c3f94, runs/signoff.rst | met at the top, with no margin in the whole draw; open at csf_port |
+| mutants | 26 of 30, 14 of 20 control | top 26 of 30, 17 of 20, by its own bench alone (twelve-run list); csf_port 28 of 30, 19 of 20 with its extra bench, 33.3% and 35.0% by its own bench alone | signoff run --only mutants on 50c3f94 (top) and 0f05fe3 (csf_port), runs/signoff.rst | met at the top, with no margin in the whole draw; met at csf_port with the extra bench, which a release does not count |
 | gate-level runs | every run passes from random and all-ones starts | top 24 of 24 on route-21 (twelve runs, both netlists); csf_port 4 of 4 on route-12 | runs/gate_level.rst, runs/signoff.rst | met |
 | equivalence, RTL match, LVS | proved, traced | csf_port and top: equiv, rtl and lvs pass | signoff-7, signoff-8 | met |
 | power and IR drop | measured; drop at most 1.5% | top 87.3 mW at TT, 1.15% drop (VDD) on route-21, the partitions counted as their Liberty views state; csf_port 37.3 mW at TT with port 0 alone in traffic, 0.29% drop (VDD) on route-12 | signoff-8 | met |
@@ -145,8 +145,10 @@ Open, with their figures above, in `signoff/pending` and in
 - The top's mutant check rests on simulation alone: its equivalence proofs
   need more memory than the machine's 48 GB leaves them (runs/signoff.rst),
   and the whole draw passes with no margin.
-- csf_port's own bench reaches 86.5% of branches, below the 90% that binds at
-  a release, where the extra benches do not count.
+- csf_port's own bench reaches 86.5% of branches and catches 10 of 30 and 7
+  of 20 mutants, below the 90% and the 26 and 14 that bind at a release,
+  where the extra benches do not count. Its two short runs are what the
+  gate-level check can afford with eight routed partitions in the model.
 - The top's mutant draw passes by its own bench alone (26 of 30, 17 of 20
   on the twelve-run list), but with no margin in the whole draw: the four
   survivors (a bit of the engine's near count, the slot scan's bound, a
