@@ -231,16 +231,31 @@ above.
 
 The static IR-drop limit of 3% per rail counts from these pins and is shared
 as 1.5% to csf_port and 1.5% to the top, with each SRAM counted at 2 mW. The
-chip's own drop down to the pins comes on top of it. The power figure covers
-the top alone (its own cells and the ten SRAMs at 2 mW each) on the
-testbench's sustained workload (run ``+test=workload +ring_ns=10
-+lead_frames=52 +limit_us=100``): all eight ports in traffic at the full
-output rate, with the ring configuring them at 100 MHz over 52 frames before
-the first multiframe boundary. Its channels are set for actions that do not
-land before the run ends, so no replacement signal is inserted. csf_port's
-power has not been measured, so the block's power is not known. A chip
-estimate must add eight partitions, and the IR figure leaves their currents
-out as well.
+chip's own drop down to the pins comes on top of it.
+
+Power and drop are measured at each level on its own gate-level workload, at
+TT:
+
+- The top: its own cells and the ten SRAMs, on the testbench's sustained
+  workload (run ``+test=workload +ring_ns=10 +lead_frames=52
+  +limit_us=100``): all eight ports in traffic at the full output rate, with
+  the ring configuring them at 100 MHz over 52 frames before the first
+  multiframe boundary. Its channels are set for actions that do not land
+  before the run ends, so no replacement signal is inserted. The partitions
+  count as zero there, since their timing views carry no power, and the
+  top's drop leaves their currents out.
+- csf_port: the partition u_port0 on run ``+test=workload +ring_ns=10
+  +port0_only +lead_frames=5 +shared_lane_clock +limit_us=12`` (8.8 us):
+  every port's lanes carry traffic on one shared lane clock, and port 0
+  alone is configured, with four action channels that stay in traffic, over
+  one multiframe boundary. Its drop counts from the partition's M6 supply
+  pins.
+
+With all ports in traffic, the block's power is about the top's figure and
+eight times the partition's, 87.3 + 8 x 37.3 = 386 mW at TT. That sum is an
+estimate, not a measured figure: the partition's run is short and configures
+one port. No run measures the drop of the partitions' currents through the
+top's grid.
 
 SRAMs
 -----
@@ -276,10 +291,8 @@ Measured figures
 ----------------
 
 Figures at SS (0.63 V, 100 C) with 5% OCV unless marked. The final layouts
-are csf_port's route-12 and the top's route-21 (commit d3f38d1). Figures
-marked route-13 are of the top's earlier layout (commit dbb8aa1) with
-csf_port's route-7 and were not measured again on route-21. They come from
-the project's own checks or the sign-off command's narrow runs, as recorded
+are csf_port's route-12 and the top's route-21 (commit d3f38d1). They come
+from the project's own checks or the sign-off command's narrow runs, as recorded
 in ``runs/naknek_csf_route.rst``, ``runs/outline.rst`` and
 ``runs/signoff.rst``.
 
@@ -336,16 +349,21 @@ in ``runs/naknek_csf_route.rst``, ``runs/outline.rst`` and
      - 7,755 (three chains) and 7,754 flops; the top's chains 32 and 33
        hold 2,226 and 2,225
      - csf_port route-12 and top route-21, own floorplan check
-   * - power at TT, top alone
+   * - power at TT
      - measured
-     - 86.5 mW
-     - top route-13, sign-off power run
-   * - static IR drop, top alone
+     - top 87.3 mW (the partitions at zero); csf_port 37.3 mW (u_port0)
+     - top route-21 and csf_port route-12, sign-off power runs
+       (signoff-8)
+   * - static IR drop
      - 1.5% per rail
-     - 1.11% VDD, 1.15% VSS
-     - top route-13, sign-off IR run
-
-The partitions' power and IR drop are not recorded.
+     - top 1.15% VDD, 1.11% VSS; csf_port 0.29% VDD, 0.28% VSS
+     - top route-21 and csf_port route-12, sign-off IR runs (signoff-8)
+   * - gate-level runs
+     - every run passes
+     - top 24 of 24 (twelve runs); csf_port 4 of 4 (two runs, with eight
+       routed copies); each on the synthesized and the routed netlist
+     - top route-21 and csf_port route-12, sign-off gate-level runs
+       (signoff-8)
 
 Known weaknesses
 ----------------
@@ -354,8 +372,9 @@ The block is not signed off. The open items of its sign-off stand in
 ``signoff/pending`` with their figures, and the design's known weaknesses in
 ``design_review.rst``. Those that reach the chip:
 
-- csf_port has no power, IR-drop or gate-level figure, so the block's power
-  and drop above are the top's alone.
+- The block's power with all ports in traffic is an estimate from the two
+  levels' own runs, and no run measures the partitions' currents in the
+  top's grid (see Physical above).
 - The SRAM timing rests on a typical view, and the macro has no GDS.
 - Each partition pads its lane inputs against the lane clock at its own pin,
   with about 1,300 hold cells (runs/hold_buffers.rst). A chip budget counted from the lane

@@ -56,7 +56,7 @@ marked open stand in `signoff/pending`.
 | mutants | 26 of 30, 14 of 20 control | top 26 of 30, 17 of 20, by its own bench alone (twelve-run list); csf_port 28 of 30, 19 of 20 with its extra bench, 33.3% and 35.0% by its own bench alone | signoff run --only mutants on 50c3f94 (top) and 0f05fe3 (csf_port), runs/signoff.rst | met at the top, with no margin in the whole draw; met at csf_port with the extra bench, which a release does not count |
 | gate-level runs | every run passes from random and all-ones starts | top 24 of 24 on route-21 (twelve runs, both netlists); csf_port 4 of 4 on route-12 | runs/gate_level.rst, runs/signoff.rst | met |
 | equivalence, RTL match, LVS | proved, traced | csf_port and top: equiv, rtl and lvs pass | signoff-7, signoff-8 | met |
-| power and IR drop | measured; drop at most 1.5% | top 87.3 mW at TT, 1.15% drop (VDD) on route-21, the partitions counted as their Liberty views state; csf_port 37.3 mW at TT with port 0 alone in traffic, 0.29% drop (VDD) on route-12 | signoff-8 | met |
+| power and IR drop | measured; drop at most 1.5% | top 87.3 mW at TT, 1.15% drop (VDD) on route-21, the partitions counted at zero, since their timing views carry no power; csf_port 37.3 mW at TT (u_port0, port 0 alone configured), 0.29% drop (VDD) on route-12; about 386 mW for the block with all ports in traffic, an estimate (doc/integration.rst) | signoff-8 | met |
 | DRC | no violation | csf_port passes (route-12); the top passes on route-21 (813 windows) | signoff-7, signoff-8 | met |
 
 ## Using it
