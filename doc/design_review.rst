@@ -434,36 +434,47 @@ two marked fixed are open.
 Surviving mutants
 -----------------
 
-The sign-off's mutant draw of the top leaves mutants that no short run
-can catch. Six of them change no output, by the reasoning below, though the
-check's own proof did not finish on a design of this size:
+The sign-off's mutant draw of the top on the twelve-run list (50c3f94,
+runs/signoff.rst) leaves seven survivors. Five change no output, by the
+reasoning below. The check's own proof of them did not end in the machine's
+memory.
 
-- In csf_slot_scan, the compare of a map entry against TRIBUTARIES with one
-  input bit stuck differs only for an entry naming tributary 80 to 95, and
-  for such an entry the stage's sum of used slots is already 0, which is
-  all that the compare feeds.
-- In csf_trib_tracker, three mutants change the enable of a write of a
-  constant (a tributary's LO error flag cleared, its LO state set to hunt)
-  only in a rephase cycle, in which the RTL writes that same constant
-  anyway.
-- In csf_trib_tracker, the JC output registers loaded in every cycle
-  instead of after tx_frame_c: their inputs change only in that cycle, so
-  reloading them from unchanged inputs gives the same values.
-- In csf_ring_node, the receive state holding ring_out_frame instead of
-  assigning 0: the state is entered only from the branch that writes 0 in
-  the same cycle.
+- In csf_slot_scan (port 6), the compare of a map entry against
+  TRIBUTARIES with one input bit stuck differs only for an entry naming
+  tributary 80 to 95. For such an entry the stage's sum of used slots is
+  already 0, and the compare feeds nothing else.
+- In csf_trib_tracker (port 0), the reset write of the FAS error entries
+  (e_trib) goes to entry 3 instead of entry 11. Entry 11 then keeps its old
+  value during reset and for one cycle after. It is read only where
+  e_fas_bad[11] or e_fas_end[11] is set, and both are cleared in the same
+  reset cycles. From the second cycle after reset the entry is written in
+  every cycle.
+- In csf_trib_tracker (port 0), a rephase cycle enables the write of
+  tributary 29's LO error flag with its old value or the word's error,
+  which overrides the clear, so the flag can stay set. The same cycle puts
+  the tributary in the hunt state, the flag is read only outside that
+  state, and both ways out of it (a found FAS and a resync) clear the flag.
+- In csf_trib_tracker (port 3), the JC output registers are loaded in
+  every cycle instead of after tx_frame_c. Their inputs change only in that
+  cycle, so reloading them from unchanged inputs gives the same values.
+- In csf_ring_node (port 0), the receive state holds ring_out_frame instead
+  of assigning 0. The state is entered only from the branch that writes 0
+  in the same cycle.
+
+Two survivors are real. One stops the engine's revisit after port 3's near
+flag, which rises only within 66 cycles of a boundary that comes about 93 us
+after the previous one. Only the long bench's run ``landing`` reaches it,
+and it is listed as an extra bench of the top, which a release does not
+count. The other holds a clock gate's test pin low, which shows only while
+scan_en is high. The bench runs the RTL with scan_en low, as the gate-level
+runs of the stitched netlists must.
 
 The engine's landing, drop, stepping and phase mutants, the partitions'
 pending-update, drop and status-latch mutants and the frame tracker's second
 rephase were caught first by the long bench alone. The run
 ``short_updates`` now reaches them in a short run: OMFI jumps in the input
 cut the multiframes to three and five frames, so the engine's first updates
-land about 15 us into the run. The top's bench of eight runs catches 26 of
-30 and 16 of 20, in the sign-off's mutant check and run one mutant at a
-time against the earlier draw alike. Two survivors are real. One stops the engine's revisit after port 3's near flag, which
-rises only within 66 cycles of a boundary that comes about 93 us after the
-previous one, so only the long bench's run ``landing`` reaches it. The other
-holds a clock gate's test pin low, which shows only while scan_en is high.
+land about 15 us into the run.
 
 csf_port's draw (signoff-4) left 18 of 30 and 10 of 20 survivors, mostly in
 per-slot and per-tributary state, the LO frame hunters, the lane receiver's

@@ -18,6 +18,13 @@ top = "naknek_csf_tb"
 files = ["tb/csf_bench_pkg.sv", "tb/naknek_csf_tb.sv"]
 plusargs = ["+test=reset_overlap"]
 
+# The long bench's landing run (about 320 us, two minutes at RTL) is the only one that reaches a port's near flag,
+# which rises about 93 us after each multiframe boundary.
+[[extra_bench]]
+top = "naknek_csf_long_tb"
+files = ["tb/csf_bench_pkg.sv", "tb/naknek_csf_long_tb.sv"]
+plusargs = ["+test=landing"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/naknek_csf_func.sdc"]
