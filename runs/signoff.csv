@@ -8,6 +8,7 @@ csf_port,exceptions,32
 csf_port,hold_slack_ns,0.005001
 csf_port,max_delays_ns,0.9
 csf_port,period_ns,0.9771
+csf_port,power_mw,37.3251
 csf_port,setup_slack_ns,0.064307
 csf_port,synth_cells,129700
 csf_port,timed_endpoints,155742
