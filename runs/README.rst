@@ -407,7 +407,7 @@ TNS at placement are with ideal clocks, and before timing repair up to place-2.
    * - route-12
      - 2e6c5a9
      - csf_port
-     - routed, GDS, narrow sign-off (signoff-7)
+     - routed, GDS, narrow sign-off (signoff-7), whole sign-off PASS (signoff-9)
      - +57.21
      - 0
      - +6.35 (FF)
@@ -456,6 +456,6 @@ TNS at placement are with ideal clocks, and before timing repair up to place-2.
      - 0
      - +28.95 (FF, stage); sign-off +7.6 (FF)
      - not recorded
-     - DRC_PENDING
+     - 0
      - 340,587 um2, 85% of the core
      - naknek_csf_route.rst, signoff.rst
