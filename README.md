@@ -25,10 +25,12 @@ recorded in [runs/](runs/README.rst).
 ## Targets and results
 
 Figures come from the runs in [runs/](runs/README.rst); each names the commit
-it ran on. Nothing is signed off yet: neither level has had a whole sign-off
-run on its final layout (csf_port route-12, RTL of 2e6c5a9, and the top's
-route-21, commit d3f38d1). signoff-7 is the narrow run of csf_port and
-signoff-8 that of the top on those layouts (runs/signoff.rst); the items
+it ran on. csf_port is signed off at its level: its whole sign-off run on
+its final layout (route-12, RTL of 2e6c5a9) ended SIGNOFF PASS (signoff-9,
+runs/signoff.rst). The top is not signed off: its whole run on its final
+layout (route-21, commit d3f38d1) has not been made, and its levels check
+needs that csf_port run's report on the machine that runs it. signoff-7 and
+signoff-8 are the narrow runs of both levels on those layouts; the items
 marked open stand in `signoff/pending`.
 
 | target | specification | measured | run, commit | state |
@@ -139,9 +141,10 @@ top's mutant check among them (26 of 30, 17 of 20, 48 minutes).
 Open, with their figures above, in `signoff/pending` and in
 [doc/design_review.rst](doc/design_review.rst):
 
-- No whole sign-off run has been made on route-12 or route-21, so levels,
-  goals, faults and rebuilt are open on them; the gate-level, power and IR
-  checks ran on their own (runs/signoff.rst, signoff-8).
+- No whole sign-off run of the top has been made on route-21, so its levels,
+  goals, faults and rebuilt checks are open; its gate-level, power and IR
+  checks ran on their own (runs/signoff.rst, signoff-8). csf_port's whole
+  run on route-12 passed (signoff-9).
 - The top's mutant check rests on simulation alone: its equivalence proofs
   need more memory than the machine's 48 GB leaves them (runs/signoff.rst),
   and the whole draw passes with no margin.
