@@ -368,7 +368,9 @@ in ``runs/naknek_csf_route.rst``, ``runs/outline.rst`` and
 Known weaknesses
 ----------------
 
-The block is not signed off. The open items of its sign-off stand in
+The block is not signed off: csf_port passed its whole sign-off run on
+route-12 (``runs/signoff.rst``, signoff-9), and the top's whole run on
+route-21 has not been made. The open items of its sign-off stand in
 ``signoff/pending`` with their figures, and the design's known weaknesses in
 ``design_review.rst``. Those that reach the chip:
 
