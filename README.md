@@ -153,10 +153,15 @@ Open, with their figures above, in `signoff/pending` and in
   where the extra benches do not count. Its two short runs are what the
   gate-level check can afford with eight routed partitions in the model.
 - The top's mutant draw passes by its own bench alone (26 of 30, 17 of 20
-  on the twelve-run list), but with no margin in the whole draw: the four
-  survivors (a bit of the engine's near count, the slot scan's bound, a
-  clock gate's test enable, a tributary index write) have no test that
-  catches them yet.
+  on the twelve-run list), but with no margin in the whole draw. Of the
+  seven survivors, five change no output by the reasoning in
+  doc/design_review.rst (Surviving mutants; the check's own proofs did not
+  end in the machine's memory); the engine's near flag after port 3 fails
+  only the long bench's landing run (a simulation of that run on the
+  mutant), now an extra bench of the top, which a release does not count,
+  and the mutant check has not been run with it; a
+  clock gate's test enable shows only with scan_en high, which no bench
+  run drives.
 - The layout stages read one SPEF for all scenes and read the top's hold up
   to 18.7 ps above the sign-off on trunk-long paths (route-18); the ECO stage
   covers it with a 30 ps margin and 2,659 hold buffers rather than by matching
