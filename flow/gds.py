@@ -42,6 +42,9 @@ def main():
 
     options = db.SaveLayoutOptions()
     options.format = "GDS2"
+    # No build time in the library and structure headers, so that the same DEF and cells stream to the same bytes,
+    # and a report that names the GDS by its digest stays valid when the layout is rebuilt.
+    options.gds2_write_timestamps = False
     layout.write(args.out, options)
     print(f"gds: {top.name}, {len(used)} cells, {top.child_instances()} instances, {args.out}")
 
