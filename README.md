@@ -59,7 +59,7 @@ marked open stand in `signoff/pending`.
 | gate-level runs | every run passes from random and all-ones starts | top 24 of 24 on route-21 (twelve runs, both netlists); csf_port 4 of 4 on route-12 | runs/gate_level.rst, runs/signoff.rst | met |
 | equivalence, RTL match, LVS | proved, traced | csf_port and top: equiv, rtl and lvs pass | signoff-7, signoff-8 | met |
 | power and IR drop | measured; drop at most 1.5% | top 87.3 mW at TT, 1.15% drop (VDD) on route-21, the partitions counted at zero, since their timing views carry no power; csf_port 37.3 mW at TT (u_port0, port 0 alone configured), 0.29% drop (VDD) on route-12; about 386 mW for the block with all ports in traffic, an estimate (doc/integration.rst) | signoff-8 | met |
-| DRC | no violation | csf_port passes (route-12); the top passes on route-21 (813 windows) | signoff-7, signoff-8 | met |
+| DRC | no violation | csf_port passes (route-12); the top passes on route-21 (813 windows) | signoff-9 (csf_port), signoff-10 (top) | met |
 
 ## Using it
 
