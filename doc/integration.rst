@@ -369,10 +369,9 @@ Known weaknesses
 ----------------
 
 The block is not signed off: csf_port passed its whole sign-off run on
-route-12 (``runs/signoff.rst``, signoff-9), and the top's whole run on
-route-21 has not been made. The open items of its sign-off stand in
-``signoff/pending`` with their figures, and the design's known weaknesses in
-``design_review.rst``. Those that reach the chip:
+route-12 (``runs/signoff.rst``, signoff-9 and signoff-10), and the top's
+whole run on route-21 has not been made. The design's known weaknesses stand
+in ``design_review.rst``. Those that reach the chip:
 
 - The block's power with all ports in traffic is an estimate from the two
   levels' own runs, and no run measures the partitions' currents in the

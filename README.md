@@ -27,11 +27,13 @@ recorded in [runs/](runs/README.rst).
 Figures come from the runs in [runs/](runs/README.rst); each names the commit
 it ran on. csf_port is signed off at its level: its whole sign-off run on
 its final layout (route-12, RTL of 2e6c5a9) ended SIGNOFF PASS (signoff-9,
-runs/signoff.rst). The top is not signed off: its whole run on its final
-layout (route-21, commit d3f38d1) has not been made, and its levels check
-needs that csf_port run's report on the machine that runs it. signoff-7 and
-signoff-8 are the narrow runs of both levels on those layouts; the items
-marked open stand in `signoff/pending`.
+runs/signoff.rst; signoff-10 ran it again on the reproducible GDS, PASS).
+The top is not signed off: its whole run on its final layout (route-21,
+commit d3f38d1) has not been made. Its levels check reads csf_port's run
+from runs/csf_port.report.json and passes in a run of its own
+(signoff-10). signoff-7 and signoff-8 are the narrow runs of both levels on
+those layouts. No sign-off item is listed as pending: every check of the
+top that has been run on route-21 passes.
 
 | target | specification | measured | run, commit | state |
 |---|---|---|---|---|
@@ -138,13 +140,17 @@ shift of every chain and the four-state run on the final netlists. The test
 command's parts passed in a clean clone of fee8008 (runs/signoff.rst), the
 top's mutant check among them (26 of 30, 17 of 20, 48 minutes).
 
-Open, with their figures above, in `signoff/pending` and in
+Open, with their figures above and in
 [doc/design_review.rst](doc/design_review.rst):
 
-- No whole sign-off run of the top has been made on route-21, so its levels,
-  goals, faults and rebuilt checks are open; its gate-level, power and IR
-  checks ran on their own (runs/signoff.rst, signoff-8). csf_port's whole
-  run on route-12 passed (signoff-9).
+- No whole sign-off run of the top has been made on route-21 (about three
+  hours with the machine to itself), so the top is not signed off. Its goals,
+  faults and rebuilt checks have not been run on route-21; its levels check
+  passes in a run of its own, its gate-level, power, IR and DRC checks ran
+  on their own (runs/signoff.rst, signoff-8 and signoff-10), and csf_port's
+  whole run on route-12 passed (signoff-9, signoff-10). The top's power
+  counts the partitions at zero until its whole run counts each copy with
+  csf_port's own run.
 - The top's mutant check rests on simulation alone: its equivalence proofs
   need more memory than the machine's 48 GB leaves them (runs/signoff.rst),
   and the whole draw passes with no margin.
