@@ -14,10 +14,13 @@ source $here/derates.sdc
 # At the top the two clocks of a crossing select scan_clk at their own roots, so their paths part at the scan
 # port and differ by up to 66 ps at FF once derated (flat, route-10), which one ideal clock here never shows.
 # The crossings' capture registers take that, and 10 ps more, as hold uncertainty, so that hold repair pads
-# their inputs in the partition.
+# their inputs in the partition. An uncertainty set on a pin replaces the clock's at that pin for both checks,
+# so the pins are given the clock's setup uncertainty as well.
 source $here/registers.sdc
 set crossing_captures [registers_named *meta* *u_ring_node*reg_write* *u_ring_node*reg_address* *u_ring_node*reg_wdata*]
-set_clock_uncertainty -hold 84 [get_pins -of_objects $crossing_captures -filter "lib_pin_name == CLK"]
+set crossing_clock_pins [get_pins -of_objects $crossing_captures -filter "lib_pin_name == CLK"]
+set_clock_uncertainty -setup 30 $crossing_clock_pins
+set_clock_uncertainty -hold 84 $crossing_clock_pins
 
 # Shift mode holds every synchronized reset inactive and the register files still, and times scan_en as data.
 set_case_analysis 1 [get_ports scan_mode]

@@ -209,8 +209,9 @@ register path is timed under scan_clk, so capture cycles at 100 MHz are
 timed as well, but the project makes no test patterns. The SRAMs are neither
 read nor written in shift mode, so scan covers neither them nor their read
 data. csf_port's shift constraints put one scan_clk on all its clock ports
-and give the capture registers of its crossings 84 ps of hold uncertainty,
-for the skew between the top's separate clock roots.
+and give the clock pins of its crossings' capture registers 84 ps of hold
+uncertainty, for the skew between the top's separate clock roots, with the
+clock's 30 ps of setup uncertainty set on the same pins.
 
 Physical
 --------

@@ -714,7 +714,9 @@ run, with one ideal scan_clk on all its clock pins, did not see. The
 partition's shift constraints therefore give the capture registers of every
 crossing (the synchronizers' first stages and the ring node's request words)
 84 ps of hold uncertainty, that margin plus 10 ps over the clock's own 8 ps,
-so that the partition's hold repair pads their inputs.
+so that the partition's hold repair pads their inputs. An uncertainty set on
+a pin replaces the clock's there for setup as well as hold, so the same pins
+also get the clock's 30 ps of setup uncertainty.
 
 Floorplan
 ---------
