@@ -370,7 +370,7 @@ Known weaknesses
 ----------------
 
 The block is not signed off: csf_port passed its whole sign-off run on
-route-12 (``runs/signoff.rst``, signoff-9 and signoff-10), and the top's
+route-12 with its current constraints (``runs/signoff.rst``, signoff-11), and the top's
 whole run on route-21 has not been made. The design's known weaknesses stand
 in ``design_review.rst``. Those that reach the chip:
 

@@ -407,7 +407,7 @@ TNS at placement are with ideal clocks, and before timing repair up to place-2.
    * - route-12
      - 2e6c5a9
      - csf_port
-     - routed, GDS, narrow sign-off (signoff-7), whole sign-off PASS (signoff-9, signoff-10)
+     - routed, GDS, narrow sign-off (signoff-7), whole sign-off PASS (signoff-9, signoff-10, signoff-11)
      - +57.21
      - 0
      - +6.35 (FF)
@@ -461,7 +461,7 @@ TNS at placement are with ideal clocks, and before timing repair up to place-2.
      - naknek_csf_route.rst, signoff.rst
 
 Generated files here: csf_port.report.json is the report that the sign-off
-command wrote for csf_port's whole run of signoff-10 (``signoff run
-signoff/csf_port.toml -j 4 --record`` on 77b72ff), copied unchanged; the top's
+command wrote for csf_port's whole run of signoff-11 (``signoff run
+signoff/csf_port.toml -j 4 --record`` on fcae88e), copied unchanged; the top's
 configuration names it for its levels check. signoff.csv is written by the
 same command's ``--record``.

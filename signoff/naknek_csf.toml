@@ -63,7 +63,7 @@ name = "csf_port"
 lef = "build/csf_port/finish/csf_port.lef"
 gds = "build/csf_port/finish/csf_port.gds"
 lib = { slow = "build/csf_port/finish/csf_port_slow.lib", typical = "build/csf_port/finish/csf_port_typical.lib", fast = "build/csf_port/finish/csf_port_fast.lib" }
-# the report of csf_port's whole sign-off run on this GDS (runs/signoff.rst, signoff-10), which the levels check reads
+# the report of csf_port's whole sign-off run on this GDS (runs/signoff.rst, signoff-11), which the levels check reads
 report = "runs/csf_port.report.json"
 
 [[crossing]]

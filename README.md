@@ -26,12 +26,12 @@ recorded in [runs/](runs/README.rst).
 
 Figures come from the runs in [runs/](runs/README.rst); each names the commit
 it ran on. csf_port is signed off at its level: its whole sign-off run on
-its final layout (route-12, RTL of 2e6c5a9) ended SIGNOFF PASS (signoff-9,
-runs/signoff.rst; signoff-10 ran it again on the reproducible GDS, PASS).
+its final layout (route-12, RTL of 2e6c5a9) ended SIGNOFF PASS with its
+current constraints (signoff-11, runs/signoff.rst, on fcae88e).
 The top is not signed off: its whole run on its final layout (route-21,
 commit d3f38d1) has not been made. Its levels check reads csf_port's run
 from runs/csf_port.report.json and passes in a run of its own
-(signoff-10). signoff-7 and signoff-8 are the narrow runs of both levels on
+(signoff-11). signoff-7 and signoff-8 are the narrow runs of both levels on
 those layouts. No sign-off item is listed as pending: every check of the
 top that has been run on route-21 passes.
 
@@ -61,7 +61,7 @@ top that has been run on route-21 passes.
 | gate-level runs | every run passes from random and all-ones starts | top 24 of 24 on route-21 (twelve runs, both netlists); csf_port 4 of 4 on route-12 | runs/gate_level.rst, runs/signoff.rst | met |
 | equivalence, RTL match, LVS | proved, traced | csf_port and top: equiv, rtl and lvs pass | signoff-7, signoff-8 | met |
 | power and IR drop | measured; drop at most 1.5% | top 87.3 mW at TT, 1.15% drop (VDD) on route-21, the partitions counted at zero, since their timing views carry no power; csf_port 37.3 mW at TT (u_port0, port 0 alone configured), 0.29% drop (VDD) on route-12; about 386 mW for the block with all ports in traffic, an estimate (doc/integration.rst) | signoff-8 | met |
-| DRC | no violation | csf_port passes (route-12); the top passes on route-21 (813 windows) | signoff-9 (csf_port), signoff-10 (top) | met |
+| DRC | no violation | csf_port passes (route-12); the top passes on route-21 (813 windows) | signoff-11 (csf_port), signoff-10 (top) | met |
 
 ## Using it
 
@@ -148,7 +148,7 @@ Open, with their figures above and in
   faults and rebuilt checks have not been run on route-21; its levels check
   passes in a run of its own, its gate-level, power, IR and DRC checks ran
   on their own (runs/signoff.rst, signoff-8 and signoff-10), and csf_port's
-  whole run on route-12 passed (signoff-9, signoff-10). The top's power
+  whole run on route-12 passed (signoff-11). The top's power
   counts the partitions at zero until its whole run counts each copy with
   csf_port's own run.
 - The top's mutant check rests on simulation alone: its equivalence proofs
